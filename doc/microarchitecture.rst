@@ -275,3 +275,33 @@ domain and drives the request ports below. Every request is a one-cycle
    * - ``event_frame_sent``
      - frame builder
      - the last beat of a frame was taken
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted low, asynchronously, for at
+least 100 ns each with both clocks running (118 ``core_clk`` cycles, 40
+``fabric_clk`` cycles). ``reset_sync`` turns each into a synchronous reset of
+its domain, asserted within three cycles of the pin and released three cycles
+after it.
+
+The core reset alone clears every control register of the core domain: the
+stream table (every stream disabled, AN 0, next-ready clear, threshold 0), the
+pending bits, the enable mask, the counters, the install job, the in-use counts
+and every FIFO and pipeline valid. Memory contents, the SCI table and the
+staged key are kept. The output frame in progress is cut, ``tx_tvalid`` is low
+from the first cycle of the synchronized reset, and ``desc_ready`` is low until
+the reset is released. An AHB access that needs the core while the core is in
+reset, or that the core reset cuts before it is acknowledged, ends with an
+ERROR response. ``irq`` falls once the cleared pending bits reach the fabric
+domain.
+
+The fabric reset alone clears the AHB slave and the fabric half of the
+crossing, and drives ``irq`` and ``HRESP`` low and ``HREADYOUT`` high while it
+lasts. The core keeps sending frames. An access that the fabric reset cuts is
+still completed by the core, so a cut write may or may not take effect, and a
+cut read is lost. The first access after the fabric reset is served normally.
+
+The minimum length covers, for the core reset, the fabric side seeing it and
+ending the cut access, and for the fabric reset, the longest core access and
+its acknowledge. After either reset the handshake is idle on both sides.
