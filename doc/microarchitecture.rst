@@ -305,3 +305,33 @@ cut read is lost. The first access after the fabric reset is served normally.
 The minimum length covers, for the core reset, the fabric side seeing it and
 ending the cut access, and for the fabric reset, the longest core access and
 its acknowledge. After either reset the handshake is idle on both sides.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+   * - ``sram_rk_256x128``, ``sram_template_256x128``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+   * - ``sram_key_64x256``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
+   * - ``sram_h_128x64``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   * - ``sram_pn_64x64``
+     - ``clk``, ``scan_en``, ``re``, ``raddr[5:0]``, ``rdata[63:0]``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``scan_en``, ``gated_clk``
+   * - ``sync_cell``
+     - ``clk``, ``rst``, ``d``, ``q`` (two stages)
+   * - ``reset_sync``
+     - ``clk``, ``rst_n_async``, ``rst`` (active high, synchronous)
+   * - ``register_slice``
+     - ``clk``, ``rst``, ``in_valid``, ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``; parameter ``WIDTH``; full rate, with every output registered
+
+``rdata`` holds the word read in the previous cycle in which ``ce`` (or ``re``)
+was high and ``we`` low. Storage arrays in flops (FIFOs, tables, banks) take
+their clock from a ``clock_gate`` enabled by their write enable; synthesis
+infers no further clock gates.
