@@ -1,0 +1,426 @@
+Kasai-MSG block specification
+=============================
+
+Kasai-MSG generates the secured frame stream of one 25GbE test port. The
+stream scheduler hands it 64-bit frame descriptors. For each one the block
+assigns a packet number on the stream's secure association, builds the frame
+from the stream's header template and a counting or PRBS payload, encrypts and
+authenticates it with GCM-AES-XPN-128, and sends it to the port's MAC as
+128-bit AXI4-Stream. The MAC appends the FCS. Software installs keys and sets
+the stream table, thresholds and packet numbers over AHB-Lite. The test ASIC
+holds sixteen ports and one block per port.
+
+The block is one flat level, ``kasai_msg``, built on the ASAP7 kit with six
+SRAM macros. It is closed at 1.171875 GHz and then recovered to the product's
+Vt mix. The ports, the descriptor and frame formats and the register map are
+given in the interface document. The units and the signals between them are
+given in the microarchitecture document.
+
+Function
+--------
+
+Streams and associations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block serves 16 streams. Each stream has an enable, a payload kind, a
+header length from 14 to 255 bytes, a current association number (AN, 0 to 3),
+a next-ready bit, a 64-bit threshold and an SCI. Each (stream, AN) has a key,
+a salt, an SSCI, H and a next packet number (PN). A next PN of 0 means that the
+association is exhausted: PN 0 is never sent, and PN + 1 after 2^64 - 1 wraps
+to 0.
+
+A descriptor names a stream, a frame length and a payload seed. The block
+takes the stream's next PN on its current AN and writes PN + 1 back. When the
+PN is equal to or above the threshold and the next association is ready, the
+frame is the last one on its AN. From the next descriptor on, the stream uses
+AN + 1 (modulo 4), next-ready is cleared, and the stream's rekey pending bit is
+set, so that software can install a new key in the old AN. When the next
+association is not ready, the stream stays on its AN and its next-missing bit
+is set.
+
+A descriptor is consumed and dropped, and no PN is used, when its stream is
+disabled or its length is below 14, below the stream's header length or above
+9,600 bytes. It is counted in ``DROP_INVALID``. A descriptor that finds its
+association exhausted is dropped and counted in ``DROP_EXHAUSTED``. It still
+switches the stream when the next association is ready.
+
+Back-to-back descriptors of one stream are legal. The context unit accepts a
+descriptor in every cycle, so the PN update and the switchover of one
+descriptor are complete before the next one reads them.
+
+Installing a key
+~~~~~~~~~~~~~~~~
+
+Software writes the key, salt and SSCI into the staging registers and then
+writes the stream and AN to ``INSTALL``. The install enters the context
+pipeline like a descriptor, so it is ordered with switchovers. It is accepted
+when the stream is disabled, or when the AN is the stream's current AN + 1.
+Any other install is rejected and changes nothing. ``INSTALL_STATUS`` shows
+whether the last command was rejected, is busy, or is done.
+
+The rules for next-ready are these:
+
+* An accepted install clears next-ready when its AN shares bit 0 with the
+  current AN + 1, because the two would share round-key storage.
+* When the install is done, next-ready is set only if its AN equals the
+  current AN + 1 at that time. Installing the current AN of a disabled stream
+  therefore never marks the next association ready.
+* Software writing a new current AN (allowed only while the stream is
+  disabled) clears next-ready.
+* Only hardware sets next-ready.
+
+An accepted install waits until no frame of its stream that uses round-key
+storage ``AN[0]`` is in flight. A frame counts as in flight from the cycle in
+which it enters C0 until its J0 block has left the cipher ring, since the J0
+block is injected after all of the frame's keystream blocks. A frame whose
+blocks are held in the injector by a full keystream FIFO is therefore still
+counted. The install then writes the key word, expands and writes round keys
+1 to 10, injects the H block, and writes H into the H memory. Next-ready is
+set after the second half of H is written.
+
+One install runs at a time. A command written while ``INSTALL_STATUS.busy``
+is set is rejected.
+
+Packet-number and threshold access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+64-bit fields (threshold, SCI, PN) are written as the low word, which is held,
+and then the high word, which commits all 64 bits at once. A threshold
+therefore never takes a value that is half old and half new. A ``PN_LO`` read
+captures the high word, and a following ``PN_HI`` read returns the captured
+word, so that a live PN is read consistently.
+
+A software PN access stops descriptor acceptance, waits until the context
+pipeline is empty, reads or writes the memory in a cycle of its own and clears
+the forward. A descriptor accepted before the access is ordered before it, and
+one accepted after it sees the written value. When a descriptor of the same
+(stream, AN) is in flight with PN 100 and software writes 1000, the outcome is
+either the frame sent with PN 100 and the entry left at 1000, or the frame sent
+with PN 1000 and the entry left at 1001. A written value is never lost.
+
+Frames
+~~~~~~
+
+The secured frame is ``length + 32`` bytes: DA and SA, the 16-byte SecTAG with
+SCI, the encrypted secure data and the 16-byte ICV. The secure data is
+``length - 12`` bytes (template bytes 12 on, then payload). The additional data
+is the 28 bytes of DA, SA and SecTAG. IV is the salt XOR (SSCI, PN), J0 is IV
+followed by 1, and keystream block i is E(K, IV followed by i + 1). The ICV is
+GHASH XOR E(K, J0). The byte layout is given in the interface document.
+
+Cipher ring and throughput
+--------------------------
+
+The cipher ring holds ``ROUND_UNITS`` encrypt-only AES round units in a loop.
+Each unit has two pipeline stages (SubBytes; ShiftRows, MixColumns and
+AddRoundKey), so the ring holds ``2 x ROUND_UNITS`` blocks and a block goes
+round ``10 / ROUND_UNITS`` times. Round key 0 is applied by the injector before
+a block enters the ring. Blocks leave the ring in injection order, 20 cycles
+after injection.
+
+Each unit adds a tenth of a block a cycle. Two units give 0.2 blocks a cycle,
+25.6 bits a cycle, or 30 Gb/s of keystream at 1.171875 GHz, above the 25 Gb/s
+of the port. Every frame also takes one ring slot for its J0 block and 16
+cycles of GHASH at least (two additional-data blocks, one ciphertext block and
+the length block, four cycles each), which limits frames shorter than about 64
+bytes to less than the line rate with the sink always ready.
+
+``ROUND_UNITS`` is 2 in the planned build and may be 5. With five units each
+unit keeps the round keys of its two rounds in two register banks, tagged with
+the full (stream, AN), because two single-port memories cannot feed five units
+a key a cycle.
+
+Output stream and the MAC's rate
+--------------------------------
+
+The MAC takes one beat every six cycles at most (16 bytes in 5.12 ns is
+25 Gb/s). The first beat of a frame is offered only when the rest of the frame
+can follow at that rate without ``tx_tvalid`` falling. The guarantee holds for
+any sink that takes at most one beat every six cycles. A faster sink, such as
+one that is always ready, can see ``tx_tvalid`` fall inside a frame while the
+block waits for keystream.
+
+Latency
+~~~~~~~
+
+A descriptor accepted by an idle block in cycle 0 reaches the first output
+beat as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 0
+     - descriptor accepted
+   * - 1 to 2
+     - C0 and C1
+   * - 3 to 5
+     - frame queue, key and H reads, IV and J0, whitening with round key 0
+   * - 6 to 25
+     - ten rounds in the ring
+   * - 26 to 29
+     - keystream XOR, alignment and output slice
+   * - about 33
+     - first beat of a frame whose ICV falls in its second or third beat
+
+The specification bounds the first output beat at 40 cycles after the
+accepted descriptor, without contention. The bench reports the worst figure
+over frames sent into an idle block as ``first_beat_cycles``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - address
+     - writer
+     - reader
+   * - odd round keys
+     - ``fakeram_256x128``
+     - (stream, AN[0], 0 to 4) for rounds 1, 3, 5, 7, 9
+     - key expander
+     - round unit 0
+   * - even round keys
+     - ``fakeram_256x128``
+     - (stream, AN[0], 0 to 4) for rounds 2, 4, 6, 8, 10
+     - key expander
+     - round unit 1
+   * - key, salt and SSCI
+     - ``fakeram7_64x256``
+     - (stream, AN)
+     - install
+     - injector, once a frame
+   * - H
+     - ``fakeram7_128x64``
+     - (stream, AN, half)
+     - ring exit at install
+     - injector, twice a frame
+   * - packet numbers
+     - ``fakeregfile_64x64``
+     - (stream, AN)
+     - context unit, software
+     - context unit, software
+   * - header templates
+     - ``fakeram_256x128``
+     - (stream, line)
+     - software
+     - frame builder
+
+Every macro sits behind a wrapper with a one-cycle read and enables held off
+while ``scan_en`` is high. Resets clear control state and never memory
+contents. Keys, round keys and H cannot be read over AHB. Where software and
+the datapath share a memory, the datapath goes first, and the software access
+waits for a free cycle, which comes within a bounded number of cycles (the
+packet-number memory is the exception, described above).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 1.171875 GHz
+     - 0.853333 ns
+     - 25 ps
+     - 8 ps
+   * - ``fabric_clk``
+     - 400 MHz
+     - 2.5 ns
+     - 75 ps
+     - 8 ps
+
+The core clock is three times the 25GBASE-R block rate (390.625 MHz), so the
+MAC and this block share a reference. The fabric clock runs AHB-Lite and
+``irq`` and is asynchronous to the core clock. Register accesses cross in a
+four-phase request and acknowledge handshake whose command, address and data
+are held stable in flops while the handshake is in progress. Rekey events set
+pending bits in the core domain, and their OR with the enable mask is
+synchronized into the fabric domain as ``irq``. The core reset state is
+synchronized into the fabric domain.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
+pins. Each is synchronized in its own domain by three flops, and every flop of
+the design is reset synchronously, because the kit's scan flops have no
+asynchronous reset. Each reset must be held low for at least 100 ns with both
+clocks running (118 ``core_clk`` cycles, 40 ``fabric_clk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - ports while asserted
+   * - ``core_rst_n`` alone
+     - every core control register: stream table (all streams disabled, AN 0,
+       next-ready clear, threshold 0), pending bits, enable mask, counters,
+       install job, in-use counts, every FIFO and pipeline valid
+     - ``desc_ready`` and ``tx_tvalid`` low; AHB accesses that need the core
+       end with ERROR
+   * - ``fabric_rst_n`` alone
+     - the AHB slave and the fabric half of the crossing
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``irq`` low; frames go on
+
+Memory contents, the SCI table and the staged key survive both resets. The
+frame in progress when the core reset is asserted is cut. The core reset is
+shared with the port's MAC, which discards the cut frame as well. An access
+that the core reset cuts before its acknowledge ends with an ERROR response.
+An access that the fabric reset cuts is still completed by the core, so a cut
+write may or may not take effect. The first access after either reset is
+served normally.
+
+The minimum length covers, for the core reset, the fabric side seeing the
+reset and ending the cut access, and for the fabric reset, the longest core
+access and its acknowledge, so that the handshake is idle on both sides after
+either reset.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``core_clk`` 1.171875 GHz, ``fabric_clk`` 400 MHz
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both clock ports at 100 MHz
+     - ``scan_en`` = 1
+
+The block has full scan with eight chains: seven balanced chains on
+``core_clk`` and one on ``fabric_clk``, so that no chain crosses a domain.
+Scan flops replace plain flops after the floorplan, and the chains are
+stitched by location after global placement. Every clock gate is an ICG cell
+behind ``clock_gate`` with its test enable on ``scan_en``. SRAM enables are
+held off while ``scan_en`` is high. Memory test is outside this block.
+
+Floorplan
+---------
+
+The port column leaves a strip of 5:1 between the scheduler and the MAC, with
+its long edges west and east. The core area is the macro area plus the
+standard-cell area of the scan netlist divided by the starting utilization of
+54%:
+
+``core area = 6,365 um2 + cell area / 0.54``
+
+Utilization is the standard-cell area, taps included, over the core area less
+the macro area. With about 6,500 um2 of cells the core is about 61 by 303 um.
+The outline is fixed at RTL freeze.
+
+Data flows from north to south, so every long bus between bands is registered
+and no loop crosses a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band from north
+     - contents
+   * - A
+     - AHB slave, crossing, register decode, reset synchronizers, key expander
+   * - B
+     - context unit with the packet-number memory on the west edge beside the
+       descriptor pins, frame queue, injector with the key memory on the east
+       edge
+   * - C
+     - cipher ring, odd round keys on the west edge, even round keys on the
+       east edge, unit 0 beside the odd memory and unit 1 beside the even one
+   * - D
+     - H memory at the top, GHASH unit as one compact region, keystream FIFO,
+       frame builder and SCI table with the template memory on the west edge,
+       output slice beside the output pins on the east edge
+
+Each band is sized from its units' synthesized area at 54%. The fakeram pins
+lie on one edge of each macro, and every macro sits against the die edge with
+its pins facing the logic, so macros on the west edge are mirrored.
+
+Pins: descriptors on the west edge, the output stream on the east edge,
+AHB-Lite, ``irq``, both clocks and both resets on the north edge, scan on the
+south edge. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the standard-cell rails. Straps run on M5 and M6, and the M5
+straps cross each macro's M4 supply pins. A mesh on M8 and M9 feeds them, and
+its vertical M9 straps are the block's supply pins. Signals route on M2 to M7.
+The static IR drop is at most 2% of the supply on each rail, with each SRAM
+taken at 3 mW (an estimate, since the macros have no power view).
+
+Clock tree
+~~~~~~~~~~
+
+Each clock enters at the north edge. The core clock is buffered down the
+centre of the strip to band C, and from there balanced branches run north and
+south, so that the descriptor registers in band B and the output registers in
+band D see the same insertion delay. The port registers of each clock lie
+within 30 ps of their mean arrival at SS and FF. The SRAM clock pins sit on
+the register tree.
+
+Vt and leakage
+~~~~~~~~~~~~~~
+
+Synthesis and closure use RVT, LVT and SLVT cells, with flops and clock
+buffers in RVT. The closed database keeps SLVT well under 32% of cells, so that
+recovery has room. Recovery is a scripted change on the closed database that
+swaps cells with slack to RVT until SLVT is at most 32% of cells and RVT at
+least 30%, with timing still met. The Vt mix and the leakage at TT are
+reported for the closed database and for the final one.
+
+Targets
+-------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - ``core_clk`` and ``fabric_clk`` slack
+     - no negative slack in either mode
+   * - descriptor port budget
+     - 340 ps outside the block, each way
+   * - output stream port budget
+     - 380 ps outside the block, each way
+   * - AHB-Lite and ``irq`` budget
+     - 1.25 ns outside the block, each way
+   * - starting utilization
+     - 54%
+   * - Vt mix after recovery
+     - SLVT at most 32% of cells, RVT at least 30%, timing met
+   * - static IR drop
+     - at most 2% per rail
+   * - first output beat
+     - within 40 cycles of an accepted descriptor, without contention
+   * - throughput
+     - at least 25 Gb/s of secured frame data on the bench's workload
+   * - back-to-back descriptors of one stream
+     - accepted in consecutive cycles
+
+Verification
+------------
+
+The reference model (model/) turns a configuration and a sequence of
+descriptors, installs and register writes into the expected frames, and is
+checked against published AES and GCM vectors and against the ``cryptography``
+package's AES-GCM. The association rules and the context pipeline are model
+checked in Murphi (murphi/). The self-checking top-level testbench (tb/)
+compares every frame bit for bit. Its workload run measures the throughput and
+gives the activity for power.
