@@ -1,6 +1,184 @@
 Kasai-MSG interface
 ===================
 
+``kasai_msg`` takes frame descriptors on a valid/ready interface, sends secured
+frames as 128-bit AXI4-Stream and is set up over AHB-Lite. This document gives
+what is seen at its ports: signals, formats, registers, and the outcome
+wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.171875 GHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - north
+     - AHB clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - core reset, active low, at least 100 ns
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - fabric reset, active low, at least 100 ns
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - west
+     - descriptor handshake
+   * - ``desc_data``
+     - in
+     - 64
+     - ``core_clk``
+     - west
+     - descriptor
+   * - ``tx_tvalid``, ``tx_tready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - east
+     - output stream handshake
+   * - ``tx_tdata``
+     - out
+     - 128
+     - ``core_clk``
+     - east
+     - frame bytes, byte 0 of the beat in bits 7:0
+   * - ``tx_tkeep``
+     - out
+     - 16
+     - ``core_clk``
+     - east
+     - valid bytes, contiguous from bit 0; all ones except in the last beat
+   * - ``tx_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - last beat of a frame
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 16, 2, 1, 3, 32, 1
+     - ``fabric_clk``
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - ``fabric_clk``
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``fabric_clk``
+     - north
+     - rekey interrupt, high while any enabled pending bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``core_clk`` (0 to 6), ``fabric_clk`` (7)
+     - south
+     - scan chains
+
+Descriptors
+-----------
+
+A descriptor is taken in a cycle in which ``desc_valid`` and ``desc_ready``
+are both high. ``desc_ready`` is low while the core is in reset and while the
+block cannot take another frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - stream
+   * - 17:4
+     - length: bytes of the unsecured frame without FCS, from the stream's header length to 9,600
+   * - 31:18
+     - reserved, ignored
+   * - 63:32
+     - payload seed
+
+The payload is ``length - header_length`` bytes. A counting payload is the
+sequence of 32-bit big-endian words ``seed``, ``seed + 1`` and so on (modulo
+2^32). A PRBS payload is PRBS-31 (``x^31 + x^28 + 1``): the state ``r[30:0]``
+starts at ``seed[30:0]``, or at all ones when that is zero, each step emits
+``b = r[30] XOR r[27]`` and shifts ``r`` left by one with ``b`` entering at bit
+0, and the first emitted bit is the most significant bit of payload byte 0.
+
+Output frames
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0 to 11
+     - template bytes 0 to 11 (DA, SA)
+   * - 12, 13
+     - 0x88, 0xE5
+   * - 14
+     - TCI and AN: ``0x2C | AN`` (SC, E and C set)
+   * - 15
+     - SL: the secure data length ``S = length - 12`` when it is below 48, else 0
+   * - 16 to 19
+     - PN bits 31:0, most significant byte first
+   * - 20 to 27
+     - SCI bytes 0 to 7
+   * - 28 to ``27 + S``
+     - ciphertext of template bytes 12 to ``header_length - 1`` followed by the payload
+   * - ``28 + S`` to ``43 + S``
+     - ICV
+
+The cipher suite is GCM-AES-XPN-128. IV is the 12-byte salt XOR the SSCI
+(four bytes) followed by the 64-bit PN (eight bytes, most significant first).
+The additional data is bytes 0 to 27. The ICV is the GCM tag. The 64-bit PN
+therefore protects the frame although only its low half is sent.
+
+Frames leave in the order of their descriptors. ``tx_tvalid`` does not fall
+inside a frame for a sink that takes at most one beat every six cycles.
+
+AHB-Lite
+--------
+
+The slave inserts wait states (``ahb_hreadyout`` low) while an access crosses
+to the core. Only 32-bit accesses to word-aligned addresses are supported. Any
+other size, and any access that needs the core while the core is in reset or
+that the core reset cuts, ends with a two-cycle ERROR response. ``ID``,
+``CONFIG`` and ``STATUS`` are answered without the core.
+
 Register map
 ------------
 
@@ -131,3 +309,36 @@ Header templates at 0x8000 + 0x100 * s
 template bytes ``4w`` to ``4w + 3``. Writes to the first three words of a line
 are held, and a write to the last word (offset 0xC within the line) writes the
 whole line. Reads return the stored line's word.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - software PN access and descriptors of the same (stream, AN)
+     - descriptors accepted before the access are ordered before it, later ones after it; a written PN is never lost
+   * - threshold write and a descriptor at the threshold
+     - the descriptor compares against the whole old or the whole new threshold; which one is free
+   * - ``CTRL`` write and descriptors of the stream
+     - a descriptor uses the control fields as they stand when it enters the context pipeline; which descriptors see the new value is free
+   * - install and a switchover of the same stream
+     - ordered in the context pipeline; the install's acceptance sees the AN that the switchover left
+   * - install and frames of the same stream and ``AN[0]``
+     - the install waits until the last such frame's J0 block has left the ring
+   * - install and the ring's slots
+     - round-key writes and the H block use only slots between frames, so an install never makes ``tx_tvalid`` fall inside a frame
+   * - H written by an install and H read for a frame
+     - the frame's read goes first; H is written in free cycles
+   * - template write and the frame builder's read of the same line
+     - the frame builder goes first; a frame already past the read uses the old bytes; software changes a template only while the stream is disabled and drained
+   * - SCI write and frames of the stream
+     - a frame uses the SCI as it stands when its SecTAG is formed; which frames see the new value is free
+   * - key staging writes during an install
+     - the install copied the staged words when it was accepted; later staging writes affect only the next install
+   * - INSTALL while busy
+     - rejected; ``INSTALL_STATUS`` shows it
+   * - W1C of a pending bit and a new event in the same cycle
+     - the bit stays set
