@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below was shown with a failing case, and
+the plan was fixed where a fix is given. A second reading of the plan added
+the cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - One H register in the GHASH unit: frames of two streams back to back,
+       the second frame's H is loaded while the first is still folded, and
+       the first ICV is wrong. Reloading only after the fold ends leaves idle
+       cycles and drops 14-byte frames below 25 Gb/s.
+     - H travels with its frame through a four-entry H FIFO, and the GHASH
+       unit takes the next H without a gap.
+     - bench ``test=traffic``, ``test=install``; ``test=workload``
+   * - R2
+     - high
+     - Software installs the next AN while the stream is past its threshold
+       and sets next-ready itself; the next descriptor switches to keys that
+       are not yet written.
+     - An accepted install clears next-ready, and only hardware sets it,
+       after the second half of H is written.
+     - bench ``test=install``; Murphi message model
+   * - R3
+     - medium
+     - An install during a 9,600-byte frame takes a ring slot inside the frame,
+       a keystream block arrives a cycle late and ``tx_tvalid`` falls.
+     - Round-key writes and the H block take ring slots only between frames.
+     - bench ``test=install`` with the sink at one beat every six cycles and
+       the ``tx_tvalid`` assertion
+   * - R4
+     - medium
+     - The single-port H memory is written by an H block leaving the ring in
+       the cycle in which the injector reads another frame's H.
+     - The exiting H waits in a 128-bit register and is written in two cycles
+       that the reader leaves free.
+     - bench ``test=install`` (install beside minimum frames of another stream)
+   * - R5
+     - high
+     - Back-to-back descriptors at a threshold: the second takes the first
+       one's PN + 1 on the new AN but a stale next-ready in C0 switches it
+       again, to an AN with no key.
+     - C1 forwards its whole result (AN, next-ready, PN + 1), and the PN is
+       taken from the forward only when stream and AN match.
+     - Murphi pipeline model; bench ``test=threshold``
+   * - R6
+     - high
+     - A reset of one domain in mid-access: read data cleared before it is
+       sampled, held fields cleared while the core waits, an old acknowledge
+       taken after the fabric reset.
+     - Data flops of the crossing have no reset, the core copies the request
+       on the synchronized request, every access ends in bounded time, an
+       access cut by the core reset ends with ERROR, and each reset's minimum
+       length covers the other side.
+     - bench ``test=core_reset``, ``test=fabric_reset``, ``test=both_resets``
+   * - R7
+     - high
+     - The next PN is set to 2^64 - 2; two frames later the word wraps to 0 and
+       PNs repeat under one key.
+     - A next PN of 0 marks the association exhausted; a descriptor that
+       finds it is dropped and counted, and still switches the stream.
+     - Murphi pipeline model; bench ``test=threshold``
+   * - R8
+     - high
+     - Five units: a disabled stream's AN 0 is installed again and a bank still
+       holds the old round keys under the same tag.
+     - Banks are tagged with the full (stream, AN), and an install clears any
+       bank that holds its (stream, AN) before its H block is injected.
+     - bench run of the five-unit build (``make bench-five``)
+   * - R9
+     - medium
+     - An install reaches the core in the cycle of a switchover, admission
+       still sees the old next AN and no frame in flight, and the next
+       descriptor runs on a half-written key.
+     - The install enters the context pipeline like a descriptor, and
+       descriptors in C0 and C1 count as in flight.
+     - Murphi pipeline model; bench ``test=install``
+   * - R10
+     - high
+     - Band B held the key and PN memories, a stream table of 2,256 flops and
+       the context and injector logic: 93% of its free area.
+     - The SCI table moves to band D beside the frame builder; bands are sized
+       from synthesized area.
+     - placement run: utilization of each band
+   * - R11
+     - medium
+     - A frame with less than 16 bytes of secure data has its ICV in an early
+       beat, so its first beat waits for GHASH; one figure from the contended
+       workload hid it.
+     - The latency budget includes the ICV path, J0 is injected after the
+       keystream blocks, and every run reports the worst latency of frames
+       sent into an idle block.
+     - bench ``test=short_frames``
+   * - R12
+     - medium
+     - The cell limit is twice the planned 50,000 cells.
+     - No change: the limit is a ceiling, and the planned 50,000 decides
+       ``ROUND_UNITS``.
+     - first synthesis at two and five units
+   * - R13
+     - medium
+     - A trunk from the north edge reaches band B registers about 165 ps
+       before band D registers, outside the 30 ps window of the port
+       registers.
+     - The core clock is buffered to band C and branches north and south with
+       balanced delay.
+     - clock tree run: spread of port register arrivals at SS and FF
+   * - S1
+     - high
+     - Installing the current AN of a disabled stream marks the next AN ready
+       although it has no key; with next-ready set only for AN + 1, installing
+       AN 1 and then AN 0 clears it for good.
+     - Next-ready is set at completion only for the current AN + 1, and
+       cleared at acceptance only when the install shares round-key storage
+       with the current AN + 1, or when software changes the current AN.
+     - Murphi message model; bench ``test=install``
+   * - S2
+     - high
+     - A frame whose blocks wait in the injector for keystream credits is in
+       none of C0, C1, the queue, the ring or the builder, so an install to
+       the same round-key storage starts and the frame's later blocks use new
+       round keys.
+     - Frames are counted per (stream, ``AN[0]``) from C0 until their J0 block
+       leaves the ring, and the install waits for a count of zero.
+     - Murphi pipeline model; bench ``test=install``
+   * - S3
+     - high
+     - A software PN write meets a descriptor of the same entry in C1; the
+       descriptor writes its PN + 1 back after the write, and the written
+       value is lost.
+     - The access waits until the context pipeline is empty and clears the
+       forward, so it is ordered with every descriptor.
+     - Murphi pipeline model; bench ``test=registers``
+   * - S4
+     - medium
+     - A 64-bit threshold written as two words is half new for many cycles,
+       and a frame in that window switches the association; a live PN read in
+       two words can be torn by a carry.
+     - The low word is held and the high-word write commits all 64 bits; a
+       ``PN_LO`` read captures the high word.
+     - bench ``test=registers``
