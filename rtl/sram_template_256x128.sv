@@ -1,0 +1,20 @@
+module sram_template_256x128 (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [127:0]   wdata,
+  output logic [127:0]   rdata
+);
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we & ~scan_en),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
