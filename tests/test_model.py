@@ -236,6 +236,19 @@ def test_switch_wraps_from_an_3_to_an_0():
     assert stream_state(model, 1) == (0, False)
 
 
+def test_pending_bits_clear_only_where_one_is_written():
+    model = km.KasaiModel()
+    for stream in (2, 9):
+        setup_stream(model, stream, pns={0: 5, 1: 1}, threshold=5)
+        send(model, stream)
+    assert model.read(km.REKEY_PENDING) == 1 << 2 | 1 << 9
+    model.write(km.REKEY_ENABLE, 1 << 2)
+    assert model.irq
+    model.write(km.REKEY_PENDING, 1 << 2 | 1 << 4)
+    assert model.read(km.REKEY_PENDING) == 1 << 9
+    assert not model.irq
+
+
 def test_threshold_without_next_sets_next_missing():
     model = km.KasaiModel()
     setup_stream(model, 6, installs=(0,), pns={0: 10}, threshold=10)
@@ -243,6 +256,8 @@ def test_threshold_without_next_sets_next_missing():
     assert [(f.an, f.pn) for f in frames] == [(0, 10), (0, 11), (0, 12)]
     assert model.read(km.NEXT_MISSING) == 1 << 6
     assert model.read(km.REKEY_PENDING) == 0
+    model.write(km.NEXT_MISSING, 1 << 5)
+    assert model.read(km.NEXT_MISSING) == 1 << 6
     model.write(km.NEXT_MISSING, 1 << 6)
     assert model.read(km.NEXT_MISSING) == 0
 
