@@ -148,6 +148,11 @@ def test_beats_byte_order_and_keep():
     assert out[2] == (int.from_bytes(bytes(range(32, 40)), "little"), 0x00FF, 1)
 
 
+def test_beats_of_whole_blocks():
+    out = km.beats(bytes(48))
+    assert [(keep, last) for _, keep, last in out] == [(0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 1)]
+
+
 # context rules
 
 KEY = bytes(range(16))
@@ -302,6 +307,13 @@ def test_drop_invalid(stream, length):
     assert read_pn(model, 5, 0) == 3
     assert send(model, 5, 40).pn == 3
     assert send(model, 5, 9600).pn == 4
+
+
+def test_length_below_14_drops_whatever_the_header_length():
+    model = km.KasaiModel()
+    setup_stream(model, 5, header_length=12, pns={0: 3, 1: 1})
+    assert send(model, 5, 13) is None
+    assert model.read(km.DROP_INVALID) == 1
 
 
 def test_disabled_stream_drops_and_keeps_pn():
