@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= $(or $(ROUTER),openroad)
+FLOW_THREADS ?= 4
+FLOW_BUILD := $(abspath $(BUILD)/flow)
+FLOW_NETLIST ?= $(abspath $(BUILD)/synth/kasai_msg.v)
+FLOW_SDC ?= $(abspath constraints/func.sdc)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/kasai_msg/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/kasai_msg/base
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) \
+	FLOW_DIR=$(abspath flow) FLOW_BUILD=$(FLOW_BUILD) \
+	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	MACRO_MASTERS="fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64"
+
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py \
+	flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
+	flow/scan_enable.tcl flow/place_report.tcl flow/save_placement.tcl
+
+# a stamp is rewritten only when the hash of its inputs changes, so make
+# reruns a stage for changed content and never for a new date alone
+define content_stamp
+	@mkdir -p $(dir $@)
+	@for file in $(filter-out FORCE,$^); do test -f $$file || { echo "missing flow input: $$file"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(FLOW_BUILD)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/place.sha: $(PLACE_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha
+	rm -rf $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_REPORTS)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/floorplan
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) \
+		--lef $(addprefix $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeregfile_64x64.lef) \
+		--out-mk $(FLOW_BUILD)/floorplan/floorplan.mk --out-tcl $(FLOW_BUILD)/floorplan/floorplan.tcl \
+		| tee $(FLOW_BUILD)/floorplan/floorplan.log
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_BUILD)/place.sha
+	rm -f $(FLOW_RESULTS)/3_*
+	$(FLOW_MAKE) do-place
+
+.PHONY: floorplan place layout-image check-placement check-placement-selftest FORCE
+FORCE:
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+place: $(FLOW_RESULTS)/3_place.def
+
+layout-image: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen IMAGE_PLATFORM=$(FLOW_PLATFORM) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD)/kasai_msg_placed.png \
+		openroad -no_init -exit -threads $(FLOW_THREADS) flow/layout_image.tcl
+
+check-placement: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) flow/check_placement.py --def $< --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
+		--config flow/config.mk --lef-dir $(FLOW_PLATFORM)/lef
+
+check-placement-selftest:
+	$(PYTHON) tests/flow/run_selftest.py
