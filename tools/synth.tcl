@@ -1,0 +1,56 @@
+set top $env(SYNTH_TOP)
+set out_dir $env(SYNTH_DIR)
+set lib_dir $env(ASAP7_LIB_DIR)
+set_thread_count $env(SYNTH_THREADS)
+
+# libraries
+# the first file sets the time unit to ps, so the macros, whose views are in ns, come last
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend libraries [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+  }
+}
+lappend libraries $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $libraries
+foreach macro $env(SYNTH_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# cells
+# the platform bars the xp and x1p sizes to ease routing, and the layout's repair keeps to the same set
+# flops map to DFFHQN, whose scan twin SDFH is swapped in after the floorplan; DFFHQx4 and the other flops have no such twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# registers
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# hierarchy
+set_keep_hierarchy -all -across
+
+# sources
+set options {}
+foreach parameter $env(SYNTH_PARAMETERS) {
+  lappend options -parameter $parameter
+}
+read_rtl -top $top {*}$options {*}$env(SYNTH_FILES)
+
+# constraints
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# build
+synthesize -stages $out_dir/stages
+
+# reports
+report_results > $out_dir/results.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_checks -path_count 50 -format end > $out_dir/endpoints.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_self_check > $out_dir/self_check.rpt
+
+# netlist
+write_netlist -flat -paths $out_dir/$top.v
+write_register_record -flat $out_dir/registers.tsv

@@ -1,0 +1,47 @@
+# tools of each step; tools/README.rst says which runs where
+SYNTHESIS ?= gatesyn
+ROUTER ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+
+SYNTH_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S ?= 3600
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
+
+.SECONDEXPANSION:
+
+# synthesis
+$(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(DESIGN_FILES)
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
+	SYNTH_MACROS="$(DESIGN_MACROS)" SYNTH_PARAMETERS="ROUND_UNITS=$(ROUND_UNITS)" \
+	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc \
+	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-6]|PROOF-001" $(@D)/synth.log || true
+
+# equivalence of the placed netlist with the RTL, with scan held off
+EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(foreach macro,$(DESIGN_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+.PHONY: eqcheck
+eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -G ROUND_UNITS=$(ROUND_UNITS) \
+		--remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(DESIGN_FILES) \
+		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
+	$(PYTHON) tools/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	test ! -d $(SYNTH_DIR)/stages || cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
+		-e 's|@WALL_S@|$(EQUIVALENCE_WALL_S)|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+		-e 's|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/stages),in/stages)|' tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+
+comma := ,
