@@ -1,0 +1,29 @@
+# design sources, in the order that design.json gives
+ROUND_UNITS ?= 2
+DESIGN_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null || echo kasai_msg)
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES := rtl/kasai_pkg.sv $(filter-out rtl/kasai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+DESIGN_MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))" 2>/dev/null)
+
+.PHONY: synth synth-sizes early
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+
+$(SYNTH_DIR)/$(DESIGN_TOP).sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# both sizes of the cipher ring, for the size decision
+synth-sizes:
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_DIR)/units2 ROUND_UNITS=2
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_DIR)/units5 ROUND_UNITS=5
+
+# constraints and taps of the placed design; with PLACED_DEF empty, of the synthesized netlist
+PLACED_DEF ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.def)
+EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_DIR)/$(DESIGN_TOP).v)
+
+early:
+	test -f $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
