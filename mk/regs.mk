@@ -42,7 +42,7 @@ regs-crossing:
 	for seed in $(REGS_SEEDS); do \
 		$(REGS_DIR)/crossing/Vregs_crossing_tb +verilator+seed+$$seed +verilator+rand+reset+2 > $(REGS_DIR)/crossing/run$$seed.log 2>&1 \
 			|| { tail -20 $(REGS_DIR)/crossing/run$$seed.log; exit 1; }; \
-		grep -E "BENCH|reset in" $(REGS_DIR)/crossing/run$$seed.log; \
+		grep -E "BENCH|reset in|longest" $(REGS_DIR)/crossing/run$$seed.log; \
 		grep -q "^BENCH PASS" $(REGS_DIR)/crossing/run$$seed.log && ! grep -q "BENCH FAIL" $(REGS_DIR)/crossing/run$$seed.log || exit 1; \
 	done
 

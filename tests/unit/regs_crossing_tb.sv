@@ -102,6 +102,7 @@ module regs_crossing_tb;
   logic         event_frame_sent = 0;
 
   int failures = 0;
+  int longest_access = 0;
   string test_name = "all";
 
   task automatic fail(string message);
@@ -458,6 +459,7 @@ module regs_crossing_tb;
       if (hreadyout) begin
         rdata = hrdata;
         error = hresp;
+        if (!error && waited + 1 > longest_access) longest_access = waited + 1;
         break;
       end
       if (++waited > ACCESS_LIMIT) begin
@@ -884,6 +886,7 @@ module regs_crossing_tb;
     if (test_name == "all" || test_name == "both_resets") test_both_resets();
     if (test_name == "all" || test_name == "first_access") test_first_access();
 
+    $display("longest access without a reset: %0d fabric cycles of data phase", longest_access);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
