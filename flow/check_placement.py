@@ -25,12 +25,12 @@ PIN_SIDES = [
     (re.compile(r"^scan_"), "south"),
 ]
 
-# master, owning unit, name hint, edge
+# master, owning unit, name pattern, edge; memory 0 of the ring holds the odd rounds
 MACRO_EDGES = [
     ("fakeregfile_64x64", "u_context", None, "west"),
     ("fakeram7_64x256", "u_injector", None, "east"),
-    ("fakeram_256x128", "u_ring", "odd", "west"),
-    ("fakeram_256x128", "u_ring", "even", "east"),
+    ("fakeram_256x128", "u_ring", r"g_memory\[0\]|odd", "west"),
+    ("fakeram_256x128", "u_ring", r"g_memory\[1\]|even", "east"),
     ("fakeram7_128x64", "u_injector", None, "east"),
     ("fakeram_256x128", "u_framer", None, "west"),
 ]
@@ -314,7 +314,7 @@ class Checker:
         halo_y = round(LEAST_HALO[1] * self.scale)
         for master, unit, hint, edge in MACRO_EDGES:
             found = [n for n, c in macros.items() if c["master"] == master and n.startswith(unit + ".")
-                     and n not in taken and (hint is None or hint in n.lower())]
+                     and n not in taken and (hint is None or re.search(hint, n))]
             if len(found) != 1:
                 self.fail(f"{len(found)} macros {master} under {unit}{' named ' + hint if hint else ''}")
                 continue

@@ -22,12 +22,13 @@ BANDS = [
     ("D", ["u_ghash", "u_framer", "u_tx_slice"]),
 ]
 
-# master, owning unit, role: band, edge, place in band, name hint
+# master, owning unit, role, band, edge, place in band, name pattern; memory 0 of
+# the ring holds the odd rounds and memory 1 the even ones
 MACRO_ROLES = [
     ("fakeregfile_64x64", "u_context", "pn", "B", "west", "north", None),
     ("fakeram7_64x256", "u_injector", "key", "B", "east", "south", None),
-    ("fakeram_256x128", "u_ring", "odd_keys", "C", "west", "middle", "odd"),
-    ("fakeram_256x128", "u_ring", "even_keys", "C", "east", "middle", "even"),
+    ("fakeram_256x128", "u_ring", "odd_keys", "C", "west", "middle", r"g_memory\[0\]|odd"),
+    ("fakeram_256x128", "u_ring", "even_keys", "C", "east", "middle", r"g_memory\[1\]|even"),
     ("fakeram7_128x64", "u_injector", "h", "D", "east", "north", None),
     ("fakeram_256x128", "u_framer", "template", "D", "west", "middle", None),
 ]
@@ -215,7 +216,7 @@ def main():
     taken = set()
     for master, unit, role, band, edge, place, hint in MACRO_ROLES:
         found = [n for m, n in macros if m == master and unit_of(n, [unit]) and n not in taken
-                 and (hint is None or hint in n.split(".")[-1].lower() or hint in n.lower())]
+                 and (hint is None or re.search(hint, n))]
         if len(found) != 1:
             fail(f"{role} memory: {len(found)} instances of {master} under {unit} match")
         taken.add(found[0])

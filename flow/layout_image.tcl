@@ -16,4 +16,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Instances/Physical/*  false}
-save_image -resolution 0.2 {*}$options $::env(IMAGE_PNG)
+save_image -resolution 0.15 {*}$options $::env(IMAGE_PNG)

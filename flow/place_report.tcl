@@ -27,4 +27,63 @@ foreach clock [list $::env(SCAN_CORE_CLOCK) $::env(SCAN_FABRIC_CLOCK)] {
   }
 }
 puts $report "tns_ps [format %.1f [total_negative_slack -max]]"
+
+# utilization of each band, and the share of each unit's named cells inside its band
+source $::env(FLOORPLAN_DATA)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::floorplan(core) core_left core_bottom core_right core_top
+set bands {A B C D}
+foreach band $bands {
+  set cell_area($band) 0.0
+  foreach unit $::floorplan(units,$band) {
+    set home($unit) $band
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set where ""
+  foreach band $bands {
+    lassign $::floorplan(band,$band) bottom top
+    if {$y >= $bottom && $y < $top} {
+      set where $band
+    }
+  }
+  if {[$master isBlock]} {
+    continue
+  }
+  if {$where ne ""} {
+    set cell_area($where) [expr {$cell_area($where) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  if {[regexp {^([^./]+)[./]} [$inst getName] -> unit] && [info exists home($unit)]} {
+    incr named($unit)
+    if {$where eq $home($unit)} {
+      incr inside($unit)
+    }
+  }
+}
+foreach band $bands {
+  lassign $::floorplan(band,$band) bottom top
+  set free [expr {($core_right - $core_left) * ($top - $bottom)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set low [expr {max([$box yMin] / double($dbu), $bottom)}]
+      set high [expr {min([$box yMax] / double($dbu), $top)}]
+      if {$high > $low} {
+        set free [expr {$free - ($high - $low) * [$box dx] / double($dbu)}]
+      }
+    }
+  }
+  set line [format "band %s y %.1f to %.1f utilization %.1f%%" $band $bottom $top [expr {100.0 * $cell_area($band) / $free}]]
+  foreach unit $::floorplan(units,$band) {
+    if {[info exists named($unit)]} {
+      append line [format "  %s %.0f%%" $unit [expr {100.0 * [expr {[info exists inside($unit)] ? $inside($unit) : 0}] / $named($unit)}]]
+    }
+  }
+  puts $report $line
+  puts "placed $line"
+}
 close $report

@@ -61,8 +61,9 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
 
 layout-image: $(FLOW_RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen IMAGE_PLATFORM=$(FLOW_PLATFORM) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD)/kasai_msg_placed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_PLATFORM=$(FLOW_PLATFORM) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD)/kasai_msg_placed_full.png \
 		openroad -no_init -exit -threads $(FLOW_THREADS) flow/layout_image.tcl
+	$(PYTHON) flow/shrink_png.py $(FLOW_BUILD)/kasai_msg_placed_full.png $(FLOW_BUILD)/kasai_msg_placed.png
 
 check-placement: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) flow/check_placement.py --def $< --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
