@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# tree below the trunk
+# the builder keeps the trunk, which is dont_touch, and balances every branch below it, gated ones included; naming
+# the branch nets with -clk_nets instead left each gated net unbalanced and tripled the hold buffers
+set ::env(CTS_ARGS) [list \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) \
+  -apply_ndr half]

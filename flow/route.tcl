@@ -1,0 +1,10 @@
+# judgement at global route
+set report $::env(REPORTS_DIR)/5_1_grt_judgement.rpt
+estimate_parasitics -global_routing
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
