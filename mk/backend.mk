@@ -1,0 +1,144 @@
+-include tools/netlist_sim.mk
+
+# mk/flow.mk is read after this file, so targets name their folders through variables of their own
+BACKEND_BUILD := $(abspath $(BUILD)/backend)
+BACKEND_FLOW := $(abspath $(BUILD)/flow)
+BACKEND_RESULTS := $(BACKEND_FLOW)/results/asap7/kasai_msg/base
+BACKEND_TOP := kasai_msg
+BACKEND_CONFIG ?= $(abspath flow/config.mk)
+BACKEND_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(BACKEND_CONFIG)
+FINAL_DIR := $(BACKEND_FLOW)/final
+VIEWS_DIR := $(BACKEND_FLOW)/views
+MACRO_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64
+MACRO_LIB_FILES = $(foreach m,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lib/NLDM/$(m).lib)
+CORE_SCAN_PORTS = scan_in* scan_out* *_rst_n
+
+CTS_INPUTS = $(BACKEND_FLOW)/place.sha flow/backend.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_INPUTS = $(BACKEND_FLOW)/cts.sha flow/route.tcl
+FINAL_INPUTS = $(BACKEND_FLOW)/route.sha flow/final.tcl
+
+$(BACKEND_FLOW)/cts.sha: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND_FLOW)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND_FLOW)/final.sha: $(FINAL_INPUTS) FORCE
+	$(content_stamp)
+
+# stages
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.def $(BACKEND_FLOW)/cts.sha
+	rm -f $(BACKEND_RESULTS)/4_* $(BACKEND_RESULTS)/5_* $(BACKEND_RESULTS)/6_*
+	$(BACKEND_MAKE) do-cts
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_FLOW)/route.sha
+	rm -f $(BACKEND_RESULTS)/5_* $(BACKEND_RESULTS)/6_*
+	$(BACKEND_MAKE) do-grt
+	$(BACKEND_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/final.sha
+	rm -f $(BACKEND_RESULTS)/6_* && rm -rf $(FINAL_DIR)
+	$(BACKEND_MAKE) do-finish
+	$(BACKEND_MAKE) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(BACKEND_RESULTS)/6_final.gds $(FINAL_DIR)/$(BACKEND_TOP).gds
+	cp $(BACKEND_RESULTS)/6_final.v $(FINAL_DIR)/$(BACKEND_TOP).v
+	cp $(BACKEND_RESULTS)/6_final.spef $(FINAL_DIR)/$(BACKEND_TOP).spef
+	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/$(BACKEND_TOP).def
+
+.PHONY: cts grt route final views signoff clock-report vt-mix scan-shift reset-outputs backend-scripts-selftest
+
+cts: $(BACKEND_RESULTS)/4_cts.odb
+
+grt: $(BACKEND_RESULTS)/4_cts.odb
+	$(BACKEND_MAKE) do-grt
+
+route: $(BACKEND_RESULTS)/5_route.odb
+
+final: $(FINAL_DIR)/$(BACKEND_TOP).def
+
+# hand-off views, each corner's Liberty in a session of its own
+views: $(FINAL_DIR)/$(BACKEND_TOP).def
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(BACKEND_TOP).gds $(FINAL_DIR)/$(BACKEND_TOP).v $(FINAL_DIR)/$(BACKEND_TOP).spef $(VIEWS_DIR)/
+	cp constraints/func.sdc $(VIEWS_DIR)/$(BACKEND_TOP).func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(BACKEND_TOP).shift.sdc
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/timing_model.sdc
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_DB=$(BACKEND_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_DIR)/$(BACKEND_TOP).spef \
+		VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_TOP=$(BACKEND_TOP) \
+		VIEW_PLATFORM=$(FLOW_PLATFORM) VIEW_MACROS="$(MACRO_MASTERS)" \
+		$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(VIEWS_DIR)/$(BACKEND_TOP).lef
+	for corner in ss tt ff; do test -s $(VIEWS_DIR)/$(BACKEND_TOP)_$$corner.lib || exit 1; done
+
+# own sign-off scripts on the final layout
+clock-report: $(FINAL_DIR)/$(BACKEND_TOP).def
+	$(PYTHON) scripts/clock_report.py --def $< --spef $(FINAL_DIR)/$(BACKEND_TOP).spef \
+		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --corner SS --corner TT --corner FF \
+		--platform-dir $(FLOW_PLATFORM) --macros $(MACRO_MASTERS) --clock-ports core_clk fabric_clk \
+		--skip-ports $(CORE_SCAN_PORTS) --out $(BACKEND_BUILD)/clock_report
+
+vt-mix: $(FINAL_DIR)/$(BACKEND_TOP).def
+	$(PYTHON) scripts/vt_mix.py $< --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES) \
+		--label final --json $(BACKEND_BUILD)/vt_mix_final.json --max-slvt-pct 32 --min-rvt-pct 30
+
+$(BACKEND_BUILD)/cells.v: scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --model-dir $(FLOW_PLATFORM)/verilog/stdcell --out $@
+
+# every chain flushed on the routed netlist in shift mode
+scan-shift: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
+	rm -rf $(BACKEND_BUILD)/scan_shift && mkdir -p $(BACKEND_BUILD)/scan_shift
+	$(PYTHON) scripts/scan_chains.py $(FINAL_DIR)/$(BACKEND_TOP).v --top $(BACKEND_TOP) --chains 8 \
+		--clock-ports core_clk fabric_clk --tied-inputs scan_en=1\'b1 core_rst_n=1\'b1 fabric_rst_n=1\'b1 \
+		--json $(BACKEND_BUILD)/scan_shift/chains.json --testbench $(BACKEND_BUILD)/scan_shift/scan_shift_tb.sv
+	printf '%s\n' $(BACKEND_BUILD)/cells.v $(foreach m,$(MACRO_MASTERS),$(abspath sim/macros/$(m).sv)) \
+		$(FINAL_DIR)/$(BACKEND_TOP).v $(BACKEND_BUILD)/scan_shift/scan_shift_tb.sv > $(BACKEND_BUILD)/scan_shift/files.f
+	$(call netlist_sim,scan_shift_tb,$(BACKEND_BUILD)/scan_shift/files.f,$(BACKEND_BUILD)/scan_shift/run.log) \
+		|| { tail -20 $(BACKEND_BUILD)/scan_shift/run.log; exit 1; }
+	grep "^scan chain\|scan shift: PASS" $(BACKEND_BUILD)/scan_shift/run.log
+	grep -q "scan shift: PASS" $(BACKEND_BUILD)/scan_shift/run.log
+
+# no control output unknown after reset, on the routed netlist
+reset-outputs: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
+	rm -rf $(BACKEND_BUILD)/reset_outputs && mkdir -p $(BACKEND_BUILD)/reset_outputs
+	printf '%s\n' $(BACKEND_BUILD)/cells.v $(foreach m,$(MACRO_MASTERS),$(abspath sim/macros/$(m).sv)) \
+		$(FINAL_DIR)/$(BACKEND_TOP).v $(abspath tests/netlist/reset_outputs_tb.sv) > $(BACKEND_BUILD)/reset_outputs/files.f
+	$(call netlist_sim,reset_outputs_tb,$(BACKEND_BUILD)/reset_outputs/files.f,$(BACKEND_BUILD)/reset_outputs/run.log) \
+		|| { tail -20 $(BACKEND_BUILD)/reset_outputs/run.log; exit 1; }
+	grep -q "reset outputs: PASS" $(BACKEND_BUILD)/reset_outputs/run.log
+
+# the whole sign-off command first, then the scripts for what it does not measure
+signoff:
+	$(MAKE) final
+	signoff run signoff/$(BACKEND_TOP).toml
+	$(MAKE) clock-report vt-mix scan-shift reset-outputs
+
+# each own script must stop on a bad input, with its exit code and message
+SELFTEST_DIR = $(BACKEND_BUILD)/selftest
+expect_failure = { $(3); } > $(SELFTEST_DIR)/out.txt 2>&1; status=$$?; \
+	if test $$status -eq $(1) && grep -q "$(2)" $(SELFTEST_DIR)/out.txt; then echo "fails as it must: $(2)"; \
+	else cat $(SELFTEST_DIR)/out.txt; echo "expected exit $(1) with '$(2)', got $$status"; exit 1; fi
+
+backend-scripts-selftest: $(BACKEND_BUILD)/cells.v
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,2,unparsed set_max_transition line,$(PYTHON) scripts/clock_report.py \
+		--def tests/scripts/broken_chain.v --estimate --mode func=tests/scripts/clock_limit_unparsed.sdc --corner SS \
+		--platform-dir $(FLOW_PLATFORM) --clock-ports core_clk --out $(SELFTEST_DIR)/clock_report)
+	@$(call expect_failure,2,DEF not found,$(PYTHON) scripts/clock_report.py \
+		--def tests/scripts/missing.def --estimate --mode func=constraints/func.sdc --corner SS \
+		--platform-dir $(FLOW_PLATFORM) --clock-ports core_clk --out $(SELFTEST_DIR)/clock_report)
+	@$(call expect_failure,2,unparsed statement,$(PYTHON) scripts/vt_mix.py tests/scripts/unknown_cell.v \
+		--lib-dir $(FLOW_PLATFORM)/lib/NLDM)
+	@$(call expect_failure,1,SLVT 66.67 % is over,$(PYTHON) scripts/vt_mix.py tests/scripts/slvt_heavy.v \
+		--lib-dir $(FLOW_PLATFORM)/lib/NLDM --max-slvt-pct 32 --min-rvt-pct 30)
+	@$(call expect_failure,2,chain 0: stops at net,$(PYTHON) scripts/scan_chains.py tests/scripts/broken_chain.v \
+		--top kasai_msg --chains 1 --clock-ports core_clk --json $(SELFTEST_DIR)/chains.json \
+		--testbench $(SELFTEST_DIR)/scan_shift_tb.sv)
+	printf '%s\n' $(BACKEND_BUILD)/cells.v $(abspath tests/scripts/unknown_output.v) \
+		$(abspath tests/netlist/reset_outputs_tb.sv) > $(SELFTEST_DIR)/files.f
+	@$(call expect_failure,1,control outputs unknown after reset,\
+		$(call netlist_sim,reset_outputs_tb,$(SELFTEST_DIR)/files.f,$(SELFTEST_DIR)/reset.log) && cat $(SELFTEST_DIR)/reset.log || { cat $(SELFTEST_DIR)/reset.log; false; })
