@@ -339,7 +339,15 @@ class Checker:
                 if overlaps(row, keep_out):
                     self.fail(f"a row at y {y / self.scale:.2f} runs into the keep-out of {name}")
                     break
-        print(f"macros: {len(taken)} checked for edge, orientation, fixed status and keep-out")
+        boxes = {name: self.box_of(self.placed, name) for name in macros}
+        slack = EDGE_TOLERANCE * self.scale
+        for name, box in boxes.items():
+            if box[0] < llx - slack or box[1] < lly - slack or box[2] > urx + slack or box[3] > ury + slack:
+                self.fail(f"macro {name} lies outside the core")
+            for other, other_box in boxes.items():
+                if other < name and overlaps(box, other_box):
+                    self.fail(f"macros {other} and {name} overlap")
+        print(f"macros: {len(taken)} checked for edge, orientation, fixed status, overlap and keep-out")
         for name, component in self.placed["components"].items():
             if self.is_macro(component["master"]) or component["place"] is None:
                 continue
