@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+from the placed-timing report (``place_timing.txt``) and the placement check at
+the slow corner with ideal clocks, 5% derates and the project's functional
+constraints. Hold, the clock tree and routing are not reached at these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - core WNS (ps)
+     - TNS (ps)
+     - hold
+     - global route overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`place-01-standin`
+     - stand-in
+     - power grid (failed)
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not run
+     - 8,602 before scan
+   * - :doc:`place-02-standin`
+     - stand-in
+     - detailed placement
+     - -51.2
+     - -174.2
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 9,917 with scan and taps
+
+The stand-in is a generated netlist with the block's ports, unit instance
+names, clocks and the six macros, at about the planned size (50,051 cells). It
+carries none of the block's function, so its slack says nothing about the RTL.
+No run of the real netlist has been made yet.
