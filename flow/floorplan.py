@@ -14,6 +14,7 @@ ROW_HEIGHT = 0.27
 PIN_MARGIN = 2.16
 MACRO_HALO_X = 2.16
 MACRO_HALO_Y = 1.08
+LEAST_ROW_BESIDE_MACRO = 14.0
 
 BANDS = [
     ("A", ["u_ahb", "u_cdc", "u_regs", "u_expander", "u_core_reset", "u_fabric_reset", "u_reset"]),
@@ -269,6 +270,14 @@ def main():
         slot["orient"] = "MY" if slot["edge"] == "west" else "R0"
         if slot["y"] < bottom + PIN_MARGIN - 1e-6 or slot["y"] + slot["height"] > top + PIN_MARGIN + 1e-6:
             fail(f"{slot['role']} memory does not fit band {slot['band']}")
+
+    # rows shorter than 14 um between two macros get no taps
+    for west in (s for s in slots if s["edge"] == "west"):
+        for east in (s for s in slots if s["edge"] == "east"):
+            if west["y"] < east["y"] + east["height"] and east["y"] < west["y"] + west["height"]:
+                gap = core_width - west["width"] - east["width"] - 2 * MACRO_HALO_X
+                if gap < LEAST_ROW_BESIDE_MACRO:
+                    fail(f"rows between {west['role']} and {east['role']} memories are {gap:.2f} um long")
 
     tap_estimate = (core_height / ROW_HEIGHT) * (2 + core_width / 25.0) * area("TAPCELL_ASAP7_75t_R") \
         if "TAPCELL_ASAP7_75t_R" in sizes else 0.0
