@@ -34,6 +34,11 @@ The outline that ``flow/floorplan.py`` derived for this netlist:
      - built
      - VDD and VSS connected
 
+The supply check after the grid was seen to fail once on a bad input. In a
+separate session on the saved floorplan, the M5 straps over the west macros
+were deleted, and the check reported the odd round-key memory cut off from
+VDD and stopped with an error.
+
 The grid generator also left 218 M4 supply pins of the template memory without
 a via where an M5 strap lies only partly over the macro's edge. The other
 straps over that macro connect, so this stands, and it is not yet checked by
