@@ -62,6 +62,9 @@ set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
+# the input delays only mark the reset pins as timed inputs, since the timer leaves a path from a port without one unconstrained, and the bound below replaces them
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # both reset pins are asynchronous and are sampled only by their own domain's reset synchronizer; one core period keeps that first stage close to its pin
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] 853.333
 # an asynchronous pin has no hold relation to either clock
