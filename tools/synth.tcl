@@ -54,3 +54,32 @@ report_self_check > $out_dir/self_check.rpt
 # netlist
 write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
+
+# cell mix
+set count [dict create cells 0 buffers 0 ties 0 flops 0 clock_gates 0 macros 0 R 0 L 0 SL 0]
+set area [dict create cells 0.0 macros 0.0]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  set library_cell [get_lib_cells */$master]
+  if {[string match fake* $master]} {
+    dict incr count macros
+    dict set area macros [expr {[dict get $area macros] + [get_property $library_cell area]}]
+    continue
+  }
+  dict incr count cells
+  dict set area cells [expr {[dict get $area cells] + [get_property $library_cell area]}]
+  if {[get_property $library_cell is_buffer]} { dict incr count buffers }
+  if {[string match TIE* $master]} { dict incr count ties }
+  if {[string match DFF* $master]} { dict incr count flops }
+  if {[string match ICG* $master]} { dict incr count clock_gates }
+  dict incr count [lindex [split $master _] end]
+}
+set summary [open $out_dir/summary.tsv w]
+dict for {name value} $count {
+  puts $summary "${name}\t$value"
+}
+puts $summary "logic_cells\t[expr {[dict get $count cells] - [dict get $count buffers] - [dict get $count ties]}]"
+puts $summary "cell_area_um2\t[format %.1f [dict get $area cells]]"
+puts $summary "macro_area_um2\t[format %.1f [dict get $area macros]]"
+puts $summary "worst_slack_ps\t[format %.1f [worst_slack -max]]"
+close $summary

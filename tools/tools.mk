@@ -41,7 +41,7 @@ eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
 		-e 's|@WALL_S@|$(EQUIVALENCE_WALL_S)|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
 		-e 's|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/stages),in/stages)|' tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 
 comma := ,
