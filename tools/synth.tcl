@@ -48,6 +48,8 @@ report_results > $out_dir/results.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 50 -format end > $out_dir/endpoints.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
+set core_period [get_property [get_clocks core_clk] period]
+report_checks -path_count 200 -slack_max [expr {-0.05 * $core_period}] > $out_dir/misses.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_self_check > $out_dir/self_check.rpt
 
