@@ -51,6 +51,8 @@ module beat_aligner (
   logic [3:0]   wait_count;
   logic [127:0] icv_rotated;
   logic         icv_held;
+  logic [15:0]  icv_bytes;
+  logic         went;
 
   // ring blocks of the frame at the head, counted from arrival; both go negative after the first
   // beat until the rest of the frame's blocks arrive
@@ -86,11 +88,15 @@ module beat_aligner (
       wait_count <= '0;
       keystream_count <= '0;
       j0_count <= '0;
+      went <= 1'b0;
       icv_held <= 1'b0;
     end else begin
+      // the frame's blocks are taken off one cycle after its first beat, which is before the
+      // next frame can reach its own first beat
+      went <= go;
       keystream_count <= keystream_count + (keystream_arrival ? 12'sd1 : 12'sd0)
-                       - (go ? $signed({2'b0, block_count}) : 12'sd0);
-      j0_count <= j0_count + (j0_arrival ? 5'sd1 : 5'sd0) - (go ? 5'sd1 : 5'sd0);
+                       - (went ? $signed({2'b0, block_count}) : 12'sd0);
+      j0_count <= j0_count + (j0_arrival ? 5'sd1 : 5'sd0) - (went ? 5'sd1 : 5'sd0);
       if (icv_valid && icv_ready) begin
         icv_held <= 1'b1;
       end
@@ -142,6 +148,9 @@ module beat_aligner (
     if ((state == STATE_HEADER) && block_valid) begin
       first_beat <= block_data;
       {block_count, last_bytes, wait_cycles} <= block_side;
+      for (int b = 0; b < 16; b++) begin
+        icv_bytes[b] <= (5'(b) >= block_side[8:4]);
+      end
     end
     if (((state == STATE_SECTAG) && block_valid) || form_data) begin
       previous <= (state == STATE_SECTAG) ? {32'h0, block_data[127:32]} : block_data;
@@ -160,36 +169,37 @@ module beat_aligner (
 
   always_comb begin
     for (int t = 0; t < 12; t++) begin
-      if ((state == STATE_ICV_TAIL) || (previous_last && (5'(t + 4) >= last_bytes))) begin
+      if ((state == STATE_ICV_TAIL) || (previous_last && icv_bytes[t + 4])) begin
         beat[127 - 8 * t -: 8] = icv_rotated[127 - 8 * (t + 4) -: 8];
       end else begin
         beat[127 - 8 * t -: 8] = previous[127 - 8 * (t + 4) -: 8];
       end
     end
     for (int h = 0; h < 4; h++) begin
-      if ((state != STATE_DATA) || (block_last && (5'(h) >= last_bytes))) begin
+      if ((state != STATE_DATA) || (block_last && icv_bytes[h])) begin
         beat[127 - 8 * (12 + h) -: 8] = icv_rotated[127 - 8 * h -: 8];
       end else begin
         beat[127 - 8 * (12 + h) -: 8] = block_data[127 - 8 * h -: 8];
       end
     end
 
-    if (go) begin
+    if (state == STATE_HOLD) begin
       beat = first_beat;
     end
 
     beat_keep = 16'hFFFF;
     beat_last = 1'b0;
-    if (form_icv_head && (last_bytes <= 5'd4)) begin
+    if ((state == STATE_ICV_HEAD) && (last_bytes <= 5'd4)) begin
       beat_keep = bytes_below(last_bytes + 5'd12);
       beat_last = 1'b1;
-    end else if (form_icv_tail) begin
+    end else if (state == STATE_ICV_TAIL) begin
       beat_keep = bytes_below(last_bytes - 5'd4);
       beat_last = 1'b1;
     end
   end
 
-  // output registers, byte 0 of the beat in bits 7:0
+  // output registers, byte 0 of the beat in bits 7:0; the data registers load on tx_load alone, to
+  // keep the formation logic off their enable
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_tvalid <= 1'b0;
@@ -203,7 +213,7 @@ module beat_aligner (
   end
 
   always_ff @(posedge clk) begin
-    if (tx_load && form_any) begin
+    if (tx_load) begin
       for (int b = 0; b < 16; b++) begin
         tx_tdata[8 * b +: 8] <= beat[127 - 8 * b -: 8];
       end

@@ -78,6 +78,8 @@ module plaintext_former (
   logic [13:0] length;
   logic [7:0]  header_length;
   logic [63:0] sci;
+  logic [31:0] seed;
+  logic        prbs;
 
   // sizes of the frame
   logic [13:0] secure_length;
@@ -196,6 +198,8 @@ module plaintext_former (
       length <= frame_length;
       header_length <= frame_header_length;
       sci <= frame_sci;
+      seed <= frame_seed;
+      prbs <= frame_prbs;
     end
     if (state == STATE_PREPARE) begin
       secure_length <= secure_length_next;
@@ -213,9 +217,9 @@ module plaintext_former (
 
   payload_generator u_payload (
     .clk(clk),
-    .start(frame_take),
-    .prbs(frame_prbs),
-    .seed(frame_seed),
+    .start(state == STATE_PREPARE),
+    .prbs(prbs),
+    .seed(seed),
     .step(issue && issue_step),
     .block(payload_block)
   );

@@ -63,6 +63,18 @@ module framer_ghash_tb;
     return z;
   endfunction
 
+  // handshakes seen at the clock edge
+  logic block_taken = 1'b0;
+  always @(posedge clk) block_taken <= gh_valid && gh_ready;
+
+  // the injector's credits for both queues
+  int h_credits = 4;
+  int j0_credits = 4;
+  always @(posedge clk) begin
+    h_credits <= h_credits - int'(hq_push) + int'(hq_pop);
+    j0_credits <= j0_credits - int'(j0_exit_valid) + int'(j0_pop);
+  end
+
   // frames to send: blocks, H, E(K, J0) and the expected ICV
   typedef struct {
     logic [127:0] h;
@@ -109,18 +121,6 @@ module framer_ghash_tb;
       end
     end
   endtask
-
-  // handshakes seen at the clock edge
-  logic block_taken = 1'b0;
-  always @(posedge clk) block_taken <= gh_valid && gh_ready;
-
-  // the injector's credits for both queues
-  int h_credits = 4;
-  int j0_credits = 4;
-  always @(posedge clk) begin
-    h_credits <= h_credits - int'(hq_push) + int'(hq_pop);
-    j0_credits <= j0_credits - int'(j0_exit_valid) + int'(j0_pop);
-  end
 
   // sink of ICVs
   always @(negedge clk) icv_ready <= random_gaps ? ($urandom_range(1) == 0) : 1'b1;
