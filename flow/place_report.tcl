@@ -28,6 +28,27 @@ foreach clock [list $::env(SCAN_CORE_CLOCK) $::env(SCAN_FABRIC_CLOCK)] {
 }
 puts $report "tns_ps [format %.1f [total_negative_slack -max]]"
 
+# failing endpoints by the units at their two ends
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+foreach path $failing {
+  set pair {}
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set name [get_full_name $point]
+    lappend pair [expr {[regexp {^([^./]+)[./]} $name -> unit] ? $unit : "port"}]
+  }
+  set pair [join $pair " to "]
+  if {![info exists by_pair($pair)]} {
+    set by_pair($pair) [list 0 0.0]
+  }
+  lassign $by_pair($pair) count worst
+  set by_pair($pair) [list [incr count] [expr {min($worst, [get_property $path slack])}]]
+}
+puts $report "failing_endpoints [llength $failing]"
+foreach pair [lsort [array names by_pair]] {
+  lassign $by_pair($pair) count worst
+  puts $report [format "  %-26s %6d endpoints, worst %7.1f ps" $pair $count $worst]
+}
+
 # utilization of each band, and the share of each unit's named cells inside its band
 source $::env(FLOORPLAN_DATA)
 set block [ord::get_db_block]

@@ -1,3 +1,12 @@
+# the band regions guide global placement only, so repair and legalization may
+# use the channels and every band
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/place_report.tcl
