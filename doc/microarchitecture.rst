@@ -230,8 +230,10 @@ without a gap and returns the ICV (GHASH XOR E(K, J0)).
      - GHASH to frame builder
      - 1, 1, 128
      - the frame's ICV
-
-Any further timing signal between the two is their own.
+   * - ``j0_arrival``
+     - GHASH to frame builder
+     - 1
+     - an E(K, J0) block entered the J0 FIFO; the frame builder counts it for the first-beat rule
 
 Registers and crossing (``ahb_slave``, ``cdc_bridge``, ``core_regs``)
 -------------------------------------------------------------------

@@ -140,6 +140,68 @@ any sink that takes at most one beat every six cycles. A faster sink, such as
 one that is always ready, can see ``tx_tvalid`` fall inside a frame while the
 block waits for keystream.
 
+First-beat rule
+~~~~~~~~~~~~~~~
+
+Let ``N = ceil(S / 16)`` be the number of ciphertext blocks of a frame and
+``r = S - 16 (N - 1)`` the bytes in the last one. Let ``c_g`` be the first
+cycle in which the GHASH unit has taken the first ciphertext block and the
+first ``min(N, 4)`` keystream blocks have arrived, together with E(K, J0) when
+``N`` is 3 or less. Beat 0 is formed ``W`` cycles after ``c_g``, where ``W`` is
+0 except:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - ``W`` when ``r < 4``
+     - ``W`` when ``r >= 4``
+   * - 1
+     - 8
+     - 2
+   * - 2
+     - 6
+     - 0
+   * - 3
+     - 4
+     - 0
+   * - 4
+     - 2
+     - 0
+   * - 5
+     - 6
+     - 0
+   * - 6
+     - 4
+     - 0
+   * - 7
+     - 2
+     - 0
+   * - 9
+     - 2
+     - 0
+
+``W`` was computed for ``N`` up to 600 and is 0 for every ``N`` not listed.
+
+The rule rests on these bounds. When beat 0 is offered in cycle ``t0``, a sink
+at one beat every six cycles takes beat ``k - 1`` no earlier than
+``t0 + 6 (k - 1)``, so beat ``k`` must be formed by ``c + 6k - 5`` where beat 0
+is formed in cycle ``c``. The injector puts a frame's blocks in order into any
+free slot, and every slot of the ring frees and is refilled within 20 cycles
+of its last injection, so block ``i + 4`` of a frame leaves the ring at most 20
+cycles after block ``i``, with J0 counted as block ``N``. GHASH takes one block
+every four cycles, so ciphertext block ``j`` is folded by ``c_g - 1 + 4j`` for
+``j`` up to 3 and by ``c_g + 1 + 4j + 4 floor(j / 4)`` beyond, which is before
+beat ``j + 1`` is due. The ICV is ready ten cycles after the last ciphertext
+block is taken (length block, four multiply steps, the tag and the rotation
+register), and ``W`` is the smallest delay that brings it into the first beat
+that holds it (beat ``N`` when ``r < 4``, else beat ``N + 1``) in time. The
+bounds assume that the injector has credit for the keystream FIFO whenever a
+block is due, that J0 is injected after the keystream blocks and that installs
+take ring slots only between frames. A missing keystream credit is returned at
+least 48 cycles before its block is needed and the block arrives about 20
+cycles after the credit.
+
 Latency
 ~~~~~~~
 
@@ -159,10 +221,15 @@ beat as follows.
      - frame queue, key and H reads, IV and J0, whitening with round key 0
    * - 6 to 25
      - ten rounds in the ring
-   * - 26 to 29
-     - keystream XOR, alignment and output slice
-   * - about 33
-     - first beat of a frame whose ICV falls in its second or third beat
+   * - 26 to 31
+     - keystream XOR, GHASH of the first ciphertext block, alignment and
+       output slice
+   * - 32
+     - first beat of a frame with four or more ciphertext blocks, or whose
+       last block holds four bytes or more
+   * - 38
+     - first beat of a one-block frame whose ICV starts in beat 1 (2 or 3 bytes
+       of secure data), the worst case
 
 The specification bounds the first output beat at 40 cycles after the
 accepted descriptor, without contention. The bench reports the worst figure
