@@ -46,7 +46,13 @@ $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/
 	cp $(BACKEND_RESULTS)/6_final.spef $(FINAL_DIR)/$(BACKEND_TOP).spef
 	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/$(BACKEND_TOP).def
 
-.PHONY: cts grt route final views signoff clock-report vt-mix scan-shift reset-outputs backend-scripts-selftest
+# last violations on the routed block, in place; final then starts from the changed database
+eco: $(BACKEND_RESULTS)/5_route.odb
+	cp $(BACKEND_RESULTS)/5_route.odb $(BACKEND_RESULTS)/5_3_route_before_eco.odb
+	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(BACKEND_RESULTS)/6_*
+
+.PHONY: eco cts grt route final views signoff clock-report vt-mix scan-shift reset-outputs backend-scripts-selftest
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 

@@ -77,7 +77,11 @@ dict for {clock times} $port_by_clock {
 set seen {}
 set frontier {}
 foreach port $::clock_ports {
-  lappend frontier [get_nets -of_objects [get_ports $port]]
+  set net [get_nets -quiet $port]
+  if {$net eq ""} {
+    error "clock_report: no net named after clock port $port"
+  }
+  lappend frontier $net
 }
 set tree_pins 0
 while {[llength $frontier]} {
@@ -87,6 +91,7 @@ while {[llength $frontier]} {
     if {[dict exists $seen $net_name]} continue
     dict set seen $net_name 1
     foreach pin [get_pins -of_objects $net] {
+      if {[get_full_name $pin] in $::clock_ports} continue
       set slew [get_property $pin slew_max]
       if {$slew eq ""} {
         error "clock_report: no slew at [get_full_name $pin]"

@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+
+# routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $report
+
+# edits on the routed block
+# fill comes out so that buffers and larger cells find rows; the wires of every touched net are routed again
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# result
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
