@@ -37,7 +37,27 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - not run
      - 9,917 with scan and taps
 
+   * - :doc:`place-03-partial-rtl`
+     - RTL, context stand-in
+     - detailed placement
+     - 24.8
+     - 0.0
+     - not judged
+     - 0.0995 (placement)
+     - not run
+     - 9,510 with scan
+   * - :doc:`place-04-bands`
+     - RTL, context stand-in
+     - detailed placement
+     - -283.5
+     - -13,093.4
+     - not judged
+     - 0.0974 (placement)
+     - not run
+     - 9,510 with scan
+
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
 carries none of the block's function, so its slack says nothing about the RTL.
-No run of the real netlist has been made yet.
+Places 03 and 04 used the RTL of every unit but the context unit, which was
+not written yet and had a stand-in of the same ports in the build folder.
