@@ -15,7 +15,7 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - core WNS (ps)
      - TNS (ps)
      - hold
-     - global route overflow
+     - overflow
      - DRC
      - cell area (um2)
    * - :doc:`place-01-standin`
@@ -33,17 +33,16 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - -51.2
      - -174.2
      - not judged
-     - 0 (trial global route)
+     - 0 in a trial global route
      - not run
      - 9,917 with scan and taps
-
    * - :doc:`place-03-partial-rtl`
      - RTL, context stand-in
      - detailed placement
      - 24.8
      - 0.0
      - not judged
-     - 0.0995 (placement)
+     - 0.0995 at global placement
      - not run
      - 9,510 with scan
    * - :doc:`place-04-bands`
@@ -52,7 +51,7 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - -283.5
      - -13,093.4
      - not judged
-     - 0.0974 (placement)
+     - 0.0974 at global placement
      - not run
      - 9,510 with scan
 
