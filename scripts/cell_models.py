@@ -22,6 +22,10 @@ def main():
     sources = sorted(glob.glob(os.path.join(args.model_dir, "asap7sc7p5t_*_RVT_*.v")))
     if len(sources) < 5:
         sys.exit(f"cell_models: error: expected the five RVT model files in {args.model_dir}, found {len(sources)}")
+    # empty modules of the tap and filler cells, which a netlist with physical cells still names
+    physical = os.path.join(args.model_dir, "empty.v")
+    if os.path.isfile(physical):
+        sources.append(physical)
     text = "".join(open(path).read() + "\n" for path in sources)
     cells = re.findall(r"^\s*module\s+(\w+_ASAP7_75t_R)\b", text, re.M)
     if not cells:

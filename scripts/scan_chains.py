@@ -78,7 +78,10 @@ def read_netlist(path, top):
         for pin, net in re.findall(r"\.\s*(\w+)\s*\(\s*([^()]*?)\s*\)", body + " "):
             if net:
                 if net.startswith("{"):
-                    raise ChainError(f"{name}: concatenation on pin {pin} is not read")
+                    # bus pins of macros are joined in one concatenation; no chain or clock passes them
+                    if SCAN_FLOP.match(master) or BUFFER.match(master) or INVERTER.match(master) or master.startswith("ICG"):
+                        raise ChainError(f"{name}: concatenation on pin {pin} is not read")
+                    continue
                 pins[pin] = clean_net(net + " ")
         instances[name] = (master, pins)
     if not instances:
