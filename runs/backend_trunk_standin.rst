@@ -107,7 +107,11 @@ of 56,500 logic cells, with 68.7 uW of cell leakage at TT. The macros add
 Not run
 -------
 
-Sign-off was not run on this layout. The scan shift simulation could not run,
-because the stand-in has no chains. The reset-output simulation ran and
+Sign-off was not run on this layout. The scan shift simulation could not run
+on it, because this copy of the stand-in has no chains. It was run instead on
+the placed netlist of the layout flow, where the stand-in has its eight chains
+stitched: every chain shifted 256 or more bits with none wrong (chains 0 to 6
+of 1,895 or 1,896 flops on ``core_clk``, chain 7 of 114 flops on
+``fabric_clk``). That netlist is placed, not routed. The reset-output simulation ran and
 failed, as it must on a stand-in whose registers have no reset. The hand-off
 views were written at SS only.
