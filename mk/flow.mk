@@ -44,7 +44,8 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha
 		--lef $(addprefix $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeregfile_64x64.lef) \
 		--out-mk $(FLOW_BUILD)/floorplan/floorplan.mk --out-tcl $(FLOW_BUILD)/floorplan/floorplan.tcl \
-		| tee $(FLOW_BUILD)/floorplan/floorplan.log
+		> $(FLOW_BUILD)/floorplan/floorplan.log || { cat $(FLOW_BUILD)/floorplan/floorplan.log; exit 1; }
+	cat $(FLOW_BUILD)/floorplan/floorplan.log
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
