@@ -21,35 +21,9 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 # scan_en is 1 for the whole of this mode, which selects the chains at every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
-# gated clocks
-# the timer passes no edge through an ICG whose SE is held at 1, which would leave every register behind a clock gate untimed here, so each gate output is given a clock of its own source
-set core_gates {}
-set fabric_gates {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set gated [get_pins -of_objects $gate -filter "direction == output"]
-  set source [get_fanin -flat -startpoints_only -to [get_pins -of_objects $gate -filter "name == CLK"]]
-  switch [get_full_name $source] {
-    core_clk { lappend core_gates $gated }
-    fabric_clk { lappend fabric_gates $gated }
-    default { error "clock gate [get_full_name $gate] is clocked from neither clock port" }
-  }
-}
-set core_clocks [get_clocks core_clk]
-set fabric_clocks [get_clocks fabric_clk]
-if {[llength $core_gates]} {
-  # gated copy of core_clk, see above
-  create_generated_clock -name core_clk_gated -source [get_ports core_clk] -divide_by 1 -combinational $core_gates
-  set_clock_uncertainty -setup 25 [get_clocks core_clk_gated]
-  set_clock_uncertainty -hold 8 [get_clocks core_clk_gated]
-  set core_clocks [get_clocks {core_clk core_clk_gated}]
-}
-if {[llength $fabric_gates]} {
-  # gated copy of fabric_clk, see above
-  create_generated_clock -name fabric_clk_gated -source [get_ports fabric_clk] -divide_by 1 -combinational $fabric_gates
-  set_clock_uncertainty -setup 75 [get_clocks fabric_clk_gated]
-  set_clock_uncertainty -hold 8 [get_clocks fabric_clk_gated]
-  set fabric_clocks [get_clocks {fabric_clk fabric_clk_gated}]
-}
+# clock gates
+# the timer passes no edge through an ICG whose SE is held at 1, which would leave every register behind a clock gate untimed here; SE is held at 0 at the gates alone, so that each passes the clock as it does for a live enable
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -78,8 +52,8 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # clock crossings
 # no chain crosses a domain, so a crossing path carries no shift data; one shift period keeps it bounded
-set_max_delay -ignore_clock_latency -from $fabric_clocks -to $core_clocks 10000
-set_max_delay -ignore_clock_latency -from $core_clocks -to $fabric_clocks 10000
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 10000
 # the clocks stay asynchronous in this mode, so a crossing has no hold relation
-set_false_path -hold -from $fabric_clocks -to $core_clocks
-set_false_path -hold -from $core_clocks -to $fabric_clocks
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
