@@ -24,8 +24,8 @@ $(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(DESIGN_FIL
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]|PROOF-001" $(@D)/synth.log || true
 
-# equivalence of the placed netlist with the RTL, with scan held off
-EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+# equivalence of the placed netlist, or of the synthesized one where no flow is set, with the RTL and scan held off
+EQUIVALENCE_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.v,$(SYNTH_DIR)/$(DESIGN_TOP).v)
 EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,$(DESIGN_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
