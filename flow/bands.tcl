@@ -8,7 +8,7 @@ lassign $::floorplan(core) left bottom right top
 # keeps every other cell out of a region, so port buffers and ties get a
 # channel along the core edges and between the bands
 set channel $::env(BAND_CHANNEL)
-foreach band {A B C D} {
+foreach band $::floorplan(bands) {
   lassign $::floorplan(band,$band) low high
   set region [odb::dbRegion_create $block band_$band]
   $region setRegionType $::env(BAND_REGION_TYPE)

@@ -20,7 +20,8 @@ BANDS = [
     ("A", ["u_ahb", "u_cdc", "u_regs", "u_expander", "u_core_reset", "u_fabric_reset", "u_reset"]),
     ("B", ["u_context", "u_injector", "u_desc_slice"]),
     ("C", ["u_ring"]),
-    ("D", ["u_ghash", "u_framer", "u_tx_slice"]),
+    ("D1", ["u_ghash"]),
+    ("D2", ["u_framer", "u_tx_slice"]),
 ]
 
 # master, owning unit, role, band, edge, place in band, name pattern; memory 0 of
@@ -30,8 +31,8 @@ MACRO_ROLES = [
     ("fakeram7_64x256", "u_injector", "key", "B", "east", "south", None),
     ("fakeram_256x128", "u_ring", "odd_keys", "C", "west", "middle", r"g_memory\[0\]|odd"),
     ("fakeram_256x128", "u_ring", "even_keys", "C", "east", "middle", r"g_memory\[1\]|even"),
-    ("fakeram7_128x64", "u_injector", "h", "D", "east", "north", None),
-    ("fakeram_256x128", "u_framer", "template", "D", "west", "middle", None),
+    ("fakeram7_128x64", "u_injector", "h", "D1", "east", "north", None),
+    ("fakeram_256x128", "u_framer", "template", "D2", "west", "middle", None),
 ]
 
 FLOP_SCAN_TWIN = [
@@ -313,6 +314,7 @@ def main():
         tcl.write(f"set ::floorplan(utilization_estimate) {utilization:.4f}\n")
         tcl.write(f"set ::floorplan(core) {{{PIN_MARGIN} {PIN_MARGIN} {PIN_MARGIN + core_width:.3f} {PIN_MARGIN + core_height:.3f}}}\n")
         tcl.write(f"set ::floorplan(halo) {{{MACRO_HALO_X} {MACRO_HALO_Y}}}\n")
+        tcl.write(f"set ::floorplan(bands) {{{' '.join(band for band, _ in BANDS)}}}\n")
         for band, units in BANDS:
             bottom, top = edges[band]
             tcl.write(f"set ::floorplan(band,{band}) {{{bottom + PIN_MARGIN:.3f} {top + PIN_MARGIN:.3f}}}\n")

@@ -24,11 +24,11 @@ lassign $::floorplan(macro,pn) name x y
 set_io_pin_constraint -pin_names [ports_matching {desc_ready desc_valid desc_data*}] \
   -region left:[expr {$band_bottom + 2.0}]-[expr {$y - 2.0}] -group -order
 
-# output stream on the east edge of band D, below the H memory
-lassign $::floorplan(band,D) band_bottom band_top
+# output stream on the east edge beside the frame builder, below the H memory
+lassign $::floorplan(band,D2) band_bottom band_top
 lassign $::floorplan(macro,h) name x y
 set_io_pin_constraint -pin_names [ports_matching {tx_tready tx_tvalid tx_tlast tx_tkeep* tx_tdata*}] \
-  -region right:[expr {$band_bottom + 4.0}]-[expr {$y - 2.0}] -group -order
+  -region right:[expr {$band_bottom + 4.0}]-[expr {min($band_top, $y) - 2.0}] -group -order
 
 # clocks and resets at the middle of the north edge, AHB and irq on either side
 set_io_pin_constraint -pin_names [ports_matching {core_clk core_rst_n fabric_clk fabric_rst_n}] \

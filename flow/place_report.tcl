@@ -54,7 +54,7 @@ source $::env(FLOORPLAN_DATA)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::floorplan(core) core_left core_bottom core_right core_top
-set bands {A B C D}
+set bands $::floorplan(bands)
 foreach band $bands {
   set cell_area($band) 0.0
   foreach unit $::floorplan(units,$band) {

@@ -54,9 +54,18 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - 0.0974 at global placement
      - not run
      - 9,510 with scan
+   * - :doc:`place-05-ghash-region`
+     - RTL, context stand-in
+     - detailed placement
+     - -218.4
+     - -6,487.6
+     - not judged
+     - 0.0961 at global placement
+     - not run
+     - 9,510 with scan
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
 carries none of the block's function, so its slack says nothing about the RTL.
-Places 03 and 04 used the RTL of every unit but the context unit, which was
+Places 03 to 05 used the RTL of every unit but the context unit, which was
 not written yet and had a stand-in of the same ports in the build folder.
