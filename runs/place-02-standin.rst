@@ -61,5 +61,4 @@ its wires.
 The trial global route was a separate session on the placed DEF and is not
 part of the flow. The slack of the stand-in means nothing for the RTL, so the
 target of -43 ps at global placement is still unjudged. Hold, the clock tree,
-routing and IR drop were not run. ``runs/kasai_msg_placed.png`` shows this
-placement (supply wiring hidden).
+routing and IR drop were not run.

@@ -81,5 +81,4 @@ The band guides stay in the flow, because the plan's clock tree and macro
 buses rest on them, and the paths above go to the RTL. The target of -43 ps at
 global placement is missed until then. The context unit is a stand-in here, so
 its own paths (the one-cycle packet-number loop among them) are not judged.
-Hold, the clock tree, routing and IR drop were not run. The picture
-``runs/kasai_msg_placed.png`` shows this placement.
+Hold, the clock tree, routing and IR drop were not run.

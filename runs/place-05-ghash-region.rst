@@ -72,4 +72,5 @@ registered in the RTL: the frame FIFO push (register it in the frame builder),
 the SCI and template read data (register it before the decode), the accumulator
 bit of the GHASH unit (duplicate or pipeline it), and the core reset (a reset
 register per unit or band). The target of -43 ps at global placement is missed
-by 175 ps. The context unit is still a stand-in.
+by 175 ps. The context unit is still a stand-in. Hold, the clock tree, routing
+and IR drop were not run. ``runs/kasai_msg_placed.png`` shows this placement.
