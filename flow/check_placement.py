@@ -313,7 +313,7 @@ class Checker:
         halo_x = round(LEAST_HALO[0] * self.scale)
         halo_y = round(LEAST_HALO[1] * self.scale)
         for master, unit, hint, edge in MACRO_EDGES:
-            found = [n for n, c in macros.items() if c["master"] == master and n.startswith(unit + ".")
+            found = [n for n, c in macros.items() if c["master"] == master and re.match(re.escape(unit) + r"[./]", n)
                      and n not in taken and (hint is None or re.search(hint, n))]
             if len(found) != 1:
                 self.fail(f"{len(found)} macros {master} under {unit}{' named ' + hint if hint else ''}")
