@@ -12,7 +12,7 @@ REGS_LINT_UNITS := ahb_slave cdc_bridge core_regs sync_cell reset_sync clock_gat
 REGS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	--x-initial unique --x-assign unique -j 4
 
-.PHONY: unit-regs lint-regs lint-top regs-crossing regs-wrappers regs-poppy
+.PHONY: unit-regs lint-regs lint-top regs-crossing regs-wrappers regs-top regs-poppy
 
 unit-regs: lint-regs regs-crossing regs-wrappers
 
@@ -55,6 +55,17 @@ regs-wrappers:
 		|| { tail -20 $(REGS_DIR)/wrappers/run.log; exit 1; }
 	grep "BENCH" $(REGS_DIR)/wrappers/run.log
 	grep -q "^BENCH PASS" $(REGS_DIR)/wrappers/run.log && ! grep -q "BENCH FAIL" $(REGS_DIR)/wrappers/run.log
+
+# register access through the whole level, with each reset alone
+regs-top:
+	mkdir -p $(REGS_DIR)/top
+	verilator $(REGS_VERILATOR_FLAGS) --top-module regs_top_tb -Mdir $(REGS_DIR)/top \
+		tests/unit/regs_top_tb.sv $(DESIGN_FILES) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) \
+		> $(REGS_DIR)/top/build.log 2>&1 || (tail -30 $(REGS_DIR)/top/build.log; exit 1)
+	$(REGS_DIR)/top/Vregs_top_tb +verilator+seed+1 +verilator+rand+reset+2 > $(REGS_DIR)/top/run.log 2>&1 \
+		|| { tail -20 $(REGS_DIR)/top/run.log; exit 1; }
+	grep "BENCH" $(REGS_DIR)/top/run.log
+	grep -q "^BENCH PASS" $(REGS_DIR)/top/run.log && ! grep -q "BENCH FAIL" $(REGS_DIR)/top/run.log
 
 # the same benches in the four-state simulator, the crossing also from random register contents
 regs-poppy:
