@@ -60,12 +60,30 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - -218.4
      - -6,487.6
      - not judged
-     - 0.0961 at global placement
+     - 0.0961 at global placement; 14,463 tracks in a trial global route
+     - not run
+     - 9,510 with scan
+   * - :doc:`place-06-edge-channels`
+     - RTL, context stand-in
+     - detailed placement
+     - -656.6
+     - -585,566.9
+     - not judged
+     - 0.1006 at global placement; 12,232 tracks in a trial global route
+     - not run
+     - 9,510 with scan
+   * - :doc:`place-07-expander-band-b`
+     - RTL, context stand-in
+     - detailed placement
+     - -430.2
+     - -31,641.7
+     - not judged
+     - 0.0949 at global placement; 15,082 tracks in a trial global route
      - not run
      - 9,510 with scan
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
 carries none of the block's function, so its slack says nothing about the RTL.
-Places 03 to 05 used the RTL of every unit but the context unit, which was
+Places 03 to 07 used the RTL of every unit but the context unit, which was
 not written yet and had a stand-in of the same ports in the build folder.
