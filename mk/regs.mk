@@ -14,7 +14,7 @@ REGS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 
 .PHONY: unit-regs lint-regs lint-top regs-crossing regs-wrappers regs-top regs-poppy
 
-unit-regs: lint-regs regs-crossing regs-wrappers
+unit-regs: lint-regs regs-crossing regs-wrappers regs-top
 
 # the kit's cell models are read for the clock gate's ICG and kept out of the lint
 $(REGS_DIR)/kit_cells.vlt:
@@ -80,3 +80,5 @@ regs-poppy:
 		done; \
 	done
 	$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/wrappers.f --top regs_wrappers_tb --seed 1
+	printf '%s\n' tests/unit/regs_top_tb.sv $(DESIGN_FILES) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) > $(REGS_DIR)/poppy/top.f
+	$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/top.f --top regs_top_tb --seed 1
