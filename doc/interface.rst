@@ -342,3 +342,7 @@ Where requests meet
      - rejected; ``INSTALL_STATUS`` shows it
    * - W1C of a pending bit and a new event in the same cycle
      - the bit stays set
+   * - counter write and a counted event in the same cycle
+     - the written value is taken and that cycle's event is not counted
+   * - AHB access while the core is in reset
+     - waits up to eight ``fabric_clk`` cycles for the core, then ends with ERROR

@@ -348,10 +348,25 @@ An access that the fabric reset cuts is still completed by the core, so a cut
 write may or may not take effect. The first access after either reset is
 served normally.
 
-The minimum length covers, for the core reset, the fabric side seeing the
-reset and ending the cut access, and for the fabric reset, the longest core
-access and its acknowledge, so that the handshake is idle on both sides after
-either reset.
+Each domain leaves reset at the fourth edge of its clock after its pin
+rises, when the last synchronizer stage releases. ``desc_ready`` can rise from
+the fourth ``core_clk`` edge on. The AHB master must start its first transfer
+after a fabric reset at the fourth ``fabric_clk`` edge after ``fabric_rst_n``
+rises or later, because the slave ignores an address phase while it is still
+in reset. An access that finds the core in reset waits eight ``fabric_clk``
+cycles (20 ns) for the core to come out of reset before it ends with ERROR, so
+an access that arrives in the last 20 ns of a core reset is served after the
+reset ends. An access whose acknowledge is cut by a core reset within about one
+``fabric_clk`` cycle can end with ERROR although the core executed it.
+
+The minimum lengths hold with margin. The core reset must last about 11 ns,
+for the fabric side to see it, end the cut access and drop its request before
+the core leaves reset (the ERROR response is complete by about 13.4 ns). The
+fabric reset must outlast the longest core access and its acknowledge,
+``5.97 + 0.853 W`` ns where ``W`` is the slowest unit's answer in core cycles,
+about 14.5 ns with the template memory's bound of ten cycles. An access without
+a reset takes at most ``6 Tf + (6 + W) Tc``, about 29 ns. After either reset
+the handshake is idle on both sides.
 
 Modes and test
 --------------
