@@ -230,7 +230,8 @@ class KasaiModel:
     def install(self, stream, an):
         """An INSTALL command. Returns whether it was accepted."""
         if self.pending_install is not None:
-            raise ModelError("install command while another install is busy")
+            self.install_status = InstallStatus(stream=stream, an=an, busy=True, rejected=True)
+            return False
         entry = self.streams[stream]
         next_an = (entry.current_an + 1) % ASSOCIATIONS
         self.install_status = InstallStatus(stream=stream, an=an)
@@ -257,7 +258,7 @@ class KasaiModel:
         if an == (entry.current_an + 1) % ASSOCIATIONS:
             entry.next_ready = True
         self.install_status.busy = False
-        self.install_status.done = True
+        self.install_status.done = not self.install_status.rejected
 
     # descriptors
 

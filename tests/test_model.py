@@ -355,10 +355,11 @@ def test_install_acceptance_clears_and_completion_sets_next_ready():
     assert model.install(0, 1)
     assert model.read(km.INSTALL_STATUS) & 1
     assert stream_state(model, 0) == (0, False)
-    with pytest.raises(km.ModelError):
-        model.install(0, 1)
+    assert not model.install(3, 2)
+    assert model.read(km.INSTALL_STATUS) == 0x3 | 3 << 4 | 2 << 8
     model.complete_install()
     assert stream_state(model, 0) == (0, True)
+    assert model.read(km.INSTALL_STATUS) == 0x2 | 3 << 4 | 2 << 8
 
 
 def test_install_same_parity_as_next_on_disabled_stream_clears():
