@@ -51,6 +51,25 @@ module frame_builder
   localparam int BLOCK_BITS = 150;
   localparam int ALIGN_BITS = 148;
 
+  // frame record from the injector
+  // the record is registered on arrival without an enable because the injector is two bands north,
+  // so the wire gets a cycle of its own; the injector's credit still covers the entry
+  logic                  record_push;
+  logic [FRAME_BITS-1:0] record;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_push <= 1'b0;
+    end else begin
+      record_push <= fi_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record <= {fi_frame.stream, fi_frame.an, fi_frame.pn[31:0], fi_frame.length, fi_frame.seed,
+               fi_frame.prbs, fi_frame.header_length};
+  end
+
   // frame queue: the fields that this unit reads
   logic                  frame_valid;
   logic [FRAME_BITS-1:0] frame_head;
@@ -67,9 +86,8 @@ module frame_builder
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(fi_push),
-    .push_data({fi_frame.stream, fi_frame.an, fi_frame.pn[31:0], fi_frame.length, fi_frame.seed,
-                fi_frame.prbs, fi_frame.header_length}),
+    .push(record_push),
+    .push_data(record),
     .pop(frame_take),
     .head_valid(frame_valid),
     .head_data(frame_head),
