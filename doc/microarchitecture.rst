@@ -101,10 +101,11 @@ expander reports the job done, ``next_ready`` is set if ``an`` equals
 ``current_an + 1`` at that time. Software writing a new ``current_an`` (allowed
 only while the stream is disabled) clears ``next_ready``.
 
-In-use counts. One count for each ``(stream, an[0])``, 32 in all. A frame is
-counted from the cycle in which it enters C0 with its AN chosen until its J0
-block leaves the ring (``j0_exit_valid``). A dropped descriptor is uncounted in
-C1.
+In-use counts. One count for each ``(stream, an[0])``, 32 in all, five bits
+each. A frame is counted from C1, when it is pushed into the frame queue,
+until its J0 block leaves the ring (``j0_exit_valid``). Counting from C1 keeps
+the late AN choice of the one-cycle loop off the counter index, and is safe
+because an install passes C0 and C1 behind every earlier descriptor.
 
 Cipher group (``block_injector``, ``cipher_ring``, ``aes_round``, ``key_expander``)
 --------------------------------------------------------------------------------

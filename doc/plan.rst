@@ -41,8 +41,9 @@ is set.
 A descriptor is consumed and dropped, and no PN is used, when its stream is
 disabled or its length is below 14, below the stream's header length or above
 9,600 bytes. It is counted in ``DROP_INVALID``. A descriptor that finds its
-association exhausted is dropped and counted in ``DROP_EXHAUSTED``. It still
-switches the stream when the next association is ready.
+association exhausted is dropped and counted in ``DROP_EXHAUSTED``. It counts
+as past the threshold: it switches the stream when the next association is
+ready, and sets the next-missing bit when it is not.
 
 Back-to-back descriptors of one stream are legal. The context unit accepts a
 descriptor in every cycle, so the PN update and the switchover of one
@@ -65,14 +66,17 @@ The rules for next-ready are these:
 * When the install is done, next-ready is set only if its AN equals the
   current AN + 1 at that time. Installing the current AN of a disabled stream
   therefore never marks the next association ready.
-* Software writing a new current AN (allowed only while the stream is
-  disabled) clears next-ready.
+* Software writing a current AN that differs from the present one (allowed
+  only while the stream is disabled) clears next-ready. A ``CTRL`` write that
+  leaves the AN as it is keeps next-ready.
 * Only hardware sets next-ready.
 
 An accepted install waits until no frame of its stream that uses round-key
-storage ``AN[0]`` is in flight. A frame counts as in flight from the cycle in
-which it enters C0 until its J0 block has left the cipher ring, since the J0
-block is injected after all of the frame's keystream blocks. A frame whose
+storage ``AN[0]`` is in flight. A frame is counted from C1, where it is pushed
+into the frame queue, until its J0 block has left the cipher ring, since the J0
+block is injected after all of the frame's keystream blocks. Counting from C1
+rather than C0 is safe because the install itself passes C0 and C1 in order
+behind every descriptor that was accepted before it. A frame whose
 blocks are held in the injector by a full keystream FIFO is therefore still
 counted. The install then writes the key word, expands and writes round keys
 1 to 10, injects the H block, and writes H into the H memory. Next-ready is
@@ -80,6 +84,20 @@ set after the second half of H is written.
 
 One install runs at a time. A command written while ``INSTALL_STATUS.busy``
 is set is rejected.
+
+Software rules
+~~~~~~~~~~~~~~
+
+The hardware cannot enforce these, and software must keep them:
+
+* Write an association's packet number before its ``INSTALL``.
+* Enable a stream only when its current AN holds a complete key, its packet
+  number is written, and no install of that stream is busy.
+* Answer a rekey event (write the PN of the old AN, then ``INSTALL`` the
+  current AN + 1) only while ``STATE`` shows next-ready clear and
+  ``INSTALL_STATUS`` is not busy. Otherwise the stream can switch between the
+  read of ``STATE`` and the PN write, and the write then lands on the current
+  association.
 
 Packet-number and threshold access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +236,8 @@ beat as follows.
    * - 1 to 2
      - C0 and C1
    * - 3 to 5
-     - frame queue, key and H reads, IV and J0, whitening with round key 0
+     - frame queue push (registered after C1), key and H reads, IV and J0,
+       whitening with round key 0
    * - 6 to 25
      - ten rounds in the ring
    * - 26 to 31

@@ -292,6 +292,8 @@ class KasaiModel:
             self.drop_exhausted = (self.drop_exhausted + 1) & MASK32
             if entry.next_ready:
                 self.switch(stream)
+            else:
+                self.next_missing |= 1 << stream
             return None
 
         self.pn_memory[(stream, an)] = (pn + 1) & MASK64

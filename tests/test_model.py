@@ -296,6 +296,7 @@ def test_exhausted_without_next_stays():
     assert send(model, 8) is None
     assert stream_state(model, 8) == (0, False)
     assert model.read(km.REKEY_PENDING) == 0
+    assert model.read(km.NEXT_MISSING) == 1 << 8
 
 
 @pytest.mark.parametrize("stream, length", [(9, 60), (5, 13), (5, 39), (5, 9601), (5, 16383)])
