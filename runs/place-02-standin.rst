@@ -19,7 +19,8 @@ The real ``reset_sync`` samples the pin in the same way, so the real netlist
 will stop there too. The constraints need an input delay on ``core_rst_n`` and
 ``fabric_rst_n`` (its own clock, 0 ps) for the bound to apply. This run used a
 build-folder copy of the functional constraints with those two lines added,
-and the flow then went through.
+and the flow then went through. The functional constraints have since gained
+the same two input delays.
 
 .. code-block:: text
 

@@ -64,6 +64,9 @@ across the whole strip, in one cycle.
      - 0.0974
      - 0.0961
 
+A later rerun with the committed functional constraints, which now carry the
+input delays of the reset pins, gave the same figures to the picosecond.
+
 The split stays, because it follows the plan and lowers the total, although
 the GHASH and frame FIFO paths grew. One run of each arrangement was made, so
 the difference in single paths is partly the placer's own spread. Each
