@@ -26,4 +26,4 @@ EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_DIR)/$(DESIGN_TOP).v)
 
 early:
 	test -f $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT) $(if $(EARLY_OUT),--out $(EARLY_OUT))
