@@ -15,7 +15,7 @@ EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 .SECONDEXPANSION:
 
 # synthesis
-$(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(DESIGN_FILES)
+$(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(@D)/parameters.txt $$(DESIGN_FILES)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
