@@ -11,6 +11,14 @@ DESIGN_MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(ope
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 
+# rewritten only when a parameter changes, so that a new ROUND_UNITS rebuilds the netlist
+$(SYNTH_DIR)/parameters.txt: FORCE
+	mkdir -p $(@D)
+	echo "ROUND_UNITS=$(ROUND_UNITS)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 $(SYNTH_DIR)/$(DESIGN_TOP).sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	cp $< $@
