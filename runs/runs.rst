@@ -81,9 +81,18 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - 0.0949 at global placement; 15,082 tracks in a trial global route
      - not run
      - 9,510 with scan
+   * - :doc:`place-08-band-a-density`
+     - RTL, context stand-in
+     - detailed placement
+     - -519.0
+     - -5,526.9
+     - not judged
+     - 0.0974 at global placement; 11,387 tracks in a trial global route
+     - not run
+     - 9,510 with scan
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
 carries none of the block's function, so its slack says nothing about the RTL.
-Places 03 to 07 used the RTL of every unit but the context unit, which was
+Places 03 to 08 used the RTL of every unit but the context unit, which was
 not written yet and had a stand-in of the same ports in the build folder.
