@@ -1,28 +1,35 @@
 // operands are in polynomial order: bit i is the coefficient of x^i
+// the operand, the accumulator and the product are carried unreduced in 159 bits, so the reduction of
+// one step is done from registers at the start of the next step, beside the digit's fanout, and never
+// at the end of the XOR tree
 module gf128_digit_multiplier (
-  input  logic [127:0] operand,
+  input  logic [158:0] operand,
   input  logic [31:0]  digit,
-  input  logic [127:0] accumulator,
+  input  logic [158:0] accumulator,
   input  logic         first_digit,
-  output logic [127:0] product
+  output logic [158:0] product
 );
 
-  logic [159:0] wide;
-  logic [31:0]  overflow;
+  // x^128 = x^7 + x^2 + x + 1
+  function automatic logic [38:0] fold(input logic [31:0] high);
+    return {7'b0, high} ^ {6'b0, high, 1'b0} ^ {5'b0, high, 2'b0} ^ {high, 7'b0};
+  endfunction
+
+  logic [127:0] multiplicand;
+  logic [127:0] shifted;
 
   always_comb begin
-    wide = first_digit ? '0 : {accumulator, 32'b0};
-    for (int k = 0; k < 32; k++) begin
-      wide[k +: 128] = wide[k +: 128] ^ (operand & {128{digit[k]}});
-    end
+    multiplicand = operand[127:0] ^ {89'b0, fold({1'b0, operand[158:128]})};
 
-    // x^128 = x^7 + x^2 + x + 1, and the overflow is short enough for one pass
-    overflow = wide[159:128];
-    product = wide[127:0]
-            ^ {96'b0, overflow}
-            ^ {95'b0, overflow, 1'b0}
-            ^ {94'b0, overflow, 2'b0}
-            ^ {89'b0, overflow, 7'b0};
+    // accumulator times x^32
+    shifted = {accumulator[95:0], 32'b0}
+            ^ {89'b0, fold(accumulator[127:96])}
+            ^ {57'b0, fold({1'b0, accumulator[158:128]}), 32'b0};
+
+    product = first_digit ? '0 : {31'b0, shifted};
+    for (int k = 0; k < 32; k++) begin
+      product[k +: 128] = product[k +: 128] ^ (multiplicand & {128{digit[k]}});
+    end
   end
 
 endmodule

@@ -67,13 +67,13 @@ module ghash_unit (
   logic [1:0]   step;
   logic         frame_start;
   logic         block_last;
-  logic [127:0] operand;
-  logic [127:0] accumulator;
+  logic [158:0] operand;
+  logic [158:0] accumulator;
   logic [31:0]  digit;
-  logic [127:0] product;
+  logic [158:0] product;
   logic         last_step;
   logic         accept;
-  logic [127:0] chain;
+  logic [158:0] chain;
   logic [127:0] h_head_reflected;
   logic         h_clk;
   logic [127:0] h_register;
@@ -87,6 +87,7 @@ module ghash_unit (
   );
 
   // tag register
+  // the tag is reduced as it is loaded, because the ICV path into the frame builder has no room for it
   logic         tag_valid;
   logic [127:0] tag;
 
@@ -148,7 +149,7 @@ module ghash_unit (
   // datapath
   always_ff @(posedge clk) begin
     if (accept) begin
-      operand <= chain ^ reflect(gh_block);
+      operand <= chain ^ {31'b0, reflect(gh_block)};
       block_last <= gh_last;
       digit <= frame_start ? h_head_reflected[96 +: 32] : h_register[96 +: 32];
     end else if (busy) begin
@@ -162,7 +163,11 @@ module ghash_unit (
       accumulator <= product;
     end
     if (last_step && block_last) begin
-      tag <= product;
+      tag <= product[127:0]
+           ^ {97'b0, product[158:128]}
+           ^ {96'b0, product[158:128], 1'b0}
+           ^ {95'b0, product[158:128], 2'b0}
+           ^ {90'b0, product[158:128], 7'b0};
     end
   end
 
