@@ -16,6 +16,7 @@ EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 
 # synthesis
 $(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(@D)/parameters.txt $$(DESIGN_FILES)
+	case "$*" in */*) echo "$@ lies below the synthesis folder $(SYNTH_DIR); set SYNTH_DIR to its folder"; exit 1;; esac
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
@@ -33,7 +34,7 @@ EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBU
 eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -G ROUND_UNITS=$(ROUND_UNITS) \
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(if $(ROUND_UNITS),-G ROUND_UNITS=$(ROUND_UNITS)) \
 		--remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(DESIGN_FILES) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
 	$(PYTHON) tools/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
