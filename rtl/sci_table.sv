@@ -33,7 +33,13 @@ module sci_table (
     assign entry_data[stream] = entry_q;
   end
 
-  assign register_read_data = entry_data[register_read_stream];
+  // register read
+  // the entry is registered here, a cycle before the decode takes it, because the decode sits at the
+  // far end of the block
+  always_ff @(posedge clk) begin
+    register_read_data <= entry_data[register_read_stream];
+  end
+
   assign frame_read_data = entry_data[frame_read_stream];
 
 endmodule

@@ -544,11 +544,20 @@ module framer_frames_tb;
         break;
       end
     end
-    sci_read_stream = 4'd3;
-    @(negedge clk);
-    if (sci_read_data !== stream_sci[3]) begin
-      $error("SCI read back %h", sci_read_data);
-      errors++;
+    // the SCI read is registered: the entry of the stream presented in one cycle shows in the next
+    for (int s = 0; s < 4; s++) begin
+      @(negedge clk);
+      sci_read_stream = 4'(s);
+      #1;
+      if (s != 0 && sci_read_data !== stream_sci[s - 1]) begin
+        $error("SCI read of stream %0d changed in the cycle it was presented: %h", s, sci_read_data);
+        errors++;
+      end
+      @(negedge clk);
+      if (sci_read_data !== stream_sci[s]) begin
+        $error("SCI read back of stream %0d: %h", s, sci_read_data);
+        errors++;
+      end
     end
 
     // isolated frames into an idle block, the sink at one beat every six cycles behind the slice
