@@ -271,7 +271,7 @@ domain and drives the request ports below. Every request is a one-cycle
      - events for the pending bits and counters
    * - ``sci_write_valid``, ``sci_write_stream``, ``sci_write_data[63:0]``, ``sci_read_stream``, ``sci_read_data[63:0]``
      - frame builder
-     - the SCI table
+     - the SCI table; ``sci_read_data`` holds the entry of the stream presented two cycles before, because both the select and the word are registered in the frame builder
    * - ``template_access_valid``, ``template_access_write``, ``template_access_address[7:0]``, ``template_access_wdata[127:0]``, ``template_access_done``, ``template_access_rdata[127:0]``
      - frame builder
      - a template line read or write; it waits for a cycle in which the frame builder does not read
