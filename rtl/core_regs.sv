@@ -66,8 +66,9 @@ module core_regs (
   localparam int CONTROL_PRBS = 1;
   localparam int CONTROL_NEXT_READY = 4;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_FETCH,
     STATE_EXECUTE,
     STATE_WAIT,
     STATE_DONE
@@ -100,6 +101,16 @@ module core_regs (
   logic [31:0] local_read;
   logic        request_done;
   logic [31:0] request_read;
+  logic        remote_load;
+
+  // copies of the context unit's and the frame builder's state
+  logic        remote_enable;
+  logic        remote_prbs;
+  logic        remote_next_ready;
+  logic [7:0]  remote_header_length;
+  logic [1:0]  remote_an;
+  logic [31:0] remote_threshold;
+  logic [31:0] remote_sci;
 
   // software registers
   logic [15:0]  rekey_pending;
@@ -152,7 +163,7 @@ module core_regs (
     end
   end
 
-  // access sequence: decode, execute, wait for a unit, done
+  // access sequence: decode, fetch, execute, wait for a unit, done
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
@@ -161,9 +172,12 @@ module core_regs (
       case (state)
         STATE_IDLE: begin
           if (access_valid) begin
-            state <= STATE_EXECUTE;
+            state <= stream_space ? STATE_FETCH : STATE_EXECUTE;
             operation <= decoded;
           end
+        end
+        STATE_FETCH: begin
+          state <= STATE_EXECUTE;
         end
         STATE_EXECUTE: begin
           case (operation)
@@ -242,13 +256,30 @@ module core_regs (
   assign table_read_stream = stream;
   assign sci_read_stream = stream;
 
+  // Both units answer from the far end of the block, so their words are copied here in the FETCH cycle,
+  // two cycles after the address settled, and the decode reads only the copies. The frame builder
+  // registers its SCI word a cycle after the select, which this timing covers as well.
+  assign remote_load = (state == STATE_FETCH);
+
+  always_ff @(posedge clk) begin
+    if (remote_load) begin
+      remote_enable <= table_read_control[CONTROL_ENABLE];
+      remote_prbs <= table_read_control[CONTROL_PRBS];
+      remote_next_ready <= table_read_control[CONTROL_NEXT_READY];
+      remote_header_length <= table_read_control[15:8];
+      remote_an <= table_read_control[17:16];
+      remote_threshold <= stream_offset[2] ? table_read_threshold[63:32] : table_read_threshold[31:0];
+      remote_sci <= stream_offset[2] ? sci_read_data[63:32] : sci_read_data[31:0];
+    end
+  end
+
   // the AN is written only into a disabled stream that stays disabled
   always_comb begin
     table_write_data = {46'd0, access_wdata[17:8], 6'd0, access_wdata[CONTROL_PRBS], access_wdata[CONTROL_ENABLE]};
     if (operation == OPERATION_THRESHOLD) begin
       table_write_data = {access_wdata, low_hold};
-    end else if (table_read_control[CONTROL_ENABLE] || access_wdata[CONTROL_ENABLE]) begin
-      table_write_data[17:16] = table_read_control[17:16];
+    end else if (remote_enable || access_wdata[CONTROL_ENABLE]) begin
+      table_write_data[17:16] = remote_an;
     end
   end
 
@@ -276,12 +307,10 @@ module core_regs (
       endcase
     end else if (stream_space) begin
       case (stream_offset)
-        6'h00: local_read = {14'd0, table_read_control[17:16], table_read_control[15:8], 6'd0, table_read_control[CONTROL_PRBS], table_read_control[CONTROL_ENABLE]};
-        6'h04: local_read = {27'd0, table_read_control[CONTROL_NEXT_READY], 2'd0, table_read_control[17:16]};
-        6'h08: local_read = table_read_threshold[31:0];
-        6'h0C: local_read = table_read_threshold[63:32];
-        6'h10: local_read = sci_read_data[31:0];
-        6'h14: local_read = sci_read_data[63:32];
+        6'h00: local_read = {14'd0, remote_an, remote_header_length, 6'd0, remote_prbs, remote_enable};
+        6'h04: local_read = {27'd0, remote_next_ready, 2'd0, remote_an};
+        6'h08, 6'h0C: local_read = remote_threshold;
+        6'h10, 6'h14: local_read = remote_sci;
         6'h24, 6'h2C, 6'h34, 6'h3C: local_read = pn_capture;
         default: local_read = 32'd0;
       endcase
@@ -411,5 +440,18 @@ module core_regs (
       install_done <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // the copies may be timed over two cycles only while the select holds still before the load
+  logic [3:0] stream_before;
+
+  always_ff @(posedge clk) begin
+    stream_before <= stream;
+    if (!rst && remote_load) begin
+      assert (stream == stream_before)
+        else $error("core_regs: stream select changed in the cycle before the remote copy");
+    end
+  end
+`endif
 
 endmodule

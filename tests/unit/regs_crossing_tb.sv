@@ -242,10 +242,28 @@ module regs_crossing_tb;
   logic        next_ready_set = 0;
   logic [3:0]  next_ready_stream = 0;
 
-  assign table_read_control = {14'd0, table_an[table_read_stream], table_header_length[table_read_stream],
-                               3'd0, table_next_ready[table_read_stream], 2'd0,
-                               table_prbs[table_read_stream], table_enable[table_read_stream]};
-  assign table_read_threshold = table_threshold[table_read_stream];
+  // the table's read word is only good from the cycle after its select settles, so the stand-in
+  // drives noise in the cycle in which the select changes
+  logic [3:0] table_select_before;
+  logic       table_select_moved;
+
+  always @(posedge core_clk) begin
+    table_select_before <= table_read_stream;
+  end
+
+  assign table_select_moved = (table_read_stream != table_select_before);
+
+  always_comb begin
+    if (table_select_moved) begin
+      table_read_control = {$urandom};
+      table_read_threshold = {$urandom, $urandom};
+    end else begin
+      table_read_control = {14'd0, table_an[table_read_stream], table_header_length[table_read_stream],
+                            3'd0, table_next_ready[table_read_stream], 2'd0,
+                            table_prbs[table_read_stream], table_enable[table_read_stream]};
+      table_read_threshold = table_threshold[table_read_stream];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -274,10 +292,12 @@ module regs_crossing_tb;
     end
   end
 
-  // stand-in for the SCI table, which no reset clears
+  // stand-in for the SCI table, which no reset clears and whose read word is registered a cycle after the select
   logic [63:0] sci_table [16];
 
-  assign sci_read_data = sci_table[sci_read_stream];
+  always @(posedge core_clk) begin
+    sci_read_data <= sci_table[sci_read_stream];
+  end
 
   always @(posedge core_clk) begin
     if (sci_write_valid) begin
@@ -680,6 +700,46 @@ module regs_crossing_tb;
     check_register("unmapped template space", 16'h9000, 32'h0);
   endtask
 
+  // stream words read right after an access to another stream, so that every read moves the select
+  task automatic test_remote_reads();
+    logic [31:0] control [16];
+    logic [63:0] threshold [16];
+    logic [63:0] sci [16];
+    int          order [16];
+
+    // from a cleared stream table, so that every AN write lands
+    reset_both();
+    for (int s = 0; s < 16; s++) begin
+      control[s] = {14'd0, 2'(s + 1), 8'(20 + 7 * s), 6'd0, 1'(s % 3 == 0), 1'b0};
+      threshold[s] = {32'h7100_0000 + 32'(s), 32'h0C00_0000 + 32'(s)};
+      sci[s] = {32'h5C10_0000 + 32'(s), 32'h0000_A500 + 32'(s)};
+      write_register(stream_address(s, 'h00), control[s]);
+      write_register(stream_address(s, 'h08), threshold[s][31:0]);
+      write_register(stream_address(s, 'h0C), threshold[s][63:32]);
+      write_register(stream_address(s, 'h10), sci[s][31:0]);
+      write_register(stream_address(s, 'h14), sci[s][63:32]);
+      order[s] = (7 * s + 3) % 16;
+    end
+
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int index = 0; index < 16; index++) begin
+        int s;
+        int other;
+        s = order[index];
+        other = (s + 1 + pass) % 16;
+        case (pass)
+          0: check_register("CTRL after another stream", stream_address(s, 'h00), control[s]);
+          1: check_register("STATE after another stream", stream_address(s, 'h04), {27'd0, 1'b0, 2'd0, control[s][17:16]});
+          2: check_register("THRESHOLD_LO after another stream", stream_address(s, 'h08), threshold[s][31:0]);
+          3: check_register("THRESHOLD_HI after another stream", stream_address(s, 'h0C), threshold[s][63:32]);
+          4: check_register("SCI_LO after another stream", stream_address(s, 'h10), sci[s][31:0]);
+          default: check_register("SCI_HI after another stream", stream_address(s, 'h14), sci[s][63:32]);
+        endcase
+        check_register("SCI_HI of a neighbour", stream_address(other, 'h14), sci[other][63:32]);
+      end
+    end
+  endtask
+
   // back-to-back reads of two registers, the clocks' phase drifting between them
   task automatic test_back_to_back();
     write_register(ADDR_REKEY_ENABLE, 32'h0000_A1A1);
@@ -879,6 +939,7 @@ module regs_crossing_tb;
     reset_both();
 
     if (test_name == "all" || test_name == "registers") test_registers();
+    if (test_name == "all" || test_name == "remote_reads") test_remote_reads();
     if (test_name == "all" || test_name == "back_to_back") test_back_to_back();
     if (test_name == "all" || test_name == "errors") test_errors();
     if (test_name == "all" || test_name == "core_reset") test_core_reset_cut();
