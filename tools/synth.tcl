@@ -17,12 +17,25 @@ foreach macro $env(SYNTH_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
+# floorplan
+# with a floorplan of an earlier layout, wires are estimated from the die, the macros and the pins, and the bands draw their units
+if {[info exists env(SYNTH_FLOORPLAN)] && $env(SYNTH_FLOORPLAN) ne ""} {
+  set lef_dir $env(ASAP7_LEF_DIR)
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  read_lef [glob $lef_dir/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
+  foreach macro $env(SYNTH_MACROS) {
+    read_lef $lef_dir/$macro.lef
+  }
+  read_def $env(SYNTH_FLOORPLAN)
+}
+
 # cells
 # the platform bars the xp and x1p sizes to ease routing, and the layout's repair keeps to the same set
 # flops map to DFFHQN, whose scan twin SDFH is swapped in after the floorplan; DFFHQx4 and the other flops have no such twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
 # registers
+set_reset_inputs {core_rst_n fabric_rst_n}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

@@ -8,6 +8,7 @@ SYNTH_THREADS ?= 8
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S ?= 3600
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
@@ -15,11 +16,12 @@ EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 .SECONDEXPANSION:
 
 # synthesis
-$(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(@D)/parameters.txt $$(DESIGN_FILES)
+$(SYNTH_DIR)/%.v: tools/synth.tcl constraints/func.sdc design.json $$(@D)/parameters.txt $$(SYNTH_FLOORPLAN) $$(DESIGN_FILES)
 	case "$*" in */*) echo "$@ lies below the synthesis folder $(SYNTH_DIR); set SYNTH_DIR to its folder"; exit 1;; esac
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
-	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
+	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) ASAP7_LEF_DIR=$(ASAP7_LEF_DIR) \
+	SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) \
 	SYNTH_MACROS="$(DESIGN_MACROS)" SYNTH_PARAMETERS="ROUND_UNITS=$(ROUND_UNITS)" \
 	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
