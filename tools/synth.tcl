@@ -54,7 +54,7 @@ read_rtl -top $top {*}$options {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # build
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # reports
 report_results > $out_dir/results.rpt
