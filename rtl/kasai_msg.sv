@@ -56,6 +56,34 @@ module kasai_msg
     .rst(core_rst)
   );
 
+  // core reset, one register a unit
+  // Each unit takes its reset from a register of its own, so that no net spans the strip in one cycle.
+  // The registers carry their unit's instance name, by which the floorplan finds the unit's band, and
+  // every one is a single stage, so all units enter and leave reset in the same cycle.
+  logic u_desc_slice_reset_q;
+  logic u_context_reset_q;
+  logic u_injector_reset_q;
+  logic u_ring_reset_q;
+  logic u_expander_reset_q;
+  logic u_framer_reset_q;
+  logic u_ghash_reset_q;
+  logic u_tx_slice_reset_q;
+  logic u_cdc_reset_q;
+  logic u_regs_reset_q;
+
+  always_ff @(posedge core_clk) begin
+    u_desc_slice_reset_q <= core_rst;
+    u_context_reset_q <= core_rst;
+    u_injector_reset_q <= core_rst;
+    u_ring_reset_q <= core_rst;
+    u_expander_reset_q <= core_rst;
+    u_framer_reset_q <= core_rst;
+    u_ghash_reset_q <= core_rst;
+    u_tx_slice_reset_q <= core_rst;
+    u_cdc_reset_q <= core_rst;
+    u_regs_reset_q <= core_rst;
+  end
+
   reset_sync u_fabric_reset (
     .clk(fabric_clk),
     .rst_n_async(fabric_rst_n),
@@ -71,7 +99,7 @@ module kasai_msg
     .WIDTH(64)
   ) u_desc_slice (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_desc_slice_reset_q),
     .in_valid(desc_valid),
     .in_ready(desc_ready),
     .in_data(desc_data),
@@ -208,7 +236,7 @@ module kasai_msg
   // context unit
   sa_context u_context (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_context_reset_q),
     .scan_en(scan_en),
     .desc_valid(context_desc_valid),
     .desc_ready(context_desc_ready),
@@ -261,7 +289,7 @@ module kasai_msg
     .ROUND_UNITS(ROUND_UNITS)
   ) u_injector (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_injector_reset_q),
     .scan_en(scan_en),
     .fq_push(fq_push),
     .fq_frame(fq_frame),
@@ -310,7 +338,7 @@ module kasai_msg
     .ROUND_UNITS(ROUND_UNITS)
   ) u_ring (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_ring_reset_q),
     .scan_en(scan_en),
     .slot_free_next(slot_free_next),
     .inject_next(inject_next),
@@ -351,7 +379,7 @@ module kasai_msg
 
   key_expander u_expander (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_expander_reset_q),
     .install_go_valid(install_go_valid),
     .install_go_ready(install_go_ready),
     .install_go_stream(install_go_stream),
@@ -391,7 +419,7 @@ module kasai_msg
 
   frame_builder u_framer (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_framer_reset_q),
     .scan_en(scan_en),
     .fi_push(fi_push),
     .fi_frame(fi_frame),
@@ -428,7 +456,7 @@ module kasai_msg
 
   ghash_unit u_ghash (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_ghash_reset_q),
     .scan_en(scan_en),
     .hq_push(hq_push),
     .hq_h(hq_h),
@@ -451,7 +479,7 @@ module kasai_msg
     .WIDTH(TX_WIDTH)
   ) u_tx_slice (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_tx_slice_reset_q),
     .in_valid(tx_valid),
     .in_ready(tx_ready),
     .in_data({framer_tlast, framer_tkeep, framer_tdata}),
@@ -510,7 +538,7 @@ module kasai_msg
     .fabric_clk(fabric_clk),
     .fabric_rst(fabric_rst),
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(u_cdc_reset_q),
     .fabric_access_valid(fabric_access_valid),
     .fabric_access_write(fabric_access_write),
     .fabric_access_address(fabric_access_address),
@@ -531,7 +559,7 @@ module kasai_msg
 
   core_regs u_regs (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(u_regs_reset_q),
     .access_valid(core_access_valid),
     .access_write(core_access_write),
     .access_address(core_access_address),

@@ -113,17 +113,52 @@ module regs_top_tb;
     else if (data !== expected) fail($sformatf("%s (0x%04h) read 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
-  // ports while each reset is held, from the fourth edge after the pin falls
+  // The core units follow the pin through three synchronizer stages and their own reset register,
+  // so their ports change at the fifth core_clk edge after the pin moves.
+  localparam int CORE_RESET_EDGES = 5;
+
+  // ports while each reset is held, from the edge at which the units react
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   int fabric_reset_edges = 0;
+  int desc_ready_rise_edge = 0;
 
   always @(posedge core_clk) begin
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges > 4) begin
+    if (core_reset_edges > CORE_RESET_EDGES) begin
       if (desc_ready !== 1'b0) fail("desc_ready high in the core reset");
       if (tx_tvalid !== 1'b0) fail("tx_tvalid high in the core reset");
     end
     if (scan_out !== 8'd0) fail("scan_out not tied low");
+  end
+
+  // desc_ready may rise only from the fifth edge after the core reset pin rises; the value seen
+  // at edge n is the one set by edge n - 1
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+      desc_ready_rise_edge = 0;
+    end else begin
+      core_release_edges++;
+      if (desc_ready === 1'b1 && desc_ready_rise_edge == 0) begin
+        desc_ready_rise_edge = core_release_edges - 1;
+        if (desc_ready_rise_edge < CORE_RESET_EDGES) begin
+          fail($sformatf("desc_ready rose at edge %0d after the core reset pin", desc_ready_rise_edge));
+        end
+      end
+    end
+  end
+
+  // every unit's reset register holds the same value in every cycle after its first load
+  int core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_edges > 1 && {dut.u_desc_slice_reset_q, dut.u_context_reset_q, dut.u_injector_reset_q, dut.u_ring_reset_q,
+         dut.u_expander_reset_q, dut.u_framer_reset_q, dut.u_ghash_reset_q, dut.u_tx_slice_reset_q,
+         dut.u_cdc_reset_q} !== {9{dut.u_regs_reset_q}}) begin
+      fail("unit reset registers differ");
+    end
   end
 
   always @(posedge fabric_clk) begin
@@ -142,6 +177,11 @@ module regs_top_tb;
     fabric_rst_n = 1;
     repeat (8) @(posedge fabric_clk);
     #(DRIVE_NS);
+    if (desc_ready_rise_edge != CORE_RESET_EDGES) begin
+      fail($sformatf("desc_ready rose at edge %0d after the core reset pin, expected %0d", desc_ready_rise_edge,
+                     CORE_RESET_EDGES));
+    end
+    $display("desc_ready rose at core_clk edge %0d after the core reset pin", desc_ready_rise_edge);
 
     // fabric-side and core-side registers through the top
     check_register("ID", 16'h0000, 32'h4B4D5347);
