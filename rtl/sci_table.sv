@@ -34,10 +34,16 @@ module sci_table (
   end
 
   // register read
-  // the entry is registered here, a cycle before the decode takes it, because the decode sits at the
-  // far end of the block
+  // both the select and the entry are registered here, because the decode sits at the far end of
+  // the block; the word is ready two cycles after the select
+  logic [3:0] read_stream_q;
+
   always_ff @(posedge clk) begin
-    register_read_data <= entry_data[register_read_stream];
+    read_stream_q <= register_read_stream;
+  end
+
+  always_ff @(posedge clk) begin
+    register_read_data <= entry_data[read_stream_q];
   end
 
   assign frame_read_data = entry_data[frame_read_stream];

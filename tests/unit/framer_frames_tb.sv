@@ -544,13 +544,18 @@ module framer_frames_tb;
         break;
       end
     end
-    // the SCI read is registered: the entry of the stream presented in one cycle shows in the next
+    // the SCI read takes two cycles: select and entry are both registered
     for (int s = 0; s < 4; s++) begin
       @(negedge clk);
       sci_read_stream = 4'(s);
       #1;
       if (s != 0 && sci_read_data !== stream_sci[s - 1]) begin
         $error("SCI read of stream %0d changed in the cycle it was presented: %h", s, sci_read_data);
+        errors++;
+      end
+      @(negedge clk);
+      if (s != 0 && sci_read_data !== stream_sci[s - 1]) begin
+        $error("SCI read of stream %0d changed one cycle after it was presented: %h", s, sci_read_data);
         errors++;
       end
       @(negedge clk);
