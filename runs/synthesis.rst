@@ -132,6 +132,46 @@ pop of the frame builder's block FIFO runs from
 and the credit in ``u_injector.ks_credit``, -114.2 ps at depth 13, through a
 net of fanout 148.
 
+Effort
+------
+
+After this run synthesis was moved to high effort. Both efforts were run at
+two units on one copy of the sources (commit 51df3db with an uncommitted
+change to the top level), so the RTL differs slightly from the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - default effort
+     - high effort
+   * - standard cells
+     - 59,088
+     - 55,401
+   * - flops
+     - 13,847
+     - 13,847
+   * - standard-cell area (um2)
+     - 8,732.9
+     - 8,524.2
+   * - R, L, SL cells
+     - 49,406, 6,628, 3,054
+     - 45,584, 7,961, 1,856
+   * - core_clk slack, synthesis estimate (ps)
+     - +18
+     - +24
+   * - worst slack, synthesis timing report (ps)
+     - -26.3
+     - -213.5
+   * - run time (s)
+     - 17
+     - 50
+
+The worse figure of the timing report at high effort is the same ``tx_tready``
+path, whose net of fanout 149 that build leaves unbuffered for layout. Every
+other path meets the period by the report. A high-effort netlist of the
+sources of that time was also proved equal to the RTL.
+
 Checks
 ------
 
