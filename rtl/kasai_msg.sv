@@ -10,7 +10,9 @@ module kasai_msg
 
   // descriptors
   input  logic         desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  desc_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         desc_ready,
 
   // output stream
@@ -91,22 +93,28 @@ module kasai_msg
   );
 
   // descriptor slice
-  logic        context_desc_valid;
-  logic        context_desc_ready;
-  logic [63:0] context_desc_data;
+  // bits 31:18 are reserved and ignored, so only the seed, length and stream are registered
+  localparam int DESC_WIDTH = 32 + 18;
+
+  logic                  context_desc_valid;
+  logic                  context_desc_ready;
+  logic [DESC_WIDTH-1:0] context_desc_fields;
+  logic [63:0]           context_desc_data;
 
   register_slice #(
-    .WIDTH(64)
+    .WIDTH(DESC_WIDTH)
   ) u_desc_slice (
     .clk(core_clk),
     .rst(u_desc_slice_reset_q),
     .in_valid(desc_valid),
     .in_ready(desc_ready),
-    .in_data(desc_data),
+    .in_data({desc_data[63:32], desc_data[17:0]}),
     .out_valid(context_desc_valid),
     .out_ready(context_desc_ready),
-    .out_data(context_desc_data)
+    .out_data(context_desc_fields)
   );
+
+  assign context_desc_data = {context_desc_fields[DESC_WIDTH-1:18], 14'd0, context_desc_fields[17:0]};
 
   // context to cipher group
   logic         fq_push;

@@ -168,6 +168,37 @@ module regs_top_tb;
     end
   end
 
+  // descriptors as the context unit sees them: reserved bits 31:18 arrive as zeros
+  logic [63:0] expected_descriptors [$];
+  int          descriptors_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.context_desc_valid === 1'b1 && dut.context_desc_ready === 1'b1) begin
+      descriptors_seen++;
+      if (expected_descriptors.size() == 0) begin
+        fail("descriptor at the context unit that was never sent");
+      end else begin
+        logic [63:0] expected;
+        expected = expected_descriptors.pop_front();
+        if (dut.context_desc_data !== {expected[63:32], 14'd0, expected[17:0]}) begin
+          fail($sformatf("descriptor 0x%016h reached the context unit as 0x%016h", expected, dut.context_desc_data));
+        end
+      end
+    end
+  end
+
+  task automatic send_descriptor(logic [63:0] descriptor);
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    desc_valid = 1;
+    desc_data = descriptor;
+    expected_descriptors.push_back(descriptor);
+    do @(posedge core_clk); while (desc_ready !== 1'b1);
+    #(DRIVE_NS);
+    desc_valid = 0;
+    desc_data = {$urandom, $urandom};
+  endtask
+
   initial begin
     logic [31:0] data;
     logic error;
@@ -208,6 +239,14 @@ module regs_top_tb;
     check_register("SCI_HI", 16'h1000 + 16'h40 * 3 + 16'h14, 32'h0001_0203);
     for (int w = 0; w < 4; w++) write_register(16'h8000 + 16'h0300 + 16'h20 + 16'(4 * w), 32'h1000_0000 * 32'(w + 1));
     for (int w = 0; w < 4; w++) check_register("template word", 16'h8000 + 16'h0320 + 16'(4 * w), 32'h1000_0000 * 32'(w + 1));
+
+    // descriptors of disabled streams are dropped and counted
+    write_register(16'h0028, 32'h0);
+    for (int d = 0; d < 4; d++) send_descriptor({32'hA5A5_0000 + 32'(d), 14'h3FFF - 14'(d), 14'(100 + d), 4'(d + 7)});
+    repeat (20) @(posedge core_clk);
+    #(DRIVE_NS);
+    if (descriptors_seen != 4) fail($sformatf("%0d of 4 descriptors reached the context unit", descriptors_seen));
+    check_register("DROP_INVALID after four descriptors", 16'h0028, 32'd4);
 
     // the core reset clears the control state and leaves memories
     core_rst_n = 0;
