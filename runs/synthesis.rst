@@ -172,6 +172,15 @@ path, whose net of fanout 149 that build leaves unbuffered for layout. Every
 other path meets the period by the report. A high-effort netlist of the
 sources of that time was also proved equal to the RTL.
 
+The netlist that ``make synth`` wrote at high effort on the sources of
+19:56 (57,291 cells) adds one group to the misses of more than 5% in the
+synthesis timing report. The pass count of the block that leaves unit 1
+(``u_ring.s2_pass[1][0]``) selects between the recirculating and the injected
+block at the input of unit 0 and drives a net of fanout 108 into the S-boxes
+of ``u_ring.g_unit[0].u_round``, 15 cells deep, -91.3 ps at
+``substituted_q[8]`` and 20 endpoints in all. The synthesis estimate, which
+buffers that net, still meets the period with 17 ps to spare.
+
 Checks
 ------
 
