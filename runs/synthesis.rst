@@ -173,7 +173,7 @@ other path meets the period by the report. A high-effort netlist of the
 sources of that time was also proved equal to the RTL.
 
 The netlist that ``make synth`` wrote at high effort on the sources of
-19:56 (57,291 cells) adds one group to the misses of more than 5% in the
+commit 5271cf8, with edits not yet committed (57,291 cells), adds one group to the misses of more than 5% in the
 synthesis timing report. The pass count of the block that leaves unit 1
 (``u_ring.s2_pass[1][0]``) selects between the recirculating and the injected
 block at the input of unit 0 and drives a net of fanout 108 into the S-boxes
