@@ -173,8 +173,8 @@ other path meets the period by the report. A high-effort netlist of the
 sources of that time was also proved equal to the RTL.
 
 The netlist that ``make synth`` wrote at high effort on the sources of
-commit 5271cf8, with edits not yet committed (57,291 cells), adds one group to the misses of more than 5% in the
-synthesis timing report. The pass count of the block that leaves unit 1
+commit 5271cf8, with edits not yet committed (57,291 cells), adds one group
+to the misses of more than 5% in the synthesis timing report. The pass count of the block that leaves unit 1
 (``u_ring.s2_pass[1][0]``) selects between the recirculating and the injected
 block at the input of unit 0 and drives a net of fanout 108 into the S-boxes
 of ``u_ring.g_unit[0].u_round``, 15 cells deep, -91.3 ps at
@@ -189,7 +189,8 @@ Checks
 netlist with one gate changed. ``make early`` on the two-unit netlist
 passed the constraint checks in both modes (lock, sdc, constrained and
 exceptions; 29,772 timed endpoints), with placement not applicable to a
-netlist.
+netlist. Both checks passed again on the high-effort netlist of commit
+5271cf8 (equivalence in 104 s, 29,894 timed endpoints).
 
 Not run: layout of either netlist, hold, the clock tree, and any timing with
 wires from a placement. The macros have a typical view only, and their paths
