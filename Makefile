@@ -3,25 +3,32 @@ BUILD ?= build
 PYTHON ?= python3
 
 .PHONY: all
-all: test
+all: ci
 
 -include tools/tools.mk
 -include mk/*.mk
 
-# the README's test command: sign-off of the function, the flow through
-# global placement with its checks, and equivalence of the placed netlist
-.PHONY: ci lock function
+# the README's test command: the model's tests, the function's sign-off
+# (design, bench and mutants), and beside it the flow through placement with
+# its checks, equivalence of the placed netlist and the early sign-off run
+SIGNOFF_CORES ?= 6
+.PHONY: ci ci-function ci-flow lock function
 lock:
 	signoff lock
 
 function:
-	signoff run signoff/kasai_msg.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/kasai_msg.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function
 
-ci: lock
-	$(MAKE) model-test
-	$(MAKE) function
+ci-function: function
+
+ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-placement
 	$(MAKE) eqcheck
 	$(MAKE) early
+
+ci: lock
+	$(MAKE) model-test
+	$(MAKE) check-placement-selftest backend-scripts-selftest
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
