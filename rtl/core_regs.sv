@@ -102,6 +102,7 @@ module core_regs (
   logic        request_done;
   logic [31:0] request_read;
   logic        remote_load;
+  logic        fetch_second;
 
   // copies of the context unit's and the frame builder's state
   logic        remote_enable;
@@ -177,7 +178,9 @@ module core_regs (
           end
         end
         STATE_FETCH: begin
-          state <= STATE_EXECUTE;
+          if (fetch_second) begin
+            state <= STATE_EXECUTE;
+          end
         end
         STATE_EXECUTE: begin
           case (operation)
@@ -256,10 +259,19 @@ module core_regs (
   assign table_read_stream = stream;
   assign sci_read_stream = stream;
 
-  // Both units answer from the far end of the block, so their words are copied here in the FETCH cycle,
-  // two cycles after the address settled, and the decode reads only the copies. The frame builder
-  // registers its SCI word a cycle after the select, which this timing covers as well.
-  assign remote_load = (state == STATE_FETCH);
+  // Both units answer from the far end of the block, so their words are copied here at the end of the
+  // second FETCH cycle, three edges after the address settled, and the decode reads only the copies.
+  // The frame builder registers both the SCI select and the word, so its word is good from the second
+  // cycle after the select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_second <= 1'b0;
+    end else begin
+      fetch_second <= (state == STATE_FETCH) & ~fetch_second;
+    end
+  end
+
+  assign remote_load = (state == STATE_FETCH) & fetch_second;
 
   always_ff @(posedge clk) begin
     if (remote_load) begin
@@ -442,14 +454,14 @@ module core_regs (
   end
 
 `ifndef SYNTHESIS
-  // the copies may be timed over two cycles only while the select holds still before the load
+  // the copies may be timed over three cycles only while the select holds still until the load
   logic [3:0] stream_before;
 
   always_ff @(posedge clk) begin
     stream_before <= stream;
-    if (!rst && remote_load) begin
+    if (!rst && state == STATE_FETCH) begin
       assert (stream == stream_before)
-        else $error("core_regs: stream select changed in the cycle before the remote copy");
+        else $error("core_regs: stream select changed before the remote copy");
     end
   end
 `endif

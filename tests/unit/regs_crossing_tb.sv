@@ -292,11 +292,13 @@ module regs_crossing_tb;
     end
   end
 
-  // stand-in for the SCI table, which no reset clears and whose read word is registered a cycle after the select
+  // stand-in for the SCI table, which no reset clears and which registers both the read select and the word
   logic [63:0] sci_table [16];
+  logic [3:0]  sci_select_q;
 
   always @(posedge core_clk) begin
-    sci_read_data <= sci_table[sci_read_stream];
+    sci_select_q <= sci_read_stream;
+    sci_read_data <= sci_table[sci_select_q];
   end
 
   always @(posedge core_clk) begin

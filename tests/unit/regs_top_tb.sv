@@ -237,6 +237,10 @@ module regs_top_tb;
     write_register(16'h1000 + 16'h40 * 3 + 16'h14, 32'h0001_0203);
     check_register("SCI_LO", 16'h1000 + 16'h40 * 3 + 16'h10, 32'h0304_0506);
     check_register("SCI_HI", 16'h1000 + 16'h40 * 3 + 16'h14, 32'h0001_0203);
+    check_register("CTRL of stream 9", 16'h1000 + 16'h40 * 9, 32'h0);
+    check_register("SCI_LO right after another stream", 16'h1000 + 16'h40 * 3 + 16'h10, 32'h0304_0506);
+    check_register("THRESHOLD_HI of stream 9", 16'h1000 + 16'h40 * 9 + 16'h0C, 32'h0);
+    check_register("STATE right after another stream", 16'h1000 + 16'h40 * 3 + 16'h04, 32'h0000_0002);
     for (int w = 0; w < 4; w++) write_register(16'h8000 + 16'h0300 + 16'h20 + 16'(4 * w), 32'h1000_0000 * 32'(w + 1));
     for (int w = 0; w < 4; w++) check_register("template word", 16'h8000 + 16'h0320 + 16'(4 * w), 32'h1000_0000 * 32'(w + 1));
 

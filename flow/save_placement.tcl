@@ -1,2 +1,0 @@
-write_def $::env(RESULTS_DIR)/3_place.def
-write_verilog $::env(RESULTS_DIR)/3_place.v
