@@ -13,41 +13,55 @@ module register_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // output register and skid register
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
+  // two entries, read in turn
+  logic [WIDTH-1:0] entry_data [2];
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_valid_next;
+  logic             read_pointer;
+  logic             write_pointer;
   logic             in_take;
   logic             out_take;
-  logic             skid_valid_next;
 
   assign in_take = in_valid & in_ready;
   assign out_take = out_valid & out_ready;
 
-  // the skid register fills when a word arrives while the output register stays full
-  assign skid_valid_next = skid_valid ? ~out_take : (in_take & out_valid & ~out_ready);
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (out_take) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (in_take) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+  end
 
+  // out_ready reaches only these control flops, never the wide entry enables
   always_ff @(posedge clk) begin
     if (rst) begin
+      entry_valid <= 2'b00;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      if (~out_valid | out_ready) begin
-        out_valid <= skid_valid | in_take;
-      end
-      skid_valid <= skid_valid_next;
-      in_ready <= ~skid_valid_next;
+      entry_valid <= entry_valid_next;
+      read_pointer <= read_pointer ^ out_take;
+      write_pointer <= write_pointer ^ in_take;
+      out_valid <= |entry_valid_next;
+      in_ready <= ~&entry_valid_next;
     end
   end
 
-  // data registers carry no reset
+  // the free entry under the write pointer follows the input until a push fills it, so its
+  // enable comes from registered state alone; data registers carry no reset
   always_ff @(posedge clk) begin
-    if (~out_valid | out_ready) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (~skid_valid) begin
-      skid_data <= in_data;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (write_pointer == 1'(entry) && !entry_valid[entry]) begin
+        entry_data[entry] <= in_data;
+      end
     end
   end
+
+  assign out_data = entry_data[read_pointer];
 
 endmodule

@@ -149,6 +149,19 @@ module regs_wrappers_tb;
     .out_data(out_data)
   );
 
+  // stream rules at the output: a word offered and not taken stays, unchanged, until taken
+  logic        slice_waiting = 0;
+  logic [15:0] slice_waiting_data;
+
+  always @(posedge clk) begin
+    if (!rst && slice_waiting) begin
+      if (out_valid !== 1'b1) fail("register slice: out_valid fell before its word was taken");
+      else if (out_data !== slice_waiting_data) fail("register slice: out_data changed while waiting for out_ready");
+    end
+    slice_waiting <= !rst && out_valid && !out_ready;
+    slice_waiting_data <= out_data;
+  end
+
   task automatic test_memories();
     // write two words, then read them back one cycle after the address
     ram_ce = 1;
@@ -300,14 +313,26 @@ module regs_wrappers_tb;
     in_valid = 1;
     step(3);
     if (in_ready !== 1'b0 || out_valid !== 1'b0) fail("register slice: ready or valid high in reset");
+    in_valid = 0;
+    out_ready = 0;
     rst = 0;
-    in_data = 0;
+    step(2);
 
-    // random traffic: order, no loss, no duplicate
+    // two words fill it while the output waits
+    in_valid = 1;
+    repeat (3) begin
+      in_data = 16'(sent);
+      @(posedge clk);
+      if (in_valid && in_ready) sent++;
+      #(DRIVE_NS);
+    end
+    if (sent != 2 || in_ready !== 1'b0) fail($sformatf("register slice: %0d words taken with the output held", sent));
+
+    // random traffic: order, no loss, no duplicate, noise on the data when no word is offered
     while (received < 2000) begin
       in_valid = ($urandom_range(0, 3) != 0) && sent < 2000;
       out_ready = ($urandom_range(0, 3) != 0);
-      in_data = 16'(sent);
+      in_data = in_valid ? 16'(sent) : 16'($urandom);
       @(posedge clk);
       if (in_valid && in_ready) sent++;
       if (out_valid && out_ready) begin
@@ -323,17 +348,20 @@ module regs_wrappers_tb;
       end
     end
 
-    // full rate with both sides always ready
+    // full rate with both sides always ready, counted after the slice has filled
     in_valid = 1;
     out_ready = 1;
-    cycles = 0;
     received = 0;
-    step(4);
-    repeat (100) begin
+    for (int cycle = 0; cycle < 104; cycle++) begin
       in_data = 16'(sent);
       @(posedge clk);
       if (in_valid && in_ready) sent++;
-      if (out_valid && out_ready) received++;
+      if (out_valid && out_ready) begin
+        if (out_data !== expected) fail($sformatf("register slice: 0x%04h out at full rate, 0x%04h expected", out_data, expected));
+        expected++;
+        if (cycle >= 4) received++;
+      end
+      if (cycle >= 4 && in_ready !== 1'b1) fail("register slice: in_ready fell at full rate");
       #(DRIVE_NS);
     end
     if (received != 100) fail($sformatf("register slice: %0d words in 100 cycles at full rate", received));
