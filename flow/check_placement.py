@@ -195,14 +195,22 @@ def read_lefs(paths):
     return cells
 
 
-def read_settings(path):
+def read_settings(path, settings=None):
     if not os.path.isfile(path):
         raise InputError(f"missing settings {path}")
-    settings = {}
+    if settings is None:
+        settings = {}
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             text = text.strip()
             if not text or text.startswith("#") or text.startswith("-include "):
+                continue
+            # stage settings beside the file are read in place, since the flow reads them too
+            if text.startswith("include "):
+                included = text.split(None, 1)[1].replace("$(FLOW_DIR)", os.path.dirname(os.path.abspath(path)))
+                if "$" in included:
+                    raise InputError(f"{path}:{number}: unparsed include: {text[:60]}")
+                read_settings(included, settings)
                 continue
             match = re.match(r"^(?:export\s+)?(\w+)\s*(\+?=|\?=|:=)\s*(.*)$", text)
             if not match:

@@ -40,7 +40,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/save_placement.tcl
 export SCAN_CORE_CHAINS = 7
 export SCAN_CORE_CLOCK = core_clk
 export SCAN_FABRIC_CLOCK = fabric_clk
@@ -48,3 +47,6 @@ export ASYNC_INPUTS = core_rst_n fabric_rst_n
 
 # run
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and final stages
+include $(FLOW_DIR)/backend.mk

@@ -1,6 +1,9 @@
 estimate_parasitics -placement
 
-set report [open $::env(REPORTS_DIR)/place_timing.txt w]
+if {![info exists place_report_name]} {
+  set place_report_name place_timing.txt
+}
+set report [open $::env(REPORTS_DIR)/$place_report_name w]
 foreach clock [list $::env(SCAN_CORE_CLOCK) $::env(SCAN_FABRIC_CLOCK)] {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -to [get_clocks $clock]]
   if {$paths eq {}} {
@@ -8,7 +11,7 @@ foreach clock [list $::env(SCAN_CORE_CLOCK) $::env(SCAN_FABRIC_CLOCK)] {
   }
   set worst [get_property [lindex $paths 0] slack]
   puts $report "clock $clock worst_setup_ps [format %.1f $worst]"
-  puts "placed timing: worst $clock setup slack [format %.1f $worst] ps at slow"
+  puts "placed timing ($place_report_name): worst $clock setup slack [format %.1f $worst] ps at slow"
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]

@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py \
 	flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
-	flow/scan_enable.tcl flow/place_report.tcl flow/save_placement.tcl
+	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl
 
 # a stamp is rewritten only when the hash of its inputs changes, so make
 # reruns a stage for changed content and never for a new date alone
@@ -53,6 +53,8 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_BUILD)/place.sha
 	rm -f $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) do-place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
+	test -s $(FLOW_REPORTS)/place_timing_repaired.txt
 
 .PHONY: floorplan place layout-image check-placement check-placement-selftest FORCE
 FORCE:
