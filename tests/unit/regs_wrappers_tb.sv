@@ -131,13 +131,14 @@ module regs_wrappers_tb;
   // register slice under random traffic
   logic        in_valid = 0;
   logic        in_ready;
-  logic [15:0] in_data = 0;
+  logic [47:0] in_data = 0;
   logic        out_valid;
   logic        out_ready = 0;
-  logic [15:0] out_data;
+  logic [47:0] out_data;
 
+  // three lanes of 16 bits, so that each copy of the read select is exercised
   register_slice #(
-    .WIDTH(16)
+    .WIDTH(48)
   ) u_slice (
     .clk(clk),
     .rst(rst),
@@ -151,7 +152,7 @@ module regs_wrappers_tb;
 
   // stream rules at the output: a word offered and not taken stays, unchanged, until taken
   logic        slice_waiting = 0;
-  logic [15:0] slice_waiting_data;
+  logic [47:0] slice_waiting_data;
 
   always @(posedge clk) begin
     if (!rst && slice_waiting) begin
@@ -321,7 +322,7 @@ module regs_wrappers_tb;
     // two words fill it while the output waits
     in_valid = 1;
     repeat (3) begin
-      in_data = 16'(sent);
+      in_data = {3{16'(sent)}};
       @(posedge clk);
       if (in_valid && in_ready) sent++;
       #(DRIVE_NS);
@@ -332,11 +333,11 @@ module regs_wrappers_tb;
     while (received < 2000) begin
       in_valid = ($urandom_range(0, 3) != 0) && sent < 2000;
       out_ready = ($urandom_range(0, 3) != 0);
-      in_data = in_valid ? 16'(sent) : 16'($urandom);
+      in_data = in_valid ? {3{16'(sent)}} : {$urandom, 16'($urandom)};
       @(posedge clk);
       if (in_valid && in_ready) sent++;
       if (out_valid && out_ready) begin
-        if (out_data !== expected) fail($sformatf("register slice: 0x%04h out, 0x%04h expected", out_data, expected));
+        if (out_data !== {3{expected}}) fail($sformatf("register slice: 0x%012h out, 0x%04h expected", out_data, expected));
         expected++;
         received++;
       end
@@ -353,11 +354,11 @@ module regs_wrappers_tb;
     out_ready = 1;
     received = 0;
     for (int cycle = 0; cycle < 104; cycle++) begin
-      in_data = 16'(sent);
+      in_data = {3{16'(sent)}};
       @(posedge clk);
       if (in_valid && in_ready) sent++;
       if (out_valid && out_ready) begin
-        if (out_data !== expected) fail($sformatf("register slice: 0x%04h out at full rate, 0x%04h expected", out_data, expected));
+        if (out_data !== {3{expected}}) fail($sformatf("register slice: 0x%012h out at full rate, 0x%04h expected", out_data, expected));
         expected++;
         if (cycle >= 4) received++;
       end
