@@ -256,7 +256,7 @@ domain and drives the request ports below. Every request is a one-cycle
      - a stream table write, applied in one cycle
    * - ``table_read_stream``, ``table_read_control[31:0]``, ``table_read_threshold[63:0]``
      - context
-     - combinational read of one stream's entry
+     - read of one stream's entry; the register decode copies it three edges after presenting the stream
    * - ``pn_access_valid``, ``pn_access_write``, ``pn_access_stream``, ``pn_access_an``, ``pn_access_wdata[63:0]``, ``pn_access_done``, ``pn_access_rdata[63:0]``
      - context
      - a packet-number read or write
@@ -285,8 +285,10 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are asserted low, asynchronously, for at
 least 100 ns each with both clocks running (118 ``core_clk`` cycles, 40
 ``fabric_clk`` cycles). ``reset_sync`` turns each into a synchronous reset of
-its domain, asserted within three cycles of the pin and released three cycles
-after it.
+its domain, three flops deep. In the core domain each unit takes its reset
+from a register of its own (``u_<unit>_reset_q``) behind the synchronizer, so
+every core unit enters and leaves reset four cycles after the pin, and the
+ports five edges after it.
 
 The core reset alone clears every control register of the core domain: the
 stream table (every stream disabled, AN 0, next-ready clear, threshold 0), the
@@ -332,7 +334,7 @@ Wrappers
    * - ``reset_sync``
      - ``clk``, ``rst_n_async``, ``rst`` (active high, synchronous)
    * - ``register_slice``
-     - ``clk``, ``rst``, ``in_valid``, ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``; parameter ``WIDTH``; full rate, with every output registered
+     - ``clk``, ``rst``, ``in_valid``, ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``; parameter ``WIDTH``; full rate, two entries read in turn by a registered pointer, so the downstream ready reaches only control flops
 
 ``rdata`` holds the word read in the previous cycle in which ``ce`` (or ``re``)
 was high and ``we`` low. Storage arrays in flops (FIFOs, tables, banks) take

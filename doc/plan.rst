@@ -367,9 +367,12 @@ An access that the fabric reset cuts is still completed by the core, so a cut
 write may or may not take effect. The first access after either reset is
 served normally.
 
-Each domain leaves reset at the fourth edge of its clock after its pin
-rises, when the last synchronizer stage releases. ``desc_ready`` can rise from
-the fourth ``core_clk`` edge on. The AHB master must start its first transfer
+The fabric domain leaves reset at the fourth ``fabric_clk`` edge after its
+pin rises, when the last synchronizer stage releases. The core reset passes
+one more register in each unit after its synchronizer, so that a single flop
+does not drive every reset of the strip. The core ports therefore follow the
+core pin five ``core_clk`` edges later, both when it falls and when it rises,
+and ``desc_ready`` can rise from the fifth ``core_clk`` edge on. The AHB master must start its first transfer
 after a fabric reset at the fourth ``fabric_clk`` edge after ``fabric_rst_n``
 rises or later, because the slave ignores an address phase while it is still
 in reset. An access that finds the core in reset waits eight ``fabric_clk``
@@ -380,7 +383,7 @@ reset ends. An access whose acknowledge is cut by a core reset within about one
 
 The minimum lengths hold with margin. The core reset must last about 11 ns,
 for the fabric side to see it, end the cut access and drop its request before
-the core leaves reset (the ERROR response is complete by about 13.4 ns). The
+the core leaves reset (the ERROR response is complete by about 14.3 ns). The
 fabric reset must outlast the longest core access and its acknowledge,
 ``5.97 + 0.853 W`` ns where ``W`` is the slowest unit's answer in core cycles,
 about 14.5 ns with the template memory's bound of ten cycles. An access without
