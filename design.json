@@ -60,6 +60,7 @@
   "bench": {
     "top": "kasai_msg_tb",
     "files": [
+      "tb/kasai_tb_pkg.sv",
       "tb/kasai_msg_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=traffic +seed=1"
+      "+test=traffic +seed=1",
+      "+test=threshold +seed=2",
+      "+test=install +seed=3",
+      "+test=registers +seed=4",
+      "+test=short_frames +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=fabric_reset +seed=7",
+      "+test=both_resets +seed=8",
+      "+test=workload +seed=9",
+      "+test=cases +seed=10",
+      "+test=traffic +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
