@@ -10,8 +10,11 @@ module kasai_msg_tb;
 
   localparam int IDLE_CYCLES = 64;
 
-  // pin to outputs in reset: three synchronizer cycles, then the output register
-  localparam int CORE_RESET_CYCLES = 4;
+  // the core ports follow the core pin five edges later, both ways
+  localparam int CORE_RESET_CYCLES = 5;
+
+  // the fabric domain leaves reset at the fourth edge after its pin rises
+  localparam int FABRIC_RESET_CYCLES = 4;
 
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
@@ -177,6 +180,8 @@ module kasai_msg_tb;
   longint unsigned worst_desc_ready_fall = 0;
   longint unsigned worst_tvalid_fall = 0;
   longint unsigned core_reset_fall = 0;
+  longint unsigned core_reset_rise = 0;
+  longint unsigned fabric_reset_rise = 0;
   bit              fabric_reset_low = 0;
   longint unsigned fabric_cycle = 0;
   longint unsigned fabric_reset_fall = 0;
@@ -194,6 +199,10 @@ module kasai_msg_tb;
   bit [31:0] ctrl_shadow[16];
 
   // core side, once a cycle just after the edge
+
+  // edges counted at the edge itself, so that a pin moved between an edge and its tick is placed right
+  longint unsigned edge_count = 0;
+  always @(posedge core_clk) edge_count++;
 
   always @(posedge core_clk) begin
     #(DRIVE_NS);
@@ -232,6 +241,8 @@ module kasai_msg_tb;
         fail("tx_tvalid fell inside a frame with the sink at one beat every six cycles");
     end
     // outputs must fall within CORE_RESET_CYCLES of the pin and stay low until it rises
+    if (!core_reset_low && !power_on && monitor_enabled && cycle < core_reset_rise + CORE_RESET_CYCLES && desc_ready !== 1'b0)
+      fail($sformatf("desc_ready high %0d edges after core_rst_n rose", cycle - core_reset_rise));
     if (core_reset_low && monitor_enabled && !power_on) begin
       if (desc_ready !== 1'b0) desc_ready_high_last = cycle;
       if (tx_tvalid !== 1'b0) tvalid_high_last = cycle;
@@ -406,7 +417,7 @@ module kasai_msg_tb;
       request = ahb_requests.pop_front();
       if (!request.now) begin
         fabric_step();
-        while (fabric_reset_low) fabric_step();
+        while (fabric_reset_low || fabric_edge_count < fabric_reset_rise + FABRIC_RESET_CYCLES - 1) fabric_step();
       end
       ahb_execute(request.write, request.address, request.wdata, request.size, request.event_id, rdata, error, cut);
       ahb_result_data = rdata;
@@ -453,7 +464,7 @@ module kasai_msg_tb;
       bit ready_now = ahb_hreadyout;
       fabric_step();
       // the slave may have taken the address before its own reset acted, so the write data stays
-      if (fabric_reset_count != resets) begin
+      if (fabric_reset_count != resets || fabric_reset_low) begin
         cut = 1;
         ahb_idle();
         ahb_hwdata = wdata;
@@ -474,7 +485,7 @@ module kasai_msg_tb;
       bit resp_now = ahb_hresp;
       bit [31:0] data_now = ahb_hrdata;
       fabric_step();
-      if (fabric_reset_count != resets) begin
+      if (fabric_reset_count != resets || fabric_reset_low) begin
         cut = 1;
         return;
       end
@@ -742,7 +753,7 @@ module kasai_msg_tb;
   task automatic assert_core_reset();
     core_rst_n = 0;
     core_reset_low = 1;
-    core_reset_fall = cycle;
+    core_reset_fall = edge_count;
     desc_ready_high_last = cycle;
     tvalid_high_last = cycle;
   endtask
@@ -759,6 +770,7 @@ module kasai_msg_tb;
         worst_tvalid_fall = tvalid_high_last + 1 - core_reset_fall;
     end
     power_on = 0;
+    core_reset_rise = edge_count;
     note_discarded();
     core_rst_n = 1;
     core_reset_low = 0;
@@ -795,13 +807,24 @@ module kasai_msg_tb;
     release_core_reset();
   endtask
 
-  always @(negedge fabric_rst_n) begin
-    fabric_reset_low = 1;
-    fabric_reset_fall = fabric_cycle;
-    fabric_reset_count++;
-  end
 
-  always @(posedge fabric_rst_n) fabric_reset_low = 0;
+  // edges counted at the edge itself, as for the core clock
+  longint unsigned fabric_edge_count = 0;
+  always @(posedge fabric_clk) fabric_edge_count++;
+
+  // the pin and its bookkeeping move together, since a process woken by the pin would run too late
+  task automatic set_fabric_reset(bit asserted);
+    fabric_rst_n = !asserted;
+    if (asserted && !fabric_reset_low) begin
+      fabric_reset_low = 1;
+      fabric_reset_fall = fabric_cycle;
+      fabric_reset_count++;
+    end
+    if (!asserted && fabric_reset_low) begin
+      fabric_reset_low = 0;
+      fabric_reset_rise = fabric_edge_count;
+    end
+  endtask
 
   task automatic do_wait_core_running();
     bit [31:0] status;
@@ -1458,22 +1481,25 @@ module kasai_msg_tb;
 
   // core reset alone
 
+  // the pin has just risen; the access starts in the next fabric cycle, waits for the core and ends OKAY
   task automatic first_access_after_core_reset();
     bit [31:0] value;
     bit error;
     bit cut;
-    int tries = 0;
-    // the pin has just risen; this access starts in the next fabric cycle
     fabric_step();
-    do begin
-      ahb_transfer_now(0, ADDR_REKEY_ENABLE, 0, 3'd2, -1, value, error, cut);
-      if (!error && value != 0) fail($sformatf("REKEY_ENABLE read 0x%08h after the core reset", value));
-      if (++tries > 60) begin
-        fail("accesses still end with ERROR 60 accesses after the core reset");
-        break;
-      end
-      if (error) fabric_step();
-    end while (error);
+    ahb_transfer_now(0, ADDR_REKEY_ENABLE, 0, 3'd2, -1, value, error, cut);
+    if (error) fail("the first access after the core reset ended with ERROR");
+    else if (value != 0) fail($sformatf("REKEY_ENABLE read 0x%08h in the first access after the core reset", value));
+  endtask
+
+  // the first transfer whose address phase meets the fourth fabric edge after the pin rises
+  task automatic first_fabric_access(input bit [15:0] address, output bit [31:0] value, output bit error);
+    bit cut;
+    while (fabric_edge_count < fabric_reset_rise + FABRIC_RESET_CYCLES - 1) fabric_step();
+    if (sb.trace) $display("TRACE %0t first access after the fabric reset: %0d edges since the pin rose, hreadyout %b",
+                           $realtime, fabric_edge_count - fabric_reset_rise, ahb_hreadyout);
+    ahb_transfer_now(0, address, 0, 3'd2, -1, value, error, cut);
+    if (sb.trace) $display("TRACE %0t read 0x%08h error %0d", $realtime, value, error);
   endtask
 
   task automatic core_reset_in_traffic(int streams[$], int sink);
@@ -1571,9 +1597,9 @@ module kasai_msg_tb;
   // fabric reset alone
 
   task automatic fabric_reset_pulse();
-    fabric_rst_n = 0;
+    set_fabric_reset(1);
     #(RESET_NS);
-    fabric_rst_n = 1;
+    set_fabric_reset(0);
   endtask
 
   task automatic run_fabric_reset();
@@ -1600,7 +1626,9 @@ module kasai_msg_tb;
       core_wait(random_range(100, 2000));
       fabric_step();
       fabric_reset_pulse();
-      reg_check("REKEY_ENABLE in the first access after the fabric reset", ADDR_REKEY_ENABLE, 32'h0004);
+      first_fabric_access(ADDR_REKEY_ENABLE, value, error);
+      if (error || value != 32'h0004)
+        fail($sformatf("REKEY_ENABLE read 0x%08h (ERROR %0d) in the first access after the fabric reset", value, error));
       check_counters();
     end
     sink_mode = SINK_READY;
@@ -1620,17 +1648,17 @@ module kasai_msg_tb;
           end
           begin
             fabric_wait(offset);
-            fabric_rst_n = 0;
+            set_fabric_reset(1);
             #(RESET_NS);
-            fabric_rst_n = 1;
+            set_fabric_reset(0);
           end
         join
         if (!cut && error) fail($sformatf("ERROR response with no core reset (offset %0d)", offset));
         if (kind == 1 && !cut && value != old_pn[31:0])
           fail($sformatf("PN_LO read 0x%08h before the fabric reset, expected 0x%08h (offset %0d)", value, old_pn[31:0], offset));
-        // R6(c): an access in the first cycle after the reset must not take the old acknowledge
-        ahb_transfer_now(0, pn_address(13, 0, 0), 0, 3'd2, -1, value, error, cut);
-        if (error || cut) fail($sformatf("first access after the fabric reset ended with ERROR (offset %0d)", offset));
+        // R6(c): the first access after the reset must not take the old acknowledge
+        first_fabric_access(pn_address(13, 0, 0), value, error);
+        if (error) fail($sformatf("first access after the fabric reset ended with ERROR (offset %0d)", offset));
         read_pn(13, 0, pn);
         if (value != pn[31:0])
           fail($sformatf("first access after the fabric reset read PN_LO 0x%08h, a second read 0x%08h (offset %0d)",
@@ -1674,11 +1702,11 @@ module kasai_msg_tb;
       end
       begin
         #(fabric_start);
-        fabric_rst_n = 1;
+        set_fabric_reset(0);
         #(0.3);
-        fabric_rst_n = 0;
+        set_fabric_reset(1);
         #(RESET_NS);
-        fabric_rst_n = 1;
+        set_fabric_reset(0);
       end
     join
     randomize_inputs = 0;
@@ -1724,18 +1752,17 @@ module kasai_msg_tb;
           fabric_wait(offset);
           #(real'($urandom % 1000) / 1000.0);
           assert_core_reset();
-          fabric_rst_n = 0;
+          set_fabric_reset(1);
           #(RESET_NS);
-          fabric_rst_n = 1;
+          set_fabric_reset(0);
           release_core_reset();
         end
       join
       if (!cut && !error && value != 32'h00a5)
         fail($sformatf("REKEY_ENABLE read 0x%08h across both resets (offset %0d)", value, offset));
-      fabric_wait(0);
-      ahb_transfer_now(0, ADDR_ID, 0, 3'd2, -1, value, error, cut);
-      if (error || value != 32'h4b4d5347) fail($sformatf("first access after both resets: ID 0x%08h, error %0d", value, error));
-      first_access_after_core_reset();
+      first_fabric_access(ADDR_REKEY_ENABLE, value, error);
+      if (error || value != 32'h0)
+        fail($sformatf("first access after both resets: REKEY_ENABLE 0x%08h, ERROR %0d (offset %0d)", value, error, offset));
       set_rekey_enable(16'h00a5);
     end
     wait_core_running();
@@ -1932,12 +1959,12 @@ module kasai_msg_tb;
   task automatic start_block();
     bit [31:0] value;
     core_rst_n = 0;
-    fabric_rst_n = 0;
+    set_fabric_reset(1);
     core_reset_low = 1;
     core_reset_fall = 0;
     ahb_idle();
     #(RESET_NS + 20.0 + 5.0 * $urandom_range(0, 4));
-    fabric_rst_n = 1;
+    set_fabric_reset(0);
     #(1.3);
     release_core_reset();
     fabric_wait(8);
