@@ -91,9 +91,17 @@ module cipher_ring
   logic last_s2_exits;
 
   assign last_s1_recirculates = s1_valid[ROUND_UNITS-1] && s1_pass[ROUND_UNITS-1] != LAST_PASS;
-  assign last_s2_recirculates = s2_valid[ROUND_UNITS-1] && s2_pass[ROUND_UNITS-1] != LAST_PASS;
   assign last_s2_exits        = s2_valid[ROUND_UNITS-1] && s2_pass[ROUND_UNITS-1] == LAST_PASS;
   assign slot_free_next       = !last_s1_recirculates;
+
+  // the unit 0 input select drives 128 mux bits ahead of the S-boxes, so it comes from its own flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_s2_recirculates <= 1'b0;
+    end else begin
+      last_s2_recirculates <= last_s1_recirculates;
+    end
+  end
 
   // unit 0 input: recirculating blocks first, else the injected one
   always_comb begin
