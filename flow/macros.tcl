@@ -8,7 +8,7 @@ foreach role $::floorplan(macros) {
   if {$inst eq "NULL"} {
     error "macro $name ($role) is not in the design"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
