@@ -1,5 +1,6 @@
 # the stages after placement lose SDC_FILE, so the constraints travel under a name of their own
 export BACKEND_SDC = $(SDC_FILE)
+export BACKEND_SHIFT_SDC = $(abspath $(FLOW_DIR)/../constraints/shift.sdc)
 
 # clock tree
 export TRUNK_CLOCK = core_clk
@@ -18,6 +19,7 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
@@ -28,6 +30,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # fill
 export USE_FILL = 0
+export POST_FILLCELL_TCL = $(FLOW_DIR)/save_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -4,16 +4,17 @@ set core [$block getCoreArea]
 
 # tap point
 # the trunk ends in band C, midway between the two round-key memories, which face each other across the ring
-set ring_macros [get_cells -filter "ref_name =~ fakeram_256x128" {*odd_keys* *even_keys*}]
-if {[llength $ring_macros] != 2} {
-  error "clock_tree: expected the odd and even round-key memories, found [llength $ring_macros]"
-}
 set ring_low {}
 set ring_high {}
-foreach macro $ring_macros {
-  set box [[$block findInst [get_full_name $macro]] getBBox]
-  lappend ring_low [$box yMin]
-  lappend ring_high [$box yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {^u_ring[./]} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend ring_low [$box yMin]
+    lappend ring_high [$box yMax]
+  }
+}
+if {[llength $ring_low] != 2} {
+  error "clock_tree: expected the odd and even round-key memories in u_ring, found [llength $ring_low]"
 }
 set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set tap_y [expr {([tcl::mathfunc::min {*}$ring_low] + [tcl::mathfunc::max {*}$ring_high]) / 2}]

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
@@ -23,6 +23,11 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -37,3 +42,4 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def

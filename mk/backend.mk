@@ -13,9 +13,11 @@ MACRO_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x
 MACRO_LIB_FILES = $(foreach m,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lib/NLDM/$(m).lib)
 CORE_SCAN_PORTS = scan_in* scan_out* *_rst_n
 
-CTS_INPUTS = $(BACKEND_FLOW)/place.sha flow/backend.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
-ROUTE_INPUTS = $(BACKEND_FLOW)/cts.sha flow/route.tcl
-FINAL_INPUTS = $(BACKEND_FLOW)/route.sha flow/final.tcl
+CTS_INPUTS = $(BACKEND_FLOW)/place.sha flow/backend.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl \
+	flow/shift_hold.tcl constraints/shift.sdc
+ROUTE_INPUTS = $(BACKEND_FLOW)/cts.sha flow/route.tcl flow/global_route_layers.tcl flow/save_route.tcl
+ECO_INPUTS = $(BACKEND_FLOW)/route.sha flow/eco.tcl
+FINAL_INPUTS = $(BACKEND_FLOW)/eco.sha flow/final.tcl
 
 $(BACKEND_FLOW)/cts.sha: $(CTS_INPUTS) FORCE
 	$(content_stamp)
@@ -23,18 +25,35 @@ $(BACKEND_FLOW)/cts.sha: $(CTS_INPUTS) FORCE
 $(BACKEND_FLOW)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(content_stamp)
 
+$(BACKEND_FLOW)/eco.sha: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
 $(BACKEND_FLOW)/final.sha: $(FINAL_INPUTS) FORCE
 	$(content_stamp)
+
+# detailed routing starts only where the last congestion table of global routing shows no overflow
+no_overflow = awk '/GRT-0096/ {table = 1; total = ""} table && $$1 == "Total" {total = $$NF; table = 0} \
+	END {if (total == "") {print "no congestion table in $(1)"; exit 1} print "global route overflow: " total " tracks"; exit total != 0}' $(1)
 
 # stages
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.def $(BACKEND_FLOW)/cts.sha
 	rm -f $(BACKEND_RESULTS)/4_* $(BACKEND_RESULTS)/5_* $(BACKEND_RESULTS)/6_*
-	$(BACKEND_MAKE) do-cts
+	$(BACKEND_MAKE) do-4_1_cts
+	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $(BACKEND_RESULTS)/4_cts.odb
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_FLOW)/route.sha
+$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_FLOW)/route.sha
 	rm -f $(BACKEND_RESULTS)/5_* $(BACKEND_RESULTS)/6_*
 	$(BACKEND_MAKE) do-grt
-	$(BACKEND_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call no_overflow,$(BACKEND_FLOW)/logs/asap7/$(BACKEND_TOP)/base/5_1_grt.log)
+	$(BACKEND_MAKE) do-5_2_route do-5_3_fillcell
+
+# last violations on the routed block, on extracted wires; the routed database stays as it was
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_FLOW)/eco.sha
+	rm -f $(BACKEND_RESULTS)/5_route.* $(BACKEND_RESULTS)/6_*
+	$(BACKEND_MAKE) do-5_route.sdc
+	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(BACKEND_RESULTS)/5_route.def
 
 $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/final.sha
 	rm -f $(BACKEND_RESULTS)/6_* && rm -rf $(FINAL_DIR)
@@ -46,20 +65,17 @@ $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/
 	cp $(BACKEND_RESULTS)/6_final.spef $(FINAL_DIR)/$(BACKEND_TOP).spef
 	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/$(BACKEND_TOP).def
 
-# last violations on the routed block, in place; final then starts from the changed database
-eco: $(BACKEND_RESULTS)/5_route.odb
-	cp $(BACKEND_RESULTS)/5_route.odb $(BACKEND_RESULTS)/5_3_route_before_eco.odb
-	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	rm -f $(BACKEND_RESULTS)/6_*
-
 .PHONY: eco cts grt route final views signoff clock-report vt-mix scan-shift reset-outputs backend-scripts-selftest
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 
 grt: $(BACKEND_RESULTS)/4_cts.odb
 	$(BACKEND_MAKE) do-grt
+	$(call no_overflow,$(BACKEND_FLOW)/logs/asap7/$(BACKEND_TOP)/base/5_1_grt.log)
 
-route: $(BACKEND_RESULTS)/5_route.odb
+route: $(BACKEND_RESULTS)/5_3_fillcell.odb
+
+eco: $(BACKEND_RESULTS)/5_route.odb
 
 final: $(FINAL_DIR)/$(BACKEND_TOP).def
 
