@@ -123,6 +123,8 @@ module kasai_msg_tb;
     return low + int'($urandom % 32'(high - low + 1));
   endfunction
 
+  bench_scoreboard sb;
+
   function automatic void fail(string message);
     sb.cycle = cycle;
     sb.fail(message);
@@ -171,7 +173,7 @@ module kasai_msg_tb;
   longint unsigned last_beat_cycle = 0;
   bit              install_active = 0;
 
-  // core reset at the pins; checks start once the synchronizer has had three cycles
+  // reset pins and their edges
   bit              core_reset_low = 0;
   bit              power_on = 1;
   longint unsigned desc_ready_high_last = 0;
@@ -184,6 +186,9 @@ module kasai_msg_tb;
   longint unsigned fabric_reset_rise = 0;
   bit              fabric_reset_low = 0;
   longint unsigned fabric_cycle = 0;
+
+  // edges counted at the edge itself, as for the core clock
+  longint unsigned fabric_edge_count = 0;
   longint unsigned fabric_reset_fall = 0;
   int              fabric_reset_count = 0;
 
@@ -194,7 +199,6 @@ module kasai_msg_tb;
   longint measure_last = -1;
   bit     measuring = 0;
 
-  bench_scoreboard sb;
   bit [15:0] rekey_enable_shadow = 0;
   bit [31:0] ctrl_shadow[16];
 
@@ -369,10 +373,10 @@ module kasai_msg_tb;
       ahb_hwdata = $urandom;
       ahb_hready_random = 1'($urandom);
     end
-    if (fabric_reset_low && fabric_cycle >= fabric_reset_fall + 4) begin
-      if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not high during the fabric reset");
-      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY during the fabric reset");
-      if (irq !== 1'b0) fail("irq is not low during the fabric reset");
+    if (fabric_reset_low && fabric_edge_count >= fabric_reset_fall + FABRIC_RESET_CYCLES) begin
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b during the fabric reset", ahb_hreadyout));
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b during the fabric reset", ahb_hresp));
+      if (irq !== 1'b0) fail($sformatf("irq is %b during the fabric reset", irq));
     end
   end
 
@@ -642,7 +646,7 @@ module kasai_msg_tb;
       fail($sformatf("install of stream %0d AN %0d was %s", stream, an, rejected ? "rejected" : "accepted"));
   endtask
 
-  // a disabled stream with its template, SCI, threshold, sb.keys on the listed ANs and PNs
+  // a disabled stream with its template, SCI, threshold, keys on the listed ANs and PNs
   task automatic do_setup_stream(int stream, int header_length, bit prbs, bit [63:0] threshold,
                               int an, bit [3:0] installed, bit [63:0] first_pn);
     do_write_ctrl(stream, 0, prbs, header_length, an);
@@ -808,8 +812,6 @@ module kasai_msg_tb;
   endtask
 
 
-  // edges counted at the edge itself, as for the core clock
-  longint unsigned fabric_edge_count = 0;
   always @(posedge fabric_clk) fabric_edge_count++;
 
   // the pin and its bookkeeping move together, since a process woken by the pin would run too late
@@ -817,7 +819,7 @@ module kasai_msg_tb;
     fabric_rst_n = !asserted;
     if (asserted && !fabric_reset_low) begin
       fabric_reset_low = 1;
-      fabric_reset_fall = fabric_cycle;
+      fabric_reset_fall = fabric_edge_count;
       fabric_reset_count++;
     end
     if (!asserted && fabric_reset_low) begin
@@ -838,7 +840,7 @@ module kasai_msg_tb;
     end while (!status[0]);
   endtask
 
-  // the PNs left in memory by sb.descriptors that a core reset discarded
+  // the PNs left in memory by descriptors that a core reset discarded
   bit [63:0] pn_before_reset[64];
   int        discarded_per_stream[16];
 
@@ -1152,7 +1154,7 @@ module kasai_msg_tb;
     check_counters();
   endtask
 
-  // R5: back-to-back sb.descriptors of one stream across the threshold, in every alignment with C0 and C1
+  // R5: back-to-back descriptors of one stream across the threshold, in every alignment with C0 and C1
   task automatic threshold_case(int stream, int an, int gap, int position, bit interleave, bit next_past, int other);
     bit [63:0] first = 64'(random_range(1, 1 << 20)) << 16;
     int next_an = (an + 1) % 4;
@@ -1207,7 +1209,7 @@ module kasai_msg_tb;
     check_counters();
     check_stream(9, 4'b0011);
 
-    // exhaustion reached by back-to-back sb.descriptors, with the next association ready
+    // exhaustion reached by back-to-back descriptors, with the next association ready
     write_threshold(9, '1);
     install(9, 2, new_key());
     write_pn(9, 1, top - 64'd1);
@@ -1325,7 +1327,7 @@ module kasai_msg_tb;
     check_counters();
     clear_pending(16'hffff, 16'hffff);
 
-    // S2: a frame held by a paused sink keeps its sb.keys; an install of its (stream, AN[0]) waits
+    // S2: a frame held by a paused sink keeps its keys; an install of its (stream, AN[0]) waits
     sink_mode = SINK_PAUSED;
     old_key = sb.hypotheses[0].key_id[{4'd6, sb.hypotheses[0].current_an[6]}];
     send(6, 9600, 0);
@@ -1356,7 +1358,7 @@ module kasai_msg_tb;
 
     // R9 and R1: installs in each cycle around a switchover, with back-to-back frames across it
     old_key = new_key();
-    for (int offset = -12; offset <= 24; offset += 2) install_race(12, offset, old_key);
+    for (int offset = -12; offset <= 24; offset++) install_race(12, offset, old_key);
   endtask
 
   task automatic run_registers();
@@ -1539,7 +1541,7 @@ module kasai_msg_tb;
     set_enable(7, 1);
     isolated_frames(2, 2, 14, 90);
 
-    // in mid-traffic, then traffic again on the sb.keys kept in memory
+    // in mid-traffic, then traffic again on the keys kept in memory
     for (int round = 0; round < 3; round++) begin
       core_reset_in_traffic(streams, round == 1 ? SINK_MAC : SINK_RANDOM);
       restore_streams(streams);
@@ -2027,8 +2029,9 @@ module kasai_msg_tb;
 
   // watchdog on simulated time
   initial begin
-    real limit_ns = 2.0e6;
+    real limit_ns;
     real limit_arg;
+    limit_ns = 2.0e6;
     if ($value$plusargs("limit_ns=%f", limit_arg)) limit_ns = limit_arg;
     #(limit_ns);
     if (!finished) begin

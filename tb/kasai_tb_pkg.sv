@@ -322,7 +322,7 @@ package kasai_tb_pkg;
     endfunction
 
     // one step of an event: the install has two, admission and done; the phase ends at 2 for a
-  // finished install, 3 for any other event and 4 for a rejected install
+    // finished install, 3 for any other event and 4 for a rejected install
     function void apply_event(event_t e, int id);
       /*verilator no_inline_task*/
       int s = e.stream;
