@@ -52,16 +52,17 @@ $(BENCH_DIR)/five/Vkasai_msg_tb: $(BENCH_RTL) $(BENCH_MACROS) tb/kasai_tb_pkg.sv
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) tb/kasai_tb_pkg.sv \
 		$(BENCH_DIR)/five/kasai_msg_tb.sv > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
-# one line a run: its verdict, its figures and its wall time; a run passes on a last line of
-# BENCH PASS, not counting the simulator's own closing lines that start with '- '
+# one line a run: its verdict, its figures and its wall time; a run passes on exit status 0 and a
+# last line of BENCH PASS, not counting the simulator's own closing lines that start with '- '
 define bench_run
 	@status=0; for run in $(2); do \
 		args="+$$(echo $$run | sed 's/,/ +/g') $(3) +period_ns=$(BENCH_PERIOD_NS)"; \
 		log=$(BENCH_DIR)/$(1)/$$run.log; \
 		start=$$(date +%s.%N); \
-		$(4) $$args > $$log 2>&1; \
+		$(4) $$args > $$log 2>&1; code=$$?; \
 		end=$$(date +%s.%N); \
 		verdict=$$(grep -v '^- ' $$log | tail -1); \
+		if [ $$code -ne 0 ]; then verdict="exit $$code: $$verdict"; fi; \
 		figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' '); \
 		printf '%-26s %6.1f s  %-12s %s\n' "$$run" "$$(echo "$$end - $$start" | bc)" "$$verdict" "$$figures"; \
 		if [ "$$verdict" != "BENCH PASS" ]; then status=1; grep -m 3 'BENCH FAIL' $$log; fi; \

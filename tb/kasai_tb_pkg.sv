@@ -560,7 +560,11 @@ package kasai_tb_pkg;
             continue;
           end
           if (phase_now == 0) begin
-            if (boundary < e.open_index) begin
+            // one master issues the accesses one after another, so they reach the core in that order
+            bit earlier_pending = 0;
+            for (int m = 0; m < n; m++)
+              if (h.phase.exists(open_events[m]) && h.phase[open_events[m]] == 0) earlier_pending = 1;
+            if (boundary < e.open_index || earlier_pending) begin
               next.push_back(h);
               continue;
             end
