@@ -574,8 +574,17 @@ module sa_context
 
 `ifndef SYNTHESIS
   // protocol checks taken from the pipeline model
+  // they hold only once a reset has acted, so a start from unknown or random state is not judged
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(pn_re && pn_we && pn_raddr == pn_waddr))
         else $error("sa_context: read and write of one packet-number address in one cycle");
       assert (!(install_done_valid && job != JOB_RUN))
