@@ -575,7 +575,11 @@ module sa_context
 `ifndef SYNTHESIS
   // protocol checks taken from the pipeline model
   // they hold only once a reset has acted, so a start from unknown or random state is not judged
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
