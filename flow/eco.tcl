@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 
 # routed parasitics
+source $::env(FLOW_DIR)/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "eco: before"
@@ -41,5 +42,4 @@ report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 report_worst_slack -max
 report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_def $::env(RESULTS_DIR)/5_route.def
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -16,7 +16,7 @@ CORE_SCAN_PORTS = scan_in* scan_out* *_rst_n
 CTS_INPUTS = $(BACKEND_FLOW)/place.sha flow/backend.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl \
 	flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_INPUTS = $(BACKEND_FLOW)/cts.sha flow/route.tcl flow/global_route_layers.tcl flow/save_route.tcl
-ECO_INPUTS = $(BACKEND_FLOW)/route.sha flow/eco.tcl
+ECO_INPUTS = $(BACKEND_FLOW)/route.sha flow/eco.tcl flow/eco_shift.tcl flow/via_resistance.tcl
 FINAL_INPUTS = $(BACKEND_FLOW)/eco.sha flow/final.tcl
 
 $(BACKEND_FLOW)/cts.sha: $(CTS_INPUTS) FORCE
@@ -50,9 +50,10 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_FLOW
 
 # last violations on the routed block, on extracted wires; the routed database stays as it was
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_FLOW)/eco.sha
-	rm -f $(BACKEND_RESULTS)/5_route.* $(BACKEND_RESULTS)/6_*
+	rm -f $(BACKEND_RESULTS)/5_route.* $(BACKEND_RESULTS)/5_4_* $(BACKEND_RESULTS)/6_*
 	$(BACKEND_MAKE) do-5_route.sdc
 	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -s $(BACKEND_RESULTS)/5_route.def
 
 $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/final.sha
