@@ -314,7 +314,8 @@ module core_regs (
         6'h08: local_read = frames_sent;
         6'h09: local_read = drop_exhausted;
         6'h0A: local_read = drop_invalid;
-        6'h19: local_read = {22'd0, install_an, install_stream, 1'b0, install_done, install_rejected, install_busy};
+        // done shows in the same cycle as busy falls, so no read sees an accepted install neither busy nor done
+        6'h19: local_read = {22'd0, install_an, install_stream, 1'b0, install_done || (install_tracking && !install_busy), install_rejected, install_busy};
         default: local_read = 32'd0;
       endcase
     end else if (stream_space) begin
