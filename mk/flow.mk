@@ -56,7 +56,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_BUILD)/place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
 	test -s $(FLOW_REPORTS)/place_timing_repaired.txt
 
-.PHONY: floorplan place layout-image check-placement check-placement-selftest FORCE
+.PHONY: floorplan place layout-image routed-image check-placement check-placement-selftest FORCE
 FORCE:
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -67,6 +67,12 @@ layout-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen IMAGE_PLATFORM=$(FLOW_PLATFORM) IMAGE_DEF=$< IMAGE_PNG=$(FLOW_BUILD)/kasai_msg_placed_full.png \
 		openroad -no_init -exit -threads $(FLOW_THREADS) flow/layout_image.tcl
 	$(PYTHON) flow/shrink_png.py $(FLOW_BUILD)/kasai_msg_placed_full.png $(FLOW_BUILD)/kasai_msg_placed.png
+
+# the routed block with its signal layers, for runs/
+routed-image: $(BUILD)/flow/final/kasai_msg.def
+	QT_QPA_PLATFORM=offscreen IMAGE_PLATFORM=$(FLOW_PLATFORM) IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(FLOW_BUILD)/kasai_msg_routed_full.png \
+		IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -no_init -exit -threads $(FLOW_THREADS) flow/layout_image.tcl
+	$(PYTHON) flow/shrink_png.py $(FLOW_BUILD)/kasai_msg_routed_full.png $(FLOW_BUILD)/kasai_msg_routed.png
 
 check-placement: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) flow/check_placement.py --def $< --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
