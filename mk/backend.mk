@@ -102,7 +102,7 @@ clock-report: $(FINAL_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/clock_report.py --def $< --spef $(FINAL_DIR)/$(BACKEND_TOP).spef \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --corner SS --corner TT --corner FF \
 		--platform-dir $(FLOW_PLATFORM) --macros $(MACRO_MASTERS) --clock-ports core_clk fabric_clk \
-		--skip-ports $(CORE_SCAN_PORTS) --out $(BACKEND_BUILD)/clock_report
+		--skip-ports $(CORE_SCAN_PORTS) --window-ps 30 --out $(BACKEND_BUILD)/clock_report
 
 vt-mix: $(FINAL_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/vt_mix.py $< --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES) \
