@@ -15,6 +15,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, where scan_en holds them idle: the core chains
+# take the descriptor budget and the fabric chain 40% of its period
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # the kit ships no model, or one with the wrong ports, for these macros
 [[macro]]
 name = "fakeram_256x128"
@@ -38,3 +52,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "descriptor bits 31:18 are reserved and ignored by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike and ignores IDLE and BUSY, so only HTRANS[1] is read"
+
+# resets enter through three-flop synchronizers of their own domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "asynchronous core reset pin, synchronized into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.first_stage"]
+reason = "asynchronous fabric reset pin, synchronized into fabric_clk"
+
+# the register crossing's handshake and status bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.irq_core"]
+reason = "four-phase request and acknowledge of a register access, and the interrupt level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.running"]
+reason = "the core's reset state, synchronized into the fabric domain, where it ends accesses that find the core in reset"
+
+# fields held stable while the handshake is in progress
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_wdata"]
+to = ["u_cdc.copy_write", "u_cdc.copy_address", "u_cdc.copy_wdata"]
+reason = "command, address and write data are held in fabric flops while the request is high, and the core copies them under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.read_data"]
+to = ["u_ahb.hrdata"]
+reason = "read data is held in core flops while the acknowledge is high, and the fabric takes it under the synchronized acknowledge"

@@ -228,7 +228,9 @@ module kasai_msg_tb;
       end
       accept_descriptor();
     end
-    if (seen_tvalid && driven_tready && monitor_enabled) begin
+    // no beat is judged while the core reset is asserted: from a random start the outputs mean
+    // nothing until the reset has acted, and a frame cut by a later reset is dropped at its release
+    if (seen_tvalid && driven_tready && monitor_enabled && !core_reset_low) begin
       compare_case_beat();
       take_beat();
     end
