@@ -1,10 +1,15 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Figures are
-from the placed-timing report (``place_timing.txt``) and the placement check at
-the slow corner with ideal clocks, 5% derates and the project's functional
-constraints. Hold, the clock tree and routing are not reached at these stages.
+Every run that decided something has a record beside this table. For the
+placement runs, figures are from the placed-timing report
+(``place_timing.txt``, at global placement) and the placement check at the
+slow corner with ideal clocks, 5% derates and the project's functional
+constraints, and hold, the clock tree and routing are not reached. For the
+routed runs, timing is the sign-off command's slack group on the final DEF
+(both modes, SS, TT and FF), overflow is that of the last global route, DRC
+is the detailed router's marker count, and area is that of the logic cells
+without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +95,24 @@ constraints. Hold, the clock tree and routing are not reached at these stages.
      - 0.0974 at global placement; 11,387 tracks in a trial global route
      - not run
      - 9,510 with scan
+   * - :doc:`route-01-full-rtl`, first pass
+     - RTL of 87fe39c
+     - merged GDS
+     - -27.1 (sign-off, disturbed run)
+     - -27.1 (one endpoint)
+     - -29.9 ps (shift, SS)
+     - 0 tracks (36 before the new reserve)
+     - 0
+     - not counted
+   * - :doc:`route-01-full-rtl`, second pass
+     - RTL of c3bacf3
+     - merged GDS
+     - +23.4
+     - 0.0
+     - +8.8 ps, worst of both modes at SS, TT and FF
+     - 0 tracks
+     - 0
+     - 10,421.5
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
