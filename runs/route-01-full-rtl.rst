@@ -235,14 +235,11 @@ first pass. Two other checks of the CI target fail on this placement:
          gives input_ns (the SDC has [0, 0.34] ns as written at SS)
          fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 4 more: ...
 
-   eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-   used up its share at 928 s; no-proof no relation between the registers was found
-
 The early sign-off run (``make early``) judges the placed DEF, on which the
 scan ports exist, and the functional constraints give them port delays that
 the specification's limits do not list. The synthesized netlist has no scan
-ports, so the same run passed there. The equivalence job on the placed
-netlist gave up after 928 s with no answer. The same job
+ports, so the same run passed there. The equivalence job of the CI target
+on the placed netlist ended with no answer after 928 s, which fails. The same job
 gave the same verdict on a placement repaired by sizing and buffering alone
 (925 s) and on the synthesized netlist itself (952 s), and each time 40 bits
 of ``u_framer.u_former.payload_previous`` had no partner register in the
