@@ -258,4 +258,7 @@ so DRC and LVS inside the macros are not covered. The kit has no antenna
 rules for the sign-off command, and the router's own antenna check found no
 violation. Timing through the macros rests on typical views and is an
 estimate. Equivalence of the routed netlist with the RTL was not run. The
-hand-off views (``make views``) were not written for this layout.
+hand-off views (``make views``) were written for this layout (LEF, and
+Liberty at SS, TT and FF, in 28 s) but not read back or checked. The timing
+model leaves out the path exceptions with ``-through`` or ``-to``, so it can
+be tighter than the block.
