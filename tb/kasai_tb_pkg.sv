@@ -244,6 +244,7 @@ package kasai_tb_pkg;
     bit        next_ready[16];
     bit [63:0] threshold[16];
     bit [63:0] pn[64];
+    bit        pn_known[64];
     bit [31:0] key_id[64];
     bit [15:0] rekey_pending;
     bit [15:0] next_missing;
@@ -264,6 +265,7 @@ package kasai_tb_pkg;
       other.next_ready = next_ready;
       other.threshold = threshold;
       other.pn = pn;
+      other.pn_known = pn_known;
       other.key_id = key_id;
       other.rekey_pending = rekey_pending;
       other.next_missing = next_missing;
@@ -343,6 +345,7 @@ package kasai_tb_pkg;
         end
         EVENT_PN_WRITE: begin
           pn[{e.stream, e.an}] = e.value;
+          pn_known[{e.stream, e.an}] = 1;
           phase[id] = 3;
         end
         EVENT_INSTALL: begin
@@ -794,8 +797,10 @@ package kasai_tb_pkg;
     // a register read at rest keeps the outcomes that agree with it
     function void observe(string what, int kind, int stream, int an, bit [63:0] value, bit [63:0] mask);
       context_model kept[$];
+      // a packet number that software never wrote holds whatever the memory powered up with
       foreach (hypotheses[k])
-        if ((model_value(hypotheses[k], kind, stream, an) & mask) == (value & mask)) kept.push_back(hypotheses[k]);
+        if ((kind == OBS_PN && !hypotheses[k].pn_known[{4'(stream), 2'(an)}])
+            || (model_value(hypotheses[k], kind, stream, an) & mask) == (value & mask)) kept.push_back(hypotheses[k]);
       if (kept.size() == 0)
         fail($sformatf("%s read 0x%0h, expected 0x%0h", what, value & mask,
                        model_value(hypotheses[0], kind, stream, an) & mask));
