@@ -424,8 +424,16 @@ standard-cell area of the scan netlist divided by the starting utilization of
 ``core area = 6,365 um2 + cell area / 0.54``
 
 Utilization is the standard-cell area, taps included, over the core area less
-the macro area. With about 6,500 um2 of cells the core is about 61 by 303 um.
-The outline is fixed at RTL freeze.
+the macro area. The plan's 6,500 um2 of cells would have given a core of about
+61 by 303 um. The frozen netlist has 8,546 um2 of standard cells, 9,558 um2
+once every flop is a scan flop, so:
+
+``core area = 6,365 + 9,558 / 0.54 = 24,075 um2``, a core of 69.39 by
+346.95 um at 5:1.
+
+The die adds a margin of 2.16 um on every side for the pins, 73.71 by
+351.27 um. Taps add about 179 um2, so the starting utilization with taps is
+55.0%. This outline is fixed at RTL freeze and no longer follows the netlist.
 
 Data flows from north to south, so every long bus between bands is registered
 and no loop crosses a band.
@@ -449,7 +457,46 @@ and no loop crosses a band.
        frame builder and SCI table with the template memory on the west edge,
        output slice beside the output pins on the east edge
 
-Each band is sized from its units' synthesized area at 54%. The fakeram pins
+Each band is sized from its units' synthesized area at 54%, and band C is
+raised to the height of its two round-key memories. Band D is split into D1,
+the GHASH region beside the H memory, and D2, the frame builder with the
+template memory and the output slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - height (um)
+     - cell area (um2)
+     - macros
+   * - A
+     - 324.54 to 346.95
+     - 22.41
+     - 872
+     -
+   * - B
+     - 245.43 to 324.54
+     - 79.11
+     - 2,115
+     - packet numbers (west), key, salt and SSCI (east)
+   * - C
+     - 159.30 to 245.43
+     - 86.13
+     - 1,303
+     - odd round keys (west), even round keys (east)
+   * - D1
+     - 110.43 to 159.30
+     - 48.87
+     - 1,716
+     - H (east)
+   * - D2
+     - 0 to 110.43
+     - 110.43
+     - 3,552
+     - header templates (west)
+
+The fakeram pins
 lie on one edge of each macro, and every macro sits against the die edge with
 its pins facing the logic, so macros on the west edge are mirrored.
 
@@ -528,3 +575,10 @@ package's AES-GCM. The association rules and the context pipeline are model
 checked in Murphi (murphi/). The self-checking top-level testbench (tb/)
 compares every frame bit for bit. Its workload run measures the throughput and
 gives the activity for power.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. The outline
+above is fixed with it. A later RTL change needs a reason from a report, a
+review or a failing test, and goes through the same review as the plan.
