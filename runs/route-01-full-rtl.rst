@@ -226,7 +226,7 @@ On the second pass's placement, ``make check-placement`` passed (utilization,
 macros, pin sides, routing layers and the eight chains of 1,962 to 1,966 and
 114 flops), and ``make check-placement-selftest`` rejected all 24 bad inputs
 and accepted the good layout. Floorplan and placement took 2 min 7 s in the
-first pass. Two other checks of the CI target fail on this placement:
+first pass. Two other checks of the CI target failed on this placement:
 
 .. code-block:: text
 
@@ -237,8 +237,11 @@ first pass. Two other checks of the CI target fail on this placement:
 
 The early sign-off run (``make early``) judges the placed DEF, on which the
 scan ports exist, and the functional constraints give them port delays that
-the specification's limits do not list. The synthesized netlist has no scan
-ports, so the same run passed there. The equivalence job of the CI target
+the sign-off configuration did not list then. The synthesized netlist has no
+scan ports, so the same run passed there. With the configuration of 9033e03,
+which gives the scan ports their functional budgets, the early run passed on
+this placement (lock, placement, exceptions, constrained and sdc, 21 of 21
+sdc items, in 4 min 8 s). The equivalence job of the CI target
 on the placed netlist ended with no answer after 928 s, which fails. The same job
 gave the same verdict on a placement repaired by sizing and buffering alone
 (925 s) and on the synthesized netlist itself (952 s), and each time 40 bits
