@@ -152,3 +152,65 @@ the cases S1 to S4.
      - The low word is held and the high-word write commits all 64 bits; a
        ``PN_LO`` read captures the high word.
      - bench ``test=registers``
+
+Model-checking counterexamples
+------------------------------
+
+The Murphi models of the association life cycle and of the context pipeline
+(``make model``) found the cases below while their rules were being settled.
+Each rule was then fixed in the specification as it now stands, and both
+models pass. Cases 6 and 7 need software's cooperation and stand as software
+rules in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - case
+     - sequence that broke the rule
+     - covered by
+   * - M1
+     - Disabled stream on AN 0, install AN 3, done: next-ready set while AN 1
+       has no key.
+     - bench ``test=install`` (S1)
+   * - M2
+     - Install AN 3, software sets AN 2, AN 3 done, install AN 0: next-ready
+       lost although AN 3 is complete.
+     - bench ``test=install`` (S1, both orders)
+   * - M3
+     - Current AN 3, install AN 0 with next-ready set, install AN 0 again:
+       the key is rewritten while next-ready stays set.
+     - bench ``test=install`` (R2)
+   * - M4
+     - A frame of AN 0 in flight, the stream disabled, AN 0 installed over it.
+     - bench ``test=install`` (S2)
+   * - M5
+     - An install of AN 1 running, software writes AN 0, the done sets
+       next-ready, software writes AN 1: AN 2 marked ready with no key.
+     - context unit bench (``make unit-context``), current AN writes
+   * - M6
+     - The stream switches between software's read of ``STATE`` and its PN
+       write, which then lands on the current AN.
+     - software rule; no test
+   * - M7
+     - The stream is enabled while software's PN write for the current AN is
+       still queued.
+     - software rule; no test
+   * - M8
+     - The forward matched on stream alone: d1 switches AN 0 to 1 in C1 while
+       d2 in C0 keeps AN 0.
+     - bench ``test=threshold`` (R5)
+   * - M9
+     - The read address came from the table: d2 reads an entry in the cycle in
+       which d1 writes it.
+     - bench ``test=threshold`` (R5)
+   * - M10
+     - The forward passed PN 1 after an exhausted entry, so PN 1 was sent
+       twice.
+     - bench ``test=threshold`` (R7)
+   * - M11
+     - A PN access without the drain read and wrote one address in one cycle.
+     - bench ``test=registers`` (S3)
+   * - M12
+     - Install admitted at request time, on a stale next-ready in C1.
+     - bench ``test=install`` (R9)
