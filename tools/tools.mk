@@ -33,7 +33,11 @@ EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBU
 	$(foreach macro,$(DESIGN_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 .PHONY: eqcheck
+# a netlist older than a source is refused at once, because against edited
+# sources the proof ends as no answer only when the whole budget is spent
 eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
+	@stale="$$(find $(DESIGN_FILES) -newer $(EQUIVALENCE_NETLIST))"; \
+		test -z "$$stale" || { echo "$(EQUIVALENCE_NETLIST) is older than" $$stale; echo "synthesize and place again"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(if $(ROUND_UNITS),-G ROUND_UNITS=$(ROUND_UNITS)) \
