@@ -9,10 +9,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch 10.8 -offset 4.0 -extend_to_boundary
 
 # V6 cuts 34 nm apart break the spacing rule, and M8 to M9 arrays break the GDS
 # wires, so both get a wider cut pitch
@@ -23,7 +23,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M5 straps over the macros reach their M4 supply pins
+# own M5 and M7 straps over each macro and its halo
+# A macro's whole current enters through its thin M4 pins, and the packet-number
+# register file takes 6.4 mW on 8.4 um of width, so the M5 straps over the macros
+# are 2.5 times as dense as the core's and M7 comes down onto every M6 strap there.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
