@@ -119,3 +119,7 @@ names, clocks and the six macros, at about the planned size (50,051 cells). It
 carries none of the block's function, so its slack says nothing about the RTL.
 Places 03 to 08 used the RTL of every unit but the context unit, which was
 not written yet and had a stand-in of the same ports in the build folder.
+
+Runs that only prove a netlist against the RTL reach no new stage, so they
+have a record without a row: :doc:`equivalence-01-stale-netlist` found why
+the proof of route 01 gave no answer.
