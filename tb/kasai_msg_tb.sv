@@ -1256,11 +1256,84 @@ module kasai_msg_tb;
     clear_pending(16'hffff, 16'hffff);
   endtask
 
+  // R3: the INSTALL write of disabled stream 12 goes 'offset' core cycles after the descriptor of
+  // a 1,518-byte frame, or before it when negative
+  task automatic install_at_frame_start(int offset, int key);
+    int id;
+    bit rejected;
+    fabric_step();
+    fork
+      begin
+        core_wait(offset < 0 ? -offset : 1);
+        send(6, 1518, 0);
+      end
+      begin
+        if (offset > 0) core_wait(offset);
+        id = sb.create_event(EVENT_INSTALL, 12, offset & 1, 0, key);
+        install_active = 1;
+        reg_write(ADDR_INSTALL, {26'b0, 2'(offset & 1), 4'd12}, id);
+      end
+    join
+    wait_install(id, rejected);
+    if (rejected) fail($sformatf("install of disabled stream 12 rejected (offset %0d)", offset));
+    drain();
+  endtask
+
+  task automatic install_staged(int stream, int an, int key);
+    int id;
+    bit rejected;
+    id = sb.create_event(EVENT_INSTALL, stream, an, 0, key);
+    install_active = 1;
+    reg_write(ADDR_INSTALL, {26'b0, 2'(an), 4'(stream)}, id);
+    wait_install(id, rejected);
+    if (rejected) fail($sformatf("install of stream %0d AN %0d rejected", stream, an));
+  endtask
+
+  // every stream is taken from AN 0 to AN 3, and each install is written while frames of its own
+  // (stream, AN[0]) may still be in flight. An in-use count that never returns to zero leaves the
+  // install busy, and one that reaches zero early lets round keys change under a frame.
+  task automatic rekey_every_stream();
+    int keys[4];
+    foreach (keys[an]) keys[an] = new_key();
+    for (int s = 0; s < 16; s++)
+      if (ctrl_shadow[s][0]) set_enable(s, 0);
+    drain();
+
+    // AN 0 current, AN 1 next, one key for each AN
+    for (int s = 0; s < 16; s++) begin
+      bit [63:0] base = 64'(s + 1) << 40;
+      write_ctrl(s, 0, s % 2, 14 + 4 * (s % 4), 0);
+      write_threshold(s, base + 64'd1);
+      write_sci(s, {$urandom, $urandom} & ~64'hf | 64'(s));
+      write_template(s, 14 + 4 * (s % 4));
+      for (int an = 0; an < 4; an++) write_pn(s, an, base + 64'(an) * 64'h1000);
+    end
+    for (int an = 0; an < 2; an++) begin
+      stage_key(keys[an]);
+      for (int s = 0; s < 16; s++) install_staged(s, an, keys[an]);
+    end
+    for (int s = 0; s < 16; s++) set_enable(s, 1);
+
+    // three frames of each stream, then the install of the AN after the one they switched to
+    for (int an = 2; an < 5; an++) begin
+      if (an < 4) stage_key(keys[an]);
+      for (int round = 0; round < 3; round++)
+        for (int s = 0; s < 16; s++) send(s, random_range(14 + 4 * (s % 4), 70), 0);
+      wait_feed_empty();
+      if (an < 4)
+        for (int s = 0; s < 16; s++) install_staged(s, an, keys[an]);
+    end
+    check_counters();
+    for (int s = 0; s < 16; s++) check_stream(s, 4'b1100);
+    clear_pending(16'hffff, 16'hffff);
+  endtask
+
   task automatic run_install();
     int id;
     bit rejected;
     bit [31:0] status;
     int old_key;
+    int key;
     setup_stream(1, 14, 0, '1, 0, 4'b0001, 1);
     setup_stream(6, 22, 1, '1, 0, 4'b0001, 1);
     setup_stream(10, 18, 0, '1, 0, 4'b0000, 1);
@@ -1308,6 +1381,13 @@ module kasai_msg_tb;
       install(6, sb.hypotheses[0].current_an[6] + 2'd1, new_key());
       drain();
     end
+
+    // R3: round-key writes that start while a frame's first blocks are injected, when the output
+    // has the least keystream in hand. One staged key serves every install of the sweep.
+    key = new_key();
+    stage_key(key);
+    for (int offset = -9; offset <= 57; offset += 3)
+      install_at_frame_start(offset, key);
     sink_mode = SINK_READY;
     check_counters();
 
@@ -1361,6 +1441,8 @@ module kasai_msg_tb;
     // R9 and R1: installs in each cycle around a switchover, with back-to-back frames across it
     old_key = new_key();
     for (int offset = -12; offset <= 24; offset++) install_race(12, offset, old_key);
+
+    rekey_every_stream();
   endtask
 
   task automatic run_registers();
