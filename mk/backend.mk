@@ -135,10 +135,11 @@ reset-outputs: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 	grep -q "reset outputs: PASS" $(BACKEND_BUILD)/reset_outputs/run.log
 
 # the whole sign-off command first, then the scripts for what it does not measure
+# the project's own scripts run whatever the sign-off verdict, and either failing fails the target
 signoff:
 	$(MAKE) final
-	signoff run signoff/$(BACKEND_TOP).toml
-	$(MAKE) clock-report vt-mix scan-shift reset-outputs
+	status=0; signoff run signoff/$(BACKEND_TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) clock-report vt-mix scan-shift reset-outputs || status=1; exit $$status
 
 # each own script must stop on a bad input, with its exit code and message
 SELFTEST_DIR = $(BACKEND_BUILD)/selftest
