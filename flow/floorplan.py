@@ -8,6 +8,9 @@ import sys
 from collections import defaultdict, deque
 
 TARGET_UTILIZATION = 0.54
+
+# core outline fixed at RTL freeze, from the frozen netlist at 54%
+FROZEN_CORE = (69.390, 346.950)
 ASPECT = 5.0
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -209,6 +212,9 @@ def main():
     core_area = macro_area + scan_cell_area / TARGET_UTILIZATION
     core_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     core_height = snap(core_width * ASPECT, ROW_HEIGHT)
+    print(f"derived from this netlist: {core_width:.3f} x {core_height:.3f} um; "
+          f"frozen outline {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um is used")
+    core_width, core_height = FROZEN_CORE
     core_area = core_width * core_height
     die_width = round(core_width + 2 * PIN_MARGIN, 3)
     die_height = round(core_height + 2 * PIN_MARGIN, 3)
