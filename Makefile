@@ -21,12 +21,14 @@ function:
 
 ci-function: function
 
+# the flow's own stages must run one after another, so the jobs of the
+# parallel ci call are not passed on to it
 ci-flow:
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check-placement
-	$(MAKE) eqcheck
-	$(MAKE) early
+	$(MAKE) -j1 synth
+	$(MAKE) -j1 place
+	$(MAKE) -j1 check-placement
+	$(MAKE) -j1 eqcheck
+	$(MAKE) -j1 early
 
 ci: lock
 	$(MAKE) model-test

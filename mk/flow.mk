@@ -48,7 +48,8 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha
 	cat $(FLOW_BUILD)/floorplan/floorplan.log
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(FLOW_MAKE) do-1_synth do-floorplan
+	$(FLOW_MAKE) do-1_synth
+	$(FLOW_MAKE) do-floorplan
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_BUILD)/place.sha
 	rm -f $(FLOW_RESULTS)/3_*
