@@ -113,6 +113,15 @@ without taps and fill.
      - 0 tracks
      - 0
      - 10,421.5
+   * - :doc:`route-02-grid-ir`
+     - RTL of c3bacf3
+     - merged GDS
+     - not judged (+24.2 in the ECO's extraction)
+     - not judged
+     - not judged (+10.0 in the ECO's extraction)
+     - 0 tracks
+     - 0
+     - not counted
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
