@@ -508,11 +508,18 @@ drives 10 fF.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the standard-cell rails. Straps run on M5 and M6, and the M5
-straps cross each macro's M4 supply pins. A mesh on M8 and M9 feeds them, and
-its vertical M9 straps are the block's supply pins. Signals route on M2 to M7.
-The static IR drop is at most 2% of the supply on each rail, with each SRAM
-taken at 3 mW (an estimate, since the macros have no power view).
+M1 and M2 carry the standard-cell rails. Straps run on M5 and M6 (M6 at a
+pitch of 2.7 um), and M7 joins them to a mesh on M8 and M9 at a pitch of
+10.8 um, whose vertical M9 straps are the block's supply pins (18 VDD and 21
+VSS shapes). Over each macro and its halo a grid of its own adds M5 straps at
+2.16 um, which cross the macro's M4 supply pins, and M7 straps at 5.4 um,
+which meet every M6 strap over the macro and M8 above it. The packet-number
+register file draws about 6.4 mW in the workload on a footprint of 8.4 by
+28 um, and without the macro grid its current reached it through one M7 strap
+and a few cuts, which dropped 4.4% of VDD. Signals route on M2 to M7, and the
+grid's M6 and M7 straps take about a fifth of those layers' tracks. The static
+IR drop is at most 2% of the supply on each rail, with each SRAM taken at 3 mW
+(an estimate, since the macros have no power view).
 
 Clock tree
 ~~~~~~~~~~
