@@ -9,7 +9,7 @@ all: ci
 -include mk/*.mk
 
 # the README's test command: the model's tests, the function's sign-off
-# (design, bench and mutants), and beside it the flow through placement with
+# (design, bench, coverage and mutants), and beside it the flow through placement with
 # its checks, equivalence of the placed netlist and the early sign-off run
 SIGNOFF_CORES ?= 6
 .PHONY: ci ci-function ci-flow lock function
@@ -17,7 +17,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run signoff/kasai_msg.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function
+	signoff run signoff/kasai_msg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function
 
 ci-function: function
 
