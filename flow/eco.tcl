@@ -16,11 +16,19 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators > $report
 
 # edits on the routed block
+# the first whole run on the finer grid read 70 ps less setup slack on the H memory's write data
+# than this session's extraction, through weak repeaters behind the hold buffers; repair to a margin
+# that covers it, and keep slews 30% inside their limits, since its slews read over 10% below sign-off's on the same pins
+set ::env(SETUP_SLACK_MARGIN) 80
+set ::env(SLEW_MARGIN) 30
 # fill comes out so that buffers and larger cells find rows; the wires of every touched net are routed again
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+
+# timing repair adds buffers of its own, whose inputs can miss the slew limit
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
