@@ -8,9 +8,10 @@ lists what the chip needs to place, clock, reset and time it.
 Views
 -----
 
-``make views`` writes the hand-off views of the block into ``build/views/``:
-GDS, LEF, Liberty at each corner, the final netlist, SPEF and the SDC of each
-mode. The block is one flat level. No partition of it is hardened
+``make views`` writes the hand-off views of the block into the flow's build
+folder: GDS, LEF, Liberty at each corner, the final netlist, SPEF and the SDC
+of each mode. They were written for the routed block of route 01 and have not
+been checked against it. The block is one flat level. No partition of it is hardened
 separately, so no flat timing across a hierarchy applies.
 
 Clocks
@@ -92,7 +93,8 @@ Test
 The block has eight scan chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
 ``core_clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``fabric_clk``.
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, with both
-clocks at 100 MHz. The scan flops invert, so the value at ``scan_out`` is the
-shifted pattern inverted at each stage; the order and polarity of each chain
-are written by the layout flow into ``build/flow/scan_chains.txt``. Memory test
-is not part of this block.
+clocks at 100 MHz. Every scan flop of the kit inverts from its scan input to
+its output, and a chain of odd length ends in an inverter before its
+``scan_out``, so each chain returns the pattern that was shifted in. The flow
+writes the order of each chain to ``scan_chains.txt`` among its reports.
+Memory test is not part of this block.

@@ -122,6 +122,42 @@ without taps and fill.
      - 0 tracks
      - 0
      - not counted
+   * - :doc:`signoff-01-first-whole`
+     - RTL of c3bacf3
+     - whole sign-off of route 01
+     - +23.4
+     - 0.0
+     - +8.8 ps
+     - 0 tracks
+     - 0 router markers; DRC and LVS pass
+     - 10,421
+   * - :doc:`signoff-02-second-whole`
+     - RTL of 25a053e
+     - whole sign-off of route 02
+     - -59.4 (8 endpoints, SS)
+     - -217
+     - +8.3 ps
+     - 0 tracks
+     - 0 router markers; DRC and LVS pass
+     - 10,413
+   * - :doc:`route-03-eco-margin`
+     - RTL of 25a053e
+     - merged GDS after the ECO of route 02's routed database
+     - +77.8 (sign-off, partial run)
+     - 0.0
+     - +8.3 ps
+     - 0 tracks
+     - 0 router markers
+     - see sign-off 03
+   * - :doc:`signoff-03-third-whole`
+     - RTL of 25a053e
+     - whole sign-off of route 03
+     - +77.8
+     - 0.0
+     - +8.3 ps
+     - 0 tracks
+     - 0 router markers; DRC and LVS pass; 11 slew pins over by up to 1.5%
+     - 10,411
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
