@@ -5,6 +5,6 @@ $(POPPY_BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) mk/bench
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) > $@
 
-.PHONY: bench-poppy
-bench-poppy: $(POPPY_BENCH_DIR)/files.f
+.PHONY: bench-four-state
+bench-four-state: $(POPPY_BENCH_DIR)/files.f
 	$(call bench_run,poppy,$(BENCH_RUNS),,$(SIMULATOR) sim --threads $(BENCH_THREADS) --cache $(POPPY_BENCH_DIR)/cache -f $(POPPY_BENCH_DIR)/files.f --top kasai_msg_tb --seed 1)

@@ -32,10 +32,10 @@ EQUIVALENCE_NETLIST ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.v,$(SYNTH_DI
 EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,$(DESIGN_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 # a netlist older than a source is refused at once, because against edited
 # sources the proof ends as no answer only when the whole budget is spent
-eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
+equivalence: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
 	@stale="$$(find $(DESIGN_FILES) -newer $(EQUIVALENCE_NETLIST))"; \
 		test -z "$$stale" || { echo "$(EQUIVALENCE_NETLIST) is older than" $$stale; echo "synthesize and place again"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)
@@ -52,3 +52,7 @@ eqcheck: $$(EQUIVALENCE_NETLIST) $$(DESIGN_FILES) tools/eqcheck.yaml
 		status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 
 comma := ,
+
+# a four-state run of a unit bench: file list, top, seed, and optionally a module whose
+# registers start at random
+four_state = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3)$(if $(4), --two-state=random:$(3) --two-state-module $(4))
