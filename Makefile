@@ -27,7 +27,7 @@ ci-flow:
 	$(MAKE) -j1 synth
 	$(MAKE) -j1 place
 	$(MAKE) -j1 check-placement
-	$(MAKE) -j1 eqcheck
+	$(MAKE) -j1 equivalence
 	$(MAKE) -j1 early
 
 ci: lock

@@ -76,5 +76,5 @@ bench: $(BENCH_DIR)/verilator/Vkasai_msg_tb
 bench-five: $(BENCH_DIR)/five/Vkasai_msg_tb
 	$(call bench_run,five,$(BENCH_FIVE_RUNS),+round_units=5,$(BENCH_DIR)/five/Vkasai_msg_tb)
 
-# bench-poppy, the same runs in the four-state simulator
+# bench-four-state, the same runs in the four-state simulator
 -include tools/bench.mk

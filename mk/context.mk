@@ -35,5 +35,5 @@ context-four-state:
 	mkdir -p $(CONTEXT_DIR)/four_state
 	printf '%s\n' $(abspath $(CONTEXT_RTL) $(CONTEXT_MODELS) tests/unit/context_tb.sv) > $(CONTEXT_DIR)/four_state/files.f
 	cd $(CONTEXT_DIR)/four_state && for seed in $(CONTEXT_SEEDS); do \
-		$(SIMULATOR) sim --timescale 1ns/1ps -f $(abspath $(CONTEXT_DIR))/four_state/files.f --top context_tb --seed $$seed || exit 1; \
+		$(call four_state,$(abspath $(CONTEXT_DIR))/four_state/files.f,context_tb,$$seed) || exit 1; \
 	done

@@ -10,7 +10,7 @@ FRAMER_RTL := rtl/kasai_pkg.sv rtl/clock_gate.sv rtl/gated_flop_fifo.sv rtl/sci_
 FRAMER_MODELS := sim/macros/fakeram_256x128.sv $(FRAMER_CELL_MODELS)
 FRAMER_VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-initial unique --x-assign unique
 
-.PHONY: unit-framer lint-framer framer-ghash framer-frames framer-frames-units5 framer-poppy
+.PHONY: unit-framer lint-framer framer-ghash framer-frames framer-frames-units5 framer-four-state
 
 unit-framer: lint-framer framer-ghash framer-frames framer-frames-units5
 
@@ -34,9 +34,9 @@ framer-frames framer-frames-units5: framer-frames%:
 	$(FRAMER_DIR)/frames$*/Vframer_frames_tb +verilator+seed+$(FRAMER_SEED) +verilator+rand+reset+2
 
 # the same benches in the four-state simulator
-framer-poppy:
-	mkdir -p $(FRAMER_DIR)/poppy
-	printf '%s\n' tests/unit/framer_ghash_tb.sv $(FRAMER_GHASH_RTL) $(FRAMER_CELL_MODELS) > $(FRAMER_DIR)/poppy/ghash.f
-	printf '%s\n' $(FRAMER_RTL) $(FRAMER_MODELS) tests/unit/framer_frames_tb.sv > $(FRAMER_DIR)/poppy/frames.f
-	$(SIMULATOR) sim -f $(FRAMER_DIR)/poppy/ghash.f --top framer_ghash_tb --seed $(FRAMER_SEED)
-	$(SIMULATOR) sim -f $(FRAMER_DIR)/poppy/frames.f --top framer_frames_tb --seed $(FRAMER_SEED)
+framer-four-state:
+	mkdir -p $(FRAMER_DIR)/four_state
+	printf '%s\n' tests/unit/framer_ghash_tb.sv $(FRAMER_GHASH_RTL) $(FRAMER_CELL_MODELS) > $(FRAMER_DIR)/four_state/ghash.f
+	printf '%s\n' $(FRAMER_RTL) $(FRAMER_MODELS) tests/unit/framer_frames_tb.sv > $(FRAMER_DIR)/four_state/frames.f
+	$(call four_state,$(FRAMER_DIR)/four_state/ghash.f,framer_ghash_tb,$(FRAMER_SEED))
+	$(call four_state,$(FRAMER_DIR)/four_state/frames.f,framer_frames_tb,$(FRAMER_SEED))

@@ -12,7 +12,7 @@ REGS_LINT_UNITS := ahb_slave cdc_bridge core_regs sync_cell reset_sync clock_gat
 REGS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	--x-initial unique --x-assign unique -j 4
 
-.PHONY: unit-regs lint-regs lint-top regs-crossing regs-wrappers regs-top regs-poppy
+.PHONY: unit-regs lint-regs lint-top regs-crossing regs-wrappers regs-top regs-four-state
 
 unit-regs: lint-regs regs-crossing regs-wrappers regs-top
 
@@ -68,17 +68,16 @@ regs-top:
 	grep -q "^BENCH PASS" $(REGS_DIR)/top/run.log && ! grep -q "BENCH FAIL" $(REGS_DIR)/top/run.log
 
 # the same benches in the four-state simulator, the crossing also from random register contents
-regs-poppy:
-	mkdir -p $(REGS_DIR)/poppy
-	printf '%s\n' tests/unit/regs_crossing_tb.sv $(REGS_CROSSING_RTL) > $(REGS_DIR)/poppy/crossing.f
-	printf '%s\n' tests/unit/regs_wrappers_tb.sv $(REGS_WRAPPER_RTL) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) > $(REGS_DIR)/poppy/wrappers.f
+regs-four-state:
+	mkdir -p $(REGS_DIR)/four_state
+	printf '%s\n' tests/unit/regs_crossing_tb.sv $(REGS_CROSSING_RTL) > $(REGS_DIR)/four_state/crossing.f
+	printf '%s\n' tests/unit/regs_wrappers_tb.sv $(REGS_WRAPPER_RTL) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) > $(REGS_DIR)/four_state/wrappers.f
 	for seed in $(REGS_SEEDS); do \
-		$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/crossing.f --top regs_crossing_tb --seed $$seed || exit 1; \
+		$(call four_state,$(REGS_DIR)/four_state/crossing.f,regs_crossing_tb,$$seed) || exit 1; \
 		for unit in ahb_slave cdc_bridge core_regs; do \
-			$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/crossing.f --top regs_crossing_tb --seed $$seed \
-				--two-state=random:$$seed --two-state-module $$unit || exit 1; \
+			$(call four_state,$(REGS_DIR)/four_state/crossing.f,regs_crossing_tb,$$seed,$$unit) || exit 1; \
 		done; \
 	done
-	$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/wrappers.f --top regs_wrappers_tb --seed 1
-	printf '%s\n' tests/unit/regs_top_tb.sv $(DESIGN_FILES) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) > $(REGS_DIR)/poppy/top.f
-	$(SIMULATOR) sim --timescale 1ns/1ps -f $(REGS_DIR)/poppy/top.f --top regs_top_tb --seed 1
+	$(call four_state,$(REGS_DIR)/four_state/wrappers.f,regs_wrappers_tb,1)
+	printf '%s\n' tests/unit/regs_top_tb.sv $(DESIGN_FILES) $(REGS_MACRO_MODELS) $(REGS_CELL_MODELS) > $(REGS_DIR)/four_state/top.f
+	$(call four_state,$(REGS_DIR)/four_state/top.f,regs_top_tb,1)

@@ -184,7 +184,7 @@ buffers that net, still meets the period with 17 ps to spare.
 Checks
 ------
 
-``make eqcheck`` proved the two-unit netlist equal to the RTL with
+``make equivalence`` proved the two-unit netlist equal to the RTL with
 ``scan_en`` held at 0, in 27 s. The same job was seen to fail on a trial
 netlist with one gate changed. ``make early`` on the two-unit netlist
 passed the constraint checks in both modes (lock, sdc, constrained and
