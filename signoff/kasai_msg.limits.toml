@@ -87,3 +87,8 @@ min = 25.0
 [[goal]]
 figure = "bench_max_first_beat_cycles"
 max = 40
+
+# outline fixed at RTL freeze: die of 73.71 x 351.27 um around the core that 54% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 25893
