@@ -1,34 +1,42 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(FLOW_DIR)/parasitics.tcl
 set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
-set_propagated_clock [all_clocks]
+restore_constraints $::env(BACKEND_SDC)
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 
 # routed parasitics
-source $::env(FLOW_DIR)/via_resistance.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.spef
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $report
+lift_scan_constants
+report_check_types -max_slew -max_capacitance -violators >> $report
+restore_constraints $::env(BACKEND_SDC)
 
 # edits on the routed block
-# the first whole run on the finer grid read 70 ps less setup slack on the H memory's write data
-# than this session's extraction, through weak repeaters behind the hold buffers; repair to a margin
-# that covers it, and keep slews 30% inside their limits, since its slews read over 10% below sign-off's on the same pins
-set ::env(SETUP_SLACK_MARGIN) 80
-set ::env(SLEW_MARGIN) 30
+# this session reads the same extraction as sign-off, so the margins cover only the nets that repair
+# changes, which it times on estimates until they are routed again: see the run record of route 04
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(SLEW_MARGIN) 10
 # fill comes out so that buffers and larger cells find rows; the wires of every touched net are routed again
 remove_fillers
 global_route -start_incremental
+lift_scan_constants
 repair_design_helper
+restore_constraints $::env(BACKEND_SDC)
 repair_timing_helper
 
 # timing repair adds buffers of its own, whose inputs can miss the slew limit
+lift_scan_constants
 repair_design_helper
+restore_constraints $::env(BACKEND_SDC)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
@@ -41,13 +49,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# result, on the router's own extraction; the stage's report reads sign-off's after the shift repair
+read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_router.spef
 puts "eco: after"
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+lift_scan_constants
+report_check_types -max_slew -max_capacitance -violators >> $report
+restore_constraints $::env(BACKEND_SDC)
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_def $::env(RESULTS_DIR)/5_4_eco.def

@@ -16,7 +16,8 @@ CORE_SCAN_PORTS = scan_in* scan_out* *_rst_n
 CTS_INPUTS = $(BACKEND_FLOW)/place.sha flow/backend.mk flow/cts.tcl flow/clock_tree.tcl flow/post_cts.tcl \
 	flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_INPUTS = $(BACKEND_FLOW)/cts.sha flow/route.tcl flow/global_route_layers.tcl flow/save_route.tcl
-ECO_INPUTS = $(BACKEND_FLOW)/route.sha flow/eco.tcl flow/eco_shift.tcl flow/via_resistance.tcl
+ECO_INPUTS = $(BACKEND_FLOW)/route.sha flow/eco.tcl flow/eco_shift.tcl flow/eco_report.tcl flow/extract.tcl \
+	flow/via_resistance.tcl flow/parasitics.tcl
 FINAL_INPUTS = $(BACKEND_FLOW)/eco.sha flow/final.tcl
 
 $(BACKEND_FLOW)/cts.sha: $(CTS_INPUTS) FORCE
@@ -48,13 +49,27 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_FLOW
 	$(call no_overflow,$(BACKEND_FLOW)/logs/asap7/$(BACKEND_TOP)/base/5_1_grt.log)
 	$(BACKEND_MAKE) do-5_2_route do-5_3_fillcell
 
-# last violations on the routed block, on extracted wires; the routed database stays as it was
+# extraction of a routed DEF as sign-off makes it, by the open timer that sign-off runs
+EXTRACTOR ?= openroad
+EXTRACT_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL SRAM,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach m,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lef/$(m).lef)
+extract = EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	$(EXTRACTOR) -no_splash -threads $(FLOW_THREADS) -exit $(abspath flow/extract.tcl) > $(2).log 2>&1 \
+	|| { tail -n 20 $(2).log; exit 1; }; test -s $(2)
+
+# last violations on the routed block, on the extraction that sign-off reads; the routed database stays as it was
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_FLOW)/eco.sha
 	rm -f $(BACKEND_RESULTS)/5_route.* $(BACKEND_RESULTS)/5_4_* $(BACKEND_RESULTS)/6_*
 	$(BACKEND_MAKE) do-5_route.sdc
+	$(call extract,$(BACKEND_RESULTS)/5_3_fillcell.def,$(BACKEND_RESULTS)/5_3_fillcell.spef)
 	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call extract,$(BACKEND_RESULTS)/5_4_eco.def,$(BACKEND_RESULTS)/5_4_eco.spef)
 	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -s $(BACKEND_RESULTS)/5_route.def
+	$(call extract,$(BACKEND_RESULTS)/5_route.def,$(BACKEND_RESULTS)/5_route.spef)
+	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report
+	cat $(BACKEND_FLOW)/reports/asap7/$(BACKEND_TOP)/base/5_6_eco_report.rpt | grep "worst setup"
 
 $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/final.sha
 	rm -f $(BACKEND_RESULTS)/6_* && rm -rf $(FINAL_DIR)
@@ -166,3 +181,33 @@ backend-scripts-selftest: $(BACKEND_BUILD)/cells.v
 		$(abspath tests/netlist/reset_outputs_tb.sv) > $(SELFTEST_DIR)/files.f
 	@$(call expect_failure,1,control outputs unknown after reset,\
 		$(call netlist_sim,reset_outputs_tb,$(SELFTEST_DIR)/files.f,$(SELFTEST_DIR)/reset.log) && cat $(SELFTEST_DIR)/reset.log || { cat $(SELFTEST_DIR)/reset.log; false; })
+
+# ECO-to-sign-off correlation on one routed layout: the repair session's reading as the stages once ran it
+# (extraction left unread, scan constants in place), with the router's extraction read back, and as the
+# stages run now (sign-off's extraction of the DEF, scan constants lifted for slews), and sign-off's own timer
+# on sign-off's layout and parasitics, set beside sign-off's figures of its run on that layout, pin by pin
+CORRELATE_DIR := $(BACKEND_BUILD)/correlate
+CORRELATE_SIGNOFF ?= $(BUILD)/signoff/$(BACKEND_TOP)
+CORRELATE_DB ?= 6_final.odb
+CORRELATE_DEF ?= $(BACKEND_RESULTS)/6_final.def
+correlate_session = CORRELATE_SDC=$(abspath constraints/$(1).sdc) CORRELATE_OUT=$(CORRELATE_DIR)/$(1).$(2).tsv \
+	$(BACKEND_MAKE) run $(3) RUN_SCRIPT=$(abspath flow/correlate.tcl) RUN_LOG_NAME_STEM=correlate_$(1).$(2) \
+	> $(CORRELATE_DIR)/$(1).$(2).log 2>&1
+.PHONY: correlate
+correlate:
+	rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
+	$(call extract,$(CORRELATE_DEF),$(CORRELATE_DIR)/layout.spef)
+	status=0; for mode in func shift; do \
+		CORRELATE_DB=$(CORRELATE_DB) CORRELATE_PARASITICS=unread CORRELATE_LIFT=0 \
+			$(call correlate_session,$$mode,before) & jobs="$$!"; \
+		CORRELATE_DB=$(CORRELATE_DB) CORRELATE_PARASITICS=read CORRELATE_LIFT=1 \
+			$(call correlate_session,$$mode,router) & jobs="$$jobs $$!"; \
+		CORRELATE_DB=$(CORRELATE_DB) CORRELATE_PARASITICS=$(CORRELATE_DIR)/layout.spef CORRELATE_LIFT=1 \
+			$(call correlate_session,$$mode,after) & jobs="$$jobs $$!"; \
+		CORRELATE_DB=$(abspath $(CORRELATE_SIGNOFF))/layout/final.odb CORRELATE_LIFT=0 \
+			CORRELATE_PARASITICS=$(abspath $(CORRELATE_SIGNOFF))/parasitics \
+			$(call correlate_session,$$mode,signoff,OPENROAD_EXE=openroad) & jobs="$$jobs $$!"; \
+		for job in $$jobs; do wait $$job || status=1; done; \
+	done; test $$status -eq 0 || { tail -n 20 $(CORRELATE_DIR)/*.log; exit 1; }
+	$(PYTHON) scripts/correlate.py --signoff $(CORRELATE_SIGNOFF) --session $(CORRELATE_DIR) --count 50 \
+		--out $(CORRELATE_DIR)/correlation.rst
