@@ -21,10 +21,12 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 restore_constraints $::env(BACKEND_SDC)
 
 # edits on the routed block
-# this session reads the same extraction as sign-off, so the margins cover only the nets that repair
-# changes, which it times on estimates until they are routed again: see the run record of route 04
-set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(SLEW_MARGIN) 10
+# on the same extraction as sign-off this timer read setup at most 3.0 ps better than sign-off on any endpoint,
+# hold at most 6.2 ps better (the hold margin of 10 ps covers it) and slews within 0.3 ps; nets that repair
+# changes are timed on estimates until routed again, which moved the hold figure 0.2 ps, so 5 ps of setup
+# and 5% of slew remain (run record correlation-01)
+set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(SLEW_MARGIN) 5
 # fill comes out so that buffers and larger cells find rows; the wires of every touched net are routed again
 remove_fillers
 global_route -start_incremental

@@ -68,8 +68,10 @@ $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_FL
 	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_shift.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -s $(BACKEND_RESULTS)/5_route.def
 	$(call extract,$(BACKEND_RESULTS)/5_route.def,$(BACKEND_RESULTS)/5_route.spef)
-	$(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report
-	cat $(BACKEND_FLOW)/reports/asap7/$(BACKEND_TOP)/base/5_6_eco_report.rpt | grep "worst setup"
+	for mode in func shift; do \
+		ECO_REPORT_MODE=$$mode $(BACKEND_MAKE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report_$$mode \
+		|| exit 1; grep "worst setup" $(BACKEND_FLOW)/reports/asap7/$(BACKEND_TOP)/base/5_6_eco_report_$$mode.rpt || exit 1; \
+	done
 
 $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/final.sha
 	rm -f $(BACKEND_RESULTS)/6_* && rm -rf $(FINAL_DIR)
