@@ -80,8 +80,8 @@ $(FINAL_DIR)/$(BACKEND_TOP).def: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FLOW)/
 	mkdir -p $(FINAL_DIR)
 	cp $(BACKEND_RESULTS)/6_final.gds $(FINAL_DIR)/$(BACKEND_TOP).gds
 	cp $(BACKEND_RESULTS)/6_final.v $(FINAL_DIR)/$(BACKEND_TOP).v
-	cp $(BACKEND_RESULTS)/6_final.spef $(FINAL_DIR)/$(BACKEND_TOP).spef
 	cp $(BACKEND_RESULTS)/6_final.def $(FINAL_DIR)/$(BACKEND_TOP).def
+	$(call extract,$(FINAL_DIR)/$(BACKEND_TOP).def,$(FINAL_DIR)/$(BACKEND_TOP).spef)
 
 .PHONY: eco cts grt route final views signoff clock-report vt-mix scan-shift reset-outputs backend-scripts-selftest
 
