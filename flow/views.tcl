@@ -1,5 +1,7 @@
 set platform $::env(VIEW_PLATFORM)
 set corner $::env(VIEW_CORNER)
+set top $::env(VIEW_TOP)
+set view ${top}_[string tolower $corner]
 
 # libraries of one corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,20 +20,40 @@ foreach macro $::env(VIEW_MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# final layout
-read_db $::env(VIEW_DB)
+# routed layout and its parasitics
+read_def $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 # timing view
-# the model would carry the clock's source latency into every arc, so it is taken out
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(VIEW_TOP)_[string tolower $corner] \
-  $::env(VIEW_DIR)/$::env(VIEW_TOP)_[string tolower $corner].lib
+write_timing_model -library_name $view $::env(VIEW_DIR)/$view.lib
 
-# abstract, once
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_TOP).lef
+# clock arrival that the port budgets count from
+# the early and late means over the registers come from the bare clock pin, as the model sees it, and
+# the midway mean that the SDC uses comes with the drivers that the budgets assume; the parasitics are
+# read again after the drivers, because the timer keeps the port nets' reduced models from before
+set arrival [open $::env(VIEW_WORK)/$view.arrival.tsv w]
+set bare {}
+foreach clock [all_clocks] {
+  set early {}
+  set late {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  dict set bare [get_name $clock] [list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [llength $late]]
 }
+source $::env(VIEW_DRIVERS)
+read_spef $::env(VIEW_SPEF)
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  lassign [dict get $bare $name] early late registers
+  puts $arrival [join [list $name $registers [format %.2f $early] [format %.2f $late] \
+    [format %.2f [mean_clock_arrival $name]]] \t]
+}
+close $arrival
