@@ -158,6 +158,24 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC and LVS pass; 11 slew pins over by up to 1.5%
      - 10,411
+   * - :doc:`route-04-eco-correlated`
+     - RTL of 25a053e
+     - merged GDS after an ECO of route 03's routed database on sign-off's extraction
+     - +31.6 (the ECO's report on sign-off's extraction)
+     - 0.0
+     - +10.4 ps
+     - 0 tracks
+     - 0 router markers
+     - see sign-off 04
+   * - :doc:`signoff-04-closed`
+     - RTL of 25a053e
+     - whole sign-off of route 04
+     - +31.6
+     - 0.0
+     - +10.4 ps
+     - 0 tracks
+     - 0 router markers; DRC and LVS pass; no slew or capacitance miss
+     - 10,853
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -167,4 +185,7 @@ not written yet and had a stand-in of the same ports in the build folder.
 
 Runs that only prove a netlist against the RTL reach no new stage, so they
 have a record without a row: :doc:`equivalence-01-stale-netlist` found why
-the proof of route 01 gave no answer.
+the proof of route 01 gave no answer. :doc:`equivalence-02-content-check` shows the
+content check refusing a stale netlist. :doc:`correlation-01` set the ECO's
+timing beside sign-off's, pin by pin, and :doc:`views-01` read every hand-off
+view back.
