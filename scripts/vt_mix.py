@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--max-slvt-pct", type=float, help="fail above this share of SLVT cells")
     parser.add_argument("--min-rvt-pct", type=float, help="fail below this share of RVT cells")
+    parser.add_argument("--cell-leakage", help="write the TT leakage of every kit cell here, in W, one cell a line")
     args = parser.parse_args()
 
     try:
@@ -175,6 +176,11 @@ def main():
                 raise MixError(f"Liberty not found: {path}")
             leakage.update(read_leakage(path))
         macros = {os.path.basename(path).split(".lib")[0] for path in args.macro_lib}
+        if args.cell_leakage:
+            with open(args.cell_leakage, "w") as handle:
+                for cell in sorted(leakage):
+                    if cell not in macros and leakage[cell] is not None:
+                        handle.write(f"{cell}\t{leakage[cell]:.6e}\n")
 
         if args.layout.endswith(".def"):
             counts = read_def(args.layout)
