@@ -61,7 +61,8 @@ proc cell_delay {cell} {
     if {$direction ni {input output}} continue
     foreach property {arrival_max_rise arrival_max_fall} {
       set value [get_property $pin $property]
-      if {[string is double -strict $value]} { dict lappend arrivals $direction $value }
+      # an untimed pin (behind a constant) reads an infinite arrival, which is no delay
+      if {[string is double -strict $value] && abs($value) < 1e15} { dict lappend arrivals $direction $value }
     }
   }
   if {![llength [dict get $arrivals input]] || ![llength [dict get $arrivals output]]} { return 0.0 }

@@ -8,6 +8,8 @@ BACKEND_TOP := kasai_msg
 BACKEND_CONFIG ?= $(abspath flow/config.mk)
 BACKEND_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(BACKEND_CONFIG)
 FINAL_DIR := $(BACKEND_FLOW)/final
+# the database that sign-off and the own scripts judge: the closed one after leakage recovery (mk/recover.mk)
+SIGNED_DIR ?= $(BACKEND_FLOW)/recovered
 VIEWS_DIR := $(BACKEND_FLOW)/views
 MACRO_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64
 MACRO_LIB_FILES = $(foreach m,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lib/NLDM/$(m).lib)
@@ -99,13 +101,13 @@ final: $(FINAL_DIR)/$(BACKEND_TOP).def
 
 
 # own sign-off scripts on the final layout
-clock-report: $(FINAL_DIR)/$(BACKEND_TOP).def
-	$(PYTHON) scripts/clock_report.py --def $< --spef $(FINAL_DIR)/$(BACKEND_TOP).spef \
+clock-report: $(SIGNED_DIR)/$(BACKEND_TOP).def
+	$(PYTHON) scripts/clock_report.py --def $< --spef $(SIGNED_DIR)/$(BACKEND_TOP).spef \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --corner SS --corner TT --corner FF \
 		--platform-dir $(FLOW_PLATFORM) --macros $(MACRO_MASTERS) --clock-ports core_clk fabric_clk \
 		--skip-ports $(CORE_SCAN_PORTS) --window-ps 30 --out $(BACKEND_BUILD)/clock_report
 
-vt-mix: $(FINAL_DIR)/$(BACKEND_TOP).def
+vt-mix: $(SIGNED_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/vt_mix.py $< --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES) \
 		--label final --json $(BACKEND_BUILD)/vt_mix_final.json --max-slvt-pct 32 --min-rvt-pct 30
 
@@ -114,23 +116,23 @@ $(BACKEND_BUILD)/cells.v: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --model-dir $(FLOW_PLATFORM)/verilog/stdcell --out $@
 
 # every chain flushed on the routed netlist in shift mode
-scan-shift: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
+scan-shift: $(SIGNED_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 	rm -rf $(BACKEND_BUILD)/scan_shift && mkdir -p $(BACKEND_BUILD)/scan_shift
-	$(PYTHON) scripts/scan_chains.py $(FINAL_DIR)/$(BACKEND_TOP).v --top $(BACKEND_TOP) --chains 8 \
+	$(PYTHON) scripts/scan_chains.py $(SIGNED_DIR)/$(BACKEND_TOP).v --top $(BACKEND_TOP) --chains 8 \
 		--clock-ports core_clk fabric_clk --tied-inputs scan_en=1\'b1 core_rst_n=1\'b1 fabric_rst_n=1\'b1 \
 		--json $(BACKEND_BUILD)/scan_shift/chains.json --testbench $(BACKEND_BUILD)/scan_shift/scan_shift_tb.sv
 	printf '%s\n' $(BACKEND_BUILD)/cells.v $(foreach m,$(MACRO_MASTERS),$(abspath sim/macros/$(m).sv)) \
-		$(FINAL_DIR)/$(BACKEND_TOP).v $(BACKEND_BUILD)/scan_shift/scan_shift_tb.sv > $(BACKEND_BUILD)/scan_shift/files.f
+		$(SIGNED_DIR)/$(BACKEND_TOP).v $(BACKEND_BUILD)/scan_shift/scan_shift_tb.sv > $(BACKEND_BUILD)/scan_shift/files.f
 	$(call netlist_sim,scan_shift_tb,$(BACKEND_BUILD)/scan_shift/files.f,$(BACKEND_BUILD)/scan_shift/run.log) \
 		|| { tail -20 $(BACKEND_BUILD)/scan_shift/run.log; exit 1; }
 	grep "^scan chain\|scan shift: PASS" $(BACKEND_BUILD)/scan_shift/run.log
 	grep -q "scan shift: PASS" $(BACKEND_BUILD)/scan_shift/run.log
 
 # no control output unknown after reset, on the routed netlist
-reset-outputs: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
+reset-outputs: $(SIGNED_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 	rm -rf $(BACKEND_BUILD)/reset_outputs && mkdir -p $(BACKEND_BUILD)/reset_outputs
 	printf '%s\n' $(BACKEND_BUILD)/cells.v $(foreach m,$(MACRO_MASTERS),$(abspath sim/macros/$(m).sv)) \
-		$(FINAL_DIR)/$(BACKEND_TOP).v $(abspath tests/netlist/reset_outputs_tb.sv) > $(BACKEND_BUILD)/reset_outputs/files.f
+		$(SIGNED_DIR)/$(BACKEND_TOP).v $(abspath tests/netlist/reset_outputs_tb.sv) > $(BACKEND_BUILD)/reset_outputs/files.f
 	$(call netlist_sim,reset_outputs_tb,$(BACKEND_BUILD)/reset_outputs/files.f,$(BACKEND_BUILD)/reset_outputs/run.log) \
 		|| { tail -20 $(BACKEND_BUILD)/reset_outputs/run.log; exit 1; }
 	grep -q "reset outputs: PASS" $(BACKEND_BUILD)/reset_outputs/run.log
@@ -138,8 +140,8 @@ reset-outputs: $(FINAL_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 # the whole sign-off command first, then the scripts for what it does not measure
 # the project's own scripts run whatever the sign-off verdict, and either failing fails the target
 signoff:
-	$(MAKE) final
-	status=0; signoff run signoff/$(BACKEND_TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) recover
+	status=0; signoff run signoff/$(BACKEND_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) clock-report vt-mix scan-shift reset-outputs || status=1; exit $$status
 
 # each own script must stop on a bad input, with its exit code and message

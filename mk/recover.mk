@@ -1,8 +1,9 @@
 # the closed database, or a copy of one with RECOVER_WORK as a folder of its own
 RECOVER_INPUT ?= $(BACKEND_RESULTS)/6_final.odb
 RECOVER_WORK ?= $(BACKEND_FLOW)
-# setup slack that every end keeps, in ps, over the offset of the stage's timer from sign-off's
-RECOVER_SETUP_MARGIN ?= 10
+# setup slack that every end keeps, in ps: a swap changes no wire, so only the timer's offset from sign-off's
+# needs covering, at most 3.0 ps optimistic on any endpoint on the same extraction (run record Correlation 01)
+RECOVER_SETUP_MARGIN ?= 5
 RECOVER_DIR = $(RECOVER_WORK)/recovered
 RECOVER_RESULTS = $(RECOVER_WORK)/results/asap7/$(BACKEND_TOP)/recover
 RECOVER_REPORTS = $(RECOVER_WORK)/reports/asap7/$(BACKEND_TOP)/recover

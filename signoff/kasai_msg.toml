@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kasai_msg.v"
-def = "build/flow/final/kasai_msg.def"
-gds = "build/flow/final/kasai_msg.gds"
+def = "build/flow/recovered/kasai_msg.def"
+gds = "build/flow/recovered/kasai_msg.gds"
 
 # leakage recovery changes flavours alone: against the closed database, ports, logic, placement, pins, outline,
 # the clock tree and the wires on every routing layer stay as they were
@@ -13,10 +13,10 @@ start = "build/flow/final/kasai_msg.def"
 keep = ["ports", "logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
-# leakage at TT no higher than the closed database's, 0.819046 mW in sign-off 03 (the whole run on the layout of route 03)
+# leakage no higher than the closed database's, 0.809140 mW in sign-off 04 (the whole run on the closed layout of route 04)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.819046
+max = 0.809140
 
 # functional mode, and scan shift with scan_en held high
 [[mode]]
