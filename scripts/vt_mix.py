@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vt mix and leakage at TT of a netlist or a DEF.
+"""Vt mix, area and leakage at TT and SS of a netlist or a DEF.
 
 Logic cells are counted by their threshold flavour (the kit's suffix R, L or
 SL). Taps, fill and decap cells are physical only and are left out of the
@@ -91,6 +91,31 @@ def read_leakage(path):
     return {name: (value * unit if value is not None else None) for name, value in cells.items()}
 
 
+def read_areas(path):
+    """{cell: area in um2} from one Liberty file."""
+    areas = {}
+    cell = None
+    with open_text(path) as liberty:
+        for raw in liberty:
+            line = raw.strip()
+            match = re.match(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"area\s*:\s*([0-9.eE+-]+)\s*;?$", line)
+            if match and cell and cell not in areas:
+                areas[cell] = float(match.group(1))
+    return areas
+
+
+def corner_libraries(lib_dir, corner):
+    libraries = sorted(glob.glob(os.path.join(lib_dir, f"asap7sc7p5t_*_{corner}_nldm_*.lib*")))
+    libraries = [path for path in libraries if "FAKE" not in path and "SRAM" not in path]
+    if len(libraries) < 15:
+        raise MixError(f"expected the 15 {corner} Liberty files of three flavours in {lib_dir}, found {len(libraries)}")
+    return libraries
+
+
 def read_def(path):
     counts = Counter()
     with open(path) as handle:
@@ -167,14 +192,16 @@ def main():
         if not os.path.isfile(args.layout):
             raise MixError(f"not found: {args.layout}")
         leakage = {}
-        libraries = sorted(glob.glob(os.path.join(args.lib_dir, "asap7sc7p5t_*_TT_nldm_*.lib*")))
-        libraries = [path for path in libraries if "FAKE" not in path and "SRAM" not in path]
-        if len(libraries) < 15:
-            raise MixError(f"expected the 15 TT Liberty files of three flavours in {args.lib_dir}, found {len(libraries)}")
+        areas = {}
+        libraries = corner_libraries(args.lib_dir, "TT")
         for path in libraries + args.macro_lib:
             if not os.path.isfile(path):
                 raise MixError(f"Liberty not found: {path}")
             leakage.update(read_leakage(path))
+            areas.update(read_areas(path))
+        slow_leakage = {}
+        for path in corner_libraries(args.lib_dir, "SS"):
+            slow_leakage.update(read_leakage(path))
         macros = {os.path.basename(path).split(".lib")[0] for path in args.macro_lib}
         if args.cell_leakage:
             with open(args.cell_leakage, "w") as handle:
@@ -190,6 +217,9 @@ def main():
             raise MixError(f"{args.layout}: no cell")
 
         flavours = Counter()
+        flavour_area = Counter()
+        flavour_leakage = Counter()
+        slow_cell_leakage = 0.0
         physical = 0
         cell_leakage = 0.0
         macro_leakage = 0.0
@@ -218,7 +248,13 @@ def main():
             if PHYSICAL.match(master):
                 physical += count
             else:
-                flavours[FLAVOURS[match.group(1)]] += count
+                flavour = FLAVOURS[match.group(1)]
+                if master not in areas or slow_leakage.get(master) is None:
+                    raise MixError(f"{master} has no area at TT or no leakage at SS in the kit's Liberty")
+                flavours[flavour] += count
+                flavour_area[flavour] += areas[master] * count
+                flavour_leakage[flavour] += leakage[master] * count
+                slow_cell_leakage += slow_leakage[master] * count
     except MixError as error:
         print(f"vt_mix: error: {error}", file=sys.stderr)
         sys.exit(2)
@@ -235,18 +271,24 @@ def main():
         "macros": sum(counts[m] for m in macros if m in counts),
         "leakage_cells_uw": round(cell_leakage * 1e6, 3),
         "leakage_macros_uw": round(macro_leakage * 1e6, 3),
+        "leakage_logic_cells_ss_uw": round(slow_cell_leakage * 1e6, 3),
         "macros_without_leakage": sorted(no_leakage),
         "physical_cells_without_liberty": physical_without_liberty,
     }
     for flavour in FLAVOURS.values():
         figures[f"{flavour.lower()}_cells"] = flavours[flavour]
         figures[f"{flavour.lower()}_pct"] = round(100.0 * flavours[flavour] / logic, 2)
+        figures[f"{flavour.lower()}_area_um2"] = round(flavour_area[flavour], 3)
+        figures[f"{flavour.lower()}_leakage_tt_uw"] = round(flavour_leakage[flavour] * 1e6, 3)
     print(f"vt_mix: {args.label or args.layout}")
     print(f"  logic cells {logic} (taps, fill and decap left out: {physical})")
+    print(f"  flavour   cells   share   area (um2)   leakage at TT (uW)")
     for flavour in ("SLVT", "LVT", "RVT"):
-        print(f"  {flavour:5} {flavours[flavour]:7d}  {figures[flavour.lower() + '_pct']:6.2f} %")
+        print(f"  {flavour:5} {flavours[flavour]:9d}  {figures[flavour.lower() + '_pct']:6.2f} %"
+              f"  {flavour_area[flavour]:11.2f}  {flavour_leakage[flavour] * 1e6:10.3f}")
     print(f"  leakage at TT: cells {figures['leakage_cells_uw']:.3f} uW, macros {figures['leakage_macros_uw']:.3f} uW (estimate, typical view only)"
           + (f" (no leakage in the Liberty of {', '.join(sorted(no_leakage))})" if no_leakage else ""))
+    print(f"  leakage of the logic cells at SS: {figures['leakage_logic_cells_ss_uw']:.3f} uW")
     if physical_without_liberty:
         print(f"  {physical_without_liberty} taps, fill and decap cells have no Liberty, and their leakage is not counted")
     if args.json:
