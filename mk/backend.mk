@@ -140,6 +140,7 @@ reset-outputs: $(SIGNED_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 # the whole sign-off command first, then the scripts for what it does not measure
 # the project's own scripts run whatever the sign-off verdict, and either failing fails the target
 signoff:
+	$(MAKE) synth
 	$(MAKE) recover
 	status=0; signoff run signoff/$(BACKEND_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) clock-report vt-mix scan-shift reset-outputs || status=1; exit $$status
