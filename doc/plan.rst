@@ -536,10 +536,13 @@ Vt and leakage
 
 Synthesis and closure use RVT, LVT and SLVT cells, with flops and clock
 buffers in RVT. The closed database keeps SLVT well under 32% of cells, so that
-recovery has room. Recovery is a scripted change on the closed database that
-swaps cells with slack to RVT until SLVT is at most 32% of cells and RVT at
-least 30%, with timing still met. The Vt mix and the leakage at TT are
-reported for the closed database and for the final one.
+recovery has room. Recovery is a scripted stage on the closed database that
+moves each logic cell to the slowest flavour of the same footprint that its
+paths allow (SLVT to LVT to RVT), taking cells in the order of leakage saved
+per picosecond of slack spent. Flops and clock cells keep their flavour, and
+no cell moves and no wire changes. The final database must keep SLVT at most
+32% of cells and RVT at least 30%, with timing met. The Vt mix and the leakage
+at TT are reported for the closed database and for the final one.
 
 Targets
 -------
