@@ -200,3 +200,8 @@ correlate:
 	done; test $$status -eq 0 || { tail -n 20 $(CORRELATE_DIR)/*.log; exit 1; }
 	$(PYTHON) scripts/correlate.py --signoff $(CORRELATE_SIGNOFF) --session $(CORRELATE_DIR) --count 50 \
 		--out $(CORRELATE_DIR)/correlation.rst
+
+# the README's picture of the signed-off block: each standard cell coloured by its unit, macros dark
+.PHONY: unit-picture
+unit-picture: $(SIGNED_DIR)/$(BACKEND_TOP).def
+	$(PYTHON) scripts/unit_picture.py $< --lef $(EXTRACT_LEFS) --width 120 --out runs/kasai_msg_units.png
