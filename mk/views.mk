@@ -1,6 +1,6 @@
-# hand-off views of one routed database: the final one by default, or another folder that holds the
-# same DEF, SPEF and GDS (make views VIEWS_FROM=build/flow/recovered)
-VIEWS_FROM ?= $(FINAL_DIR)
+# hand-off views of one routed database: the signed-off (recovered) one by default, or another folder that
+# holds the same DEF, SPEF and GDS (make views VIEWS_FROM=build/flow/final for the closed database)
+VIEWS_FROM ?= $(SIGNED_DIR)
 VIEWS_DB ?= $(VIEWS_FROM)/$(BACKEND_TOP).def
 VIEWS_SPEF ?= $(VIEWS_FROM)/$(BACKEND_TOP).spef
 VIEWS_GDS ?= $(VIEWS_FROM)/$(BACKEND_TOP).gds
