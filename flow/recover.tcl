@@ -211,10 +211,18 @@ proc path_culprits {delay end pool} {
   return $near
 }
 
-proc limit_culprits {pin pool} {
-  set insts [list [$pin instance]]
-  if {[$pin is_top_level_port]} {
-    set insts [lmap other [get_pins -of_objects [$pin net]] { if {[$other is_top_level_port]} continue; $other instance }]
+# a port over its limit has the cells on its net as culprits
+proc limit_culprits {name pool} {
+  set pin [get_pins -quiet [escaped $name]]
+  if {[llength $pin]} {
+    set insts [list [$pin instance]]
+  } else {
+    set port [get_ports -quiet [escaped $name]]
+    if {![llength $port]} { error "recover: $name over a limit is neither a pin nor a port" }
+    set insts [lmap other [get_pins -of_objects [get_nets -of_objects $port]] {
+      if {[$other is_top_level_port]} continue
+      $other instance
+    }]
   }
   pool_near $insts $pool 3
 }
@@ -243,7 +251,7 @@ proc settle {pool_var {lifted 0}} {
     }
     foreach pin [limit_misses [expr {$lifted ? $::closed_lifted : $::closed_limits}]] {
       incr misses
-      foreach name [limit_culprits [get_pins [escaped $pin]] $pool] { dict set undo $name 1 }
+      foreach name [limit_culprits $pin $pool] { dict set undo $name 1 }
     }
     if {$lifted} { restore_constraints $::sdc }
     if {!$misses} { return $count }
@@ -304,6 +312,10 @@ foreach line [split [read $table] \n] {
 }
 close $table
 
+# slews keep a margin under the kit's 320 ps limit, since a slower flavour weakens its driver, and this timer
+# reads slews within 0.3 ps of sign-off (run record Correlation 01)
+set_max_transition [expr {(1.0 - $::env(RECOVER_SLEW_MARGIN) / 100.0) * 320.0}] [current_design]
+
 # closed database
 set ::cells {}
 set ::closed_masters {}
@@ -319,7 +331,7 @@ set ::closed_limits [limit_violations]
 set ::closed_lifted [lifted_violations]
 lassign [worst] closed_setup closed_hold
 puts $report "closed database, $step session: worst setup [ps $closed_setup] ps, worst hold [ps $closed_hold] ps"
-puts $report "floors: setup [ps $::setup_margin] ps, hold [ps $::hold_margin] ps, or the closed slack where that is less"
+puts $report "floors: setup [ps $::setup_margin] ps, hold [ps $::hold_margin] ps, or the closed slack where that is less; slews [expr {100 - $::env(RECOVER_SLEW_MARGIN)}]% of the limit"
 puts $report "closed ends under the margin: [llength [dict keys [dict get $::closed_timing max]]] setup,\
   [llength [dict keys [dict get $::closed_timing min]]] hold"
 puts $report "closed pins over a slew or capacitance limit: [dict size $::closed_limits],\

@@ -4,6 +4,8 @@ RECOVER_WORK ?= $(BACKEND_FLOW)
 # setup slack that every end keeps, in ps: a swap changes no wire, so only the timer's offset from sign-off's
 # needs covering, at most 3.0 ps optimistic on any endpoint on the same extraction (run record Correlation 01)
 RECOVER_SETUP_MARGIN ?= 5
+# share of the slew limit, in percent, that every pin keeps, as in the ECO stage
+RECOVER_SLEW_MARGIN ?= 5
 RECOVER_DIR = $(RECOVER_WORK)/recovered
 RECOVER_RESULTS = $(RECOVER_WORK)/results/asap7/$(BACKEND_TOP)/recover
 RECOVER_REPORTS = $(RECOVER_WORK)/reports/asap7/$(BACKEND_TOP)/recover
@@ -19,7 +21,7 @@ $(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.def: $(FINAL_DIR)/$(BA
 
 $(RECOVER_WORK)/recover.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "RECOVER_SETUP_MARGIN = $(RECOVER_SETUP_MARGIN)" > $@.new
+	@echo "RECOVER_SETUP_MARGIN = $(RECOVER_SETUP_MARGIN) RECOVER_SLEW_MARGIN = $(RECOVER_SLEW_MARGIN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): settings changed"; fi
 
 $(RECOVER_WORK)/recover.sha: $(RECOVER_INPUTS) FORCE
@@ -37,7 +39,7 @@ $(RECOVER_DIR)/$(BACKEND_TOP).def: $(RECOVER_WORK)/recover.sha
 	for step in func shift final; do \
 		RECOVER_STEP=$$step RECOVER_INPUT=$(abspath $(RECOVER_INPUT)) RECOVER_LEAKAGE=$(RECOVER_RESULTS)/leakage.tsv \
 		RECOVER_SPEF=$(RECOVER_RESULTS)/closed.spef \
-		RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) $(RECOVER_MAKE) run RUN_SCRIPT=$(abspath flow/recover.tcl) \
+		RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_SLEW_MARGIN=$(RECOVER_SLEW_MARGIN) $(RECOVER_MAKE) run RUN_SCRIPT=$(abspath flow/recover.tcl) \
 		RUN_LOG_NAME_STEM=7_recover_$$step > /dev/null || { tail -20 $(RECOVER_WORK)/logs/asap7/$(BACKEND_TOP)/recover/7_recover_$$step.log; exit 1; }; \
 	done
 	$(RECOVER_MAKE) do-gds > $(RECOVER_REPORTS)/gds.log 2>&1 || { tail -20 $(RECOVER_REPORTS)/gds.log; exit 1; }
