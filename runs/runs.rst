@@ -176,6 +176,24 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC and LVS pass; no slew or capacitance miss
      - 10,853
+   * - :doc:`recover-02-route04`
+     - RTL of 25a053e
+     - leakage recovery of route 04's closed database (5,202 swaps, no cell moved, no wire changed)
+     - +5.0 (the stage's timer)
+     - 0.0
+     - +10.1 ps
+     - 0 tracks
+     - not rerouted
+     - 10,853
+   * - :doc:`signoff-05-clean`
+     - RTL of 25a053e
+     - make signoff on a clean checkout of 44a44e9: closed database, recovery, whole sign-off
+     - +5.1
+     - 0.0
+     - +10.1 ps
+     - 0 tracks
+     - 0 router markers; DRC, LVS and frozen pass; worst slew 0.3196 ns
+     - 10,853
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
