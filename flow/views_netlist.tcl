@@ -28,11 +28,13 @@ if {$::env(VIEW_SPEF) ne ""} {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     incr unannotated
+    # a port's net carries the port's name, and the timer takes no port for -of_objects
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr loaded
       puts "views: unannotated loaded driver $name"
