@@ -72,3 +72,6 @@ the Vt mix (SLVT 3.2%, LVT 5.4%, RVT 91.4% of 70,256 cells; cell leakage
 at TT 46.1 uW, macros 773 uW as an estimate), the scan shift through all eight
 chains, and the reset check of the routed netlist. TNS is 0 in every mode and
 corner.
+
+``runs/kasai_msg_routed.png`` shows this closed layout with its signal layers
+(``make routed-image``).
