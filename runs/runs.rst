@@ -194,6 +194,15 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC, LVS and frozen pass; worst slew 0.3196 ns
      - 10,853
+   * - :doc:`signoff-06-release`
+     - RTL of 25a053e
+     - make signoff on a clean checkout of 1ecdf7f, recovery with a 5% slew margin; release 1.0
+     - +5.1
+     - 0.0
+     - +10.1 ps
+     - 0 tracks
+     - 0 router markers; DRC, LVS and frozen pass; worst slew 0.2969 ns
+     - 10,853
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -205,5 +214,5 @@ Runs that only prove a netlist against the RTL reach no new stage, so they
 have a record without a row: :doc:`equivalence-01-stale-netlist` found why
 the proof of route 01 gave no answer. :doc:`equivalence-02-content-check` shows the
 content check refusing a stale netlist. :doc:`correlation-01` set the ECO's
-timing beside sign-off's, pin by pin, and :doc:`views-01` read every hand-off
-view back.
+timing beside sign-off's, pin by pin, and :doc:`views-01` and
+:doc:`views-02-final` read every hand-off view back.

@@ -1,16 +1,16 @@
 name,figure,value
 kasai_msg,bench_first_beat_cycles,40
 kasai_msg,bench_throughput_gbps,30.48
-kasai_msg,cell_area_um2,10410.8
+kasai_msg,cell_area_um2,10852.7
 kasai_msg,core_area_um2,24074.9
 kasai_msg,die_area_um2,25892.1
 kasai_msg,excepted_endpoints,344
 kasai_msg,exceptions,13
-kasai_msg,hold_slack_ns,0.008301
+kasai_msg,hold_slack_ns,0.01008
 kasai_msg,max_delays_ns,10.8533
 kasai_msg,period_ns,0.853333
-kasai_msg,power_mw,64.1623
-kasai_msg,setup_slack_ns,0.077768
+kasai_msg,power_mw,64.6746
+kasai_msg,setup_slack_ns,0.005125
 kasai_msg,synth_cells,55630
 kasai_msg,timed_endpoints,57700
-kasai_msg,wire_length_um,635544
+kasai_msg,wire_length_um,635547
