@@ -1,0 +1,137 @@
+Release 1.0
+===========
+
+Release 1.0 of Kasai-MSG is the block ``kasai_msg`` built from commit
+1ecdf7f: the frozen RTL (last change 9bbd682) at two round units, its
+constraints, and the flow that takes it to a routed, closed and
+leakage-recovered layout on the ASAP7 kit with six SRAM macros. Nothing built
+is committed. Every result is rebuilt from the commit with one command.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - RTL, one module per file
+     - ``rtl/``, listed in ``design.json``
+   * - constraints of the two modes
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - flow from synthesis to the final database
+     - ``flow/``, ``mk/``, ``tools/``
+   * - sign-off configuration and the locked limits
+     - ``signoff/kasai_msg.toml``, ``signoff/kasai_msg.limits.toml``
+   * - testbench, unit benches, reference model
+     - ``tb/``, ``tests/``, ``model/``
+   * - specification and integration notes
+     - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``
+
+The final database is the closed block of route 04 after leakage recovery:
+70,256 logic cells on a die of 73.71 x 351.27 um, 97.5% of them RVT.
+
+Building
+--------
+
+From a clean checkout::
+
+    make signoff
+
+synthesizes the RTL, builds the closed database (floorplan, placement, scan,
+clock tree, routing, the ECO stages and the final merge, in
+``build/flow/final``), recovers its leakage (``build/flow/recovered``), runs
+the whole sign-off on the recovered database and then the project's own
+scripts (clock report, Vt mix, scan shift through every chain, unknown
+outputs after reset). The release run took 54 minutes on 8 threads and
+12 sign-off jobs. The closed database of this run is byte for byte that of
+route 04.
+
+The hand-off views are built from the final database, and read back, with::
+
+    make views views-check
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/flow/views``
+   * - merged GDS
+     - ``kasai_msg.gds``
+   * - LEF abstract (outline, pins, obstructions over M1 to M7, M8 and M9 supply pins)
+     - ``kasai_msg.lef``
+   * - Liberty timing models at SS, TT and FF
+     - ``kasai_msg_ss.lib``, ``kasai_msg_tt.lib``, ``kasai_msg_ff.lib``
+   * - netlist for simulation, and with physical cells
+     - ``kasai_msg.v``, ``kasai_msg.phys.v``
+   * - SPEF per corner
+     - ``kasai_msg_ss.spef``, ``kasai_msg_tt.spef``, ``kasai_msg_ff.spef``
+   * - SDC of each mode
+     - ``kasai_msg.func.sdc``, ``kasai_msg.shift.sdc``
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of 1ecdf7f gave **SIGNOFF PASS** on
+the final database, with 29 checks passed and none open (run record sign-off
+06). The project's own scripts passed on the same database: the clock report,
+the Vt mix, the scan shift through all eight chains and the check for unknown
+outputs after reset. ``signoff run signoff/kasai_msg.toml --release`` on the
+same build gave **SIGNOFF PASS**, with 30 checks passed and nothing open. Beyond the
+ordinary run it judged the record check, comparing the 15 figures that the
+ordinary run had written to ``runs/signoff.csv`` (17 of 17 items passed),
+and every other check judged the same items with the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final database
+   * - setup, func, SS / TT / FF
+     - +5.1 / +160.0 / +241.3 ps
+   * - setup, shift, SS
+     - +5.34 ns
+   * - hold, both modes, FF / TT / SS
+     - +10.1 / +18.5 / +33.3 ps
+   * - TNS
+     - 0 in every mode, clock and corner
+   * - worst slew, capacitance at SS
+     - 0.2969 ns of 0.32, 5.41 fF of 23.04
+   * - IR drop, VDD / VSS
+     - 1.25% / 1.13% (estimate)
+   * - power at the workload, leakage
+     - 64.7 mW, 0.785 mW (SRAM figures are estimates)
+   * - Vt mix, logic cells
+     - SLVT 0.10%, LVT 2.36%, RVT 97.54%
+   * - leakage of the logic cells at TT, closed and final
+     - 46.1 uW, 14.5 uW
+   * - first output beat, throughput
+     - 40 cycles (bound 40), 30.48 Gb/s
+   * - die
+     - 73.71 x 351.27 um, 25,892 um2
+
+Not checked
+-----------
+
+* The SRAMs have typical timing and power views only, so slack at their pins,
+  power and IR drop are estimates, and their layouts are black boxes in LVS and
+  the GDS.
+* The sign-off DRC deck ran on 58 of the die's 288 windows.
+* The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal to
+  the cells' pins.
+* No chip-level router reached the block's pins, and no chip grid was built
+  onto its M9 straps (run record Views 02).
+* The Murphi models of the context unit are cut down (one stream in the
+  pipeline model, a small PN width, no threshold writes or PN reads).
+* Mutant 105 survives: the reset value of ``issue_kind`` in the plaintext
+  former, which no port shows.
+
+Known limitations
+-----------------
+
+* The first output beat is 40 cycles after the descriptor at worst, exactly
+  the specification's bound. A build with five round units would take 45 to
+  47 cycles.
+* The netlist is 55,630 cells, 11% over the planned 50,000.
+* The block meets the port budgets against the mean clock arrival of its
+  port registers, which the chip must balance to (``doc/integration.rst``).
