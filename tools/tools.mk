@@ -18,12 +18,17 @@ EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 # synthesis
 SYNTH_PARAMETERS = ROUND_UNITS=$(ROUND_UNITS)
 
-# the content that synthesis reads, the parameters as one line of their own; the rule
+# the content that synthesis reads, the parameters and the core period as lines of their own; the rule
 # writes it beside the netlist with the netlist's own hash, and equivalence compares it
-synthesis_sources = { sha256sum $(DESIGN_FILES) constraints/func.sdc && echo "$(SYNTH_PARAMETERS)" | sha256sum | sed 's/-$$/parameters/'; }
+synthesis_sources = { sha256sum $(DESIGN_FILES) constraints/func.sdc && echo "$(SYNTH_PARAMETERS)" | sha256sum | sed 's/-$$/parameters/' \
+	&& echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)" | sha256sum | sed 's/-$$/period/'; }
+
+# synthesis starts when the content of what it reads changes, never for a new date alone
+$(SYNTH_DIR)/inputs.sha: tools/synth.tcl constraints/func.sdc design.json $(SYNTH_DIR)/parameters.txt $(SYNTH_FLOORPLAN) $(DESIGN_FILES) FORCE
+	$(content_stamp)
 
 # the sources are hashed before synthesis starts, so that an edit during the run is not recorded as read
-$(SYNTH_DIR)/%.v $(SYNTH_DIR)/%.sources.sha: tools/synth.tcl constraints/func.sdc design.json $$(@D)/parameters.txt $$(SYNTH_FLOORPLAN) $$(DESIGN_FILES)
+$(SYNTH_DIR)/%.v $(SYNTH_DIR)/%.sources.sha: $$(@D)/inputs.sha
 	case "$*" in */*) echo "$(@D)/$*.v lies below the synthesis folder $(SYNTH_DIR); set SYNTH_DIR to its folder"; exit 1;; esac
 	rm -rf $(@D)/stages $(@D)/$*.sources.sha
 	mkdir -p $(@D)
@@ -31,7 +36,7 @@ $(SYNTH_DIR)/%.v $(SYNTH_DIR)/%.sources.sha: tools/synth.tcl constraints/func.sd
 	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) ASAP7_LEF_DIR=$(ASAP7_LEF_DIR) \
 	SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) \
 	SYNTH_MACROS="$(DESIGN_MACROS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	sha256sum < $(@D)/$*.v | sed 's/-$$/$*.v/' >> $(@D)/$*.sources.new
 	mv $(@D)/$*.sources.new $(@D)/$*.sources.sha
