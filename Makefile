@@ -1,6 +1,26 @@
 # every result of the block is rebuilt from here; areas add their targets in mk/
-BUILD ?= build
 PYTHON ?= python3
+
+# grades
+# GRADE names the core clock in MHz: 1172 is release 1.0 in build/, 1250 the 1.25 GHz grade in a folder of its own
+GRADE ?= 1172
+ifeq ($(GRADE),1172)
+CORE_PERIOD_PS := 853.333
+BUILD ?= build
+SIGNOFF_NAME := kasai_msg
+SIGNOFF_DESIGN := design.json
+else ifeq ($(GRADE),1250)
+CORE_PERIOD_PS := 800
+BUILD ?= build/grade1250
+SIGNOFF_NAME := kasai_msg-1250
+SIGNOFF_DESIGN := $(BUILD)/design.json
+else
+$(error GRADE is 1172 or 1250)
+endif
+export GRADE CORE_PERIOD_PS
+SIGNOFF_VARIANT := $(if $(filter-out 1172,$(GRADE)),-D grade=$(GRADE) -D suffix=-$(GRADE) -D build=$(BUILD) \
+	-D design=$(SIGNOFF_DESIGN) -D core_period_ps=$(CORE_PERIOD_PS))
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 .PHONY: all
 all: ci
@@ -16,8 +36,18 @@ SIGNOFF_CORES ?= 6
 lock:
 	signoff lock
 
-function:
-	signoff run signoff/kasai_msg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/function
+function: $(SIGNOFF_DESIGN)
+	signoff run signoff/kasai_msg.toml $(SIGNOFF_VARIANT) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/ci/function
+
+# a grade's design file is release 1.0's with the grade's core period, so that its bench, power and target follow it
+ifneq ($(SIGNOFF_DESIGN),design.json)
+$(SIGNOFF_DESIGN): design.json Makefile
+	mkdir -p $(@D)
+	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+		design['clocks'][0].update(period_ns=$(CORE_PERIOD_PS) / 1000, target_ns=$(CORE_PERIOD_PS) / 1000); \
+		json.dump(design, sys.stdout, indent=2)" > $@
+endif
 
 ci-function: function
 

@@ -1,5 +1,10 @@
 # clocks
-create_clock -name core_clk -period 853.333 [get_ports core_clk]
+# the core period is the grade's: 853.333 ps for 1.171875 GHz unless the build names another
+set core_period 853.333
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
@@ -66,14 +71,14 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # both reset pins are asynchronous and are sampled only by their own domain's reset synchronizer; one core period keeps that first stage close to its pin
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] 853.333
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] $core_period
 # an asynchronous pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # clock crossings
 # the core copies the held request fields only after the request has passed both stages of its synchronizer, and the fabric samples the held read data only after the acknowledge has passed both of its own; one core period bounds every crossing path well inside that
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 853.333
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 853.333
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] $core_period
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

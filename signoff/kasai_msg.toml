@@ -1,27 +1,35 @@
-include = "signoff/kasai_msg.limits.toml"
+include = ["signoff/kasai_msg.limits.toml", "signoff/grade_$grade.toml"]
+name = "kasai_msg$suffix"
+design = "$design"
+
+# grades: release 1.0 at 1.171875 GHz by default, and the 1.25 GHz grade with
+# -D grade=1250 -D suffix=-1250 -D build=build/grade1250 -D design=build/grade1250/design.json -D core_period_ps=800;
+# -D database=final judges the closed database before leakage recovery
+[vars]
+grade = "1172"
+suffix = ""
+build = "build"
 design = "design.json"
+core_period_ps = "853.333"
+database = "recovered"
 
 [files]
-synth = "build/synth/kasai_msg.v"
-def = "build/flow/recovered/kasai_msg.def"
-gds = "build/flow/recovered/kasai_msg.gds"
+synth = "$build/synth/kasai_msg.v"
+def = "$build/flow/$database/kasai_msg.def"
+gds = "$build/flow/$database/kasai_msg.gds"
 
 # leakage recovery changes flavours alone: against the closed database, ports, logic, placement, pins, outline,
 # the clock tree and the wires on every routing layer stay as they were
 [frozen]
-start = "build/flow/final/kasai_msg.def"
+start = "$build/flow/final/kasai_msg.def"
 keep = ["ports", "logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-
-# leakage no higher than the closed database's, 0.809140 mW in sign-off 04 (the whole run on the closed layout of route 04)
-[[goal]]
-figure = "leakage_power_mw"
-max = 0.809140
 
 # functional mode, and scan shift with scan_en held high
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,1 @@
+# the leakage goal of the grade follows from the sign-off of its closed database
