@@ -81,3 +81,14 @@ check-placement: $(FLOW_RESULTS)/3_place.def
 
 check-placement-selftest:
 	$(PYTHON) tests/flow/run_selftest.py
+
+# worst setup slack of each risk class on the placed database, at the grade's period and at any other
+RISK_PERIODS ?= $(CORE_PERIOD_PS)
+.PHONY: risk-report
+risk-report: $(FLOW_RESULTS)/3_place.def
+	for period in $(RISK_PERIODS); do \
+		CORE_PERIOD_PS=$$period RISK_DB=3_place.odb RISK_REPORT=risk_classes_$$period.txt \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/risk_report.tcl) RUN_LOG_NAME_STEM=3_7_risk_$$period > /dev/null \
+		|| { tail -20 $(FLOW_BUILD)/logs/asap7/kasai_msg/base/3_7_risk_$$period.log; exit 1; }; \
+		echo "core period $$period ps"; cat $(FLOW_REPORTS)/risk_classes_$$period.txt; \
+	done

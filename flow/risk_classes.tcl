@@ -1,0 +1,67 @@
+proc class_slack {from to} {
+  set options {}
+  if {$from ne ""} {
+    lappend options -from $from
+  }
+  if {$to ne ""} {
+    lappend options -to $to
+  }
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack {*}$options]
+  if {$paths eq {}} {
+    error "risk class: no timed path from {$from} to {$to}"
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# risk classes of the core clock, each by the registers, macros or ports at its ends
+set round_units [llength [get_cells -quiet {u_ring.g_memory*.u_sram.u_macro}]]
+set unit_names {}
+for {set unit 0} {$unit < $round_units} {incr unit} {
+  lappend unit_names [format {u_ring.g_unit\[%d\].u_round} $unit]
+}
+
+set sbox {}
+set mix {}
+set loop {}
+foreach unit $unit_names {
+  set inputs [get_cells -quiet $unit.substituted_q*]
+  set outputs [get_cells -quiet $unit.out_block*]
+  lappend sbox [list {} $inputs]
+  lappend mix [list $inputs $outputs]
+  foreach other $unit_names {
+    if {$other ne $unit} {
+      lappend loop [list $outputs [get_cells -quiet $other.substituted_q*]]
+    }
+  }
+}
+set round_keys [get_cells u_ring.g_memory*.u_sram.u_macro]
+set h_sources [concat [get_cells u_injector.u_h_memory.u_macro] [get_cells -quiet u_ghash.u_h_fifo*]]
+set pn_loop [get_cells -quiet {u_context.forward_pn* u_context.c1_*}]
+set core_inputs [get_ports {desc_valid desc_data[*] tx_tready}]
+set core_outputs [get_ports {desc_ready tx_tvalid tx_tdata[*] tx_tkeep[*] tx_tlast}]
+
+set report [open $::env(REPORTS_DIR)/$risk_report_name w]
+puts $report [format "%-16s %10s  %s" class "slack_ps" "worst path"]
+foreach {name pairs} [list \
+    sbox_subbytes $sbox \
+    mix_columns $mix \
+    state_loop $loop \
+    round_key [list [list $round_keys [get_cells u_ring.g_unit*.u_round.out_block*]]] \
+    h_to_ghash [list [list $h_sources [get_cells u_ghash.*]]] \
+    pn_loop [list [list $pn_loop {}] [list [get_cells u_context.u_pn_memory.u_macro] {}]] \
+    input_ports [list [list $core_inputs {}]] \
+    output_ports [list [list {} $core_outputs]]] {
+  set worst {}
+  foreach pair $pairs {
+    lassign $pair from to
+    set result [class_slack $from $to]
+    if {$worst eq {} || [lindex $result 0] < [lindex $worst 0]} {
+      set worst $result
+    }
+  }
+  lassign $worst slack start end
+  puts $report [format "%-16s %10.1f  %s -> %s" $name $slack $start $end]
+  puts "risk class $name: worst setup slack [format %.1f $slack] ps"
+}
+close $report
