@@ -125,3 +125,34 @@ VIEWS_RUN ?= views 01
 integration-tables:
 	$(PYTHON) doc/integration_tables.py --views $(VIEWS_DIR) --top $(BACKEND_TOP) --run "$(VIEWS_RUN)" \
 		--pins-out doc/integration_pins.rst --arrivals-out doc/integration_arrivals.rst --slacks-out doc/integration_slacks.rst
+
+# drop-in check of the abstract against a released one (same die, pins and M8/M9 straps)
+VIEWS_REFERENCE_LEF ?=
+.PHONY: views-compare views-compare-selftest
+views-compare:
+	@test -n "$(VIEWS_REFERENCE_LEF)" || { echo "views-compare: name the released abstract with VIEWS_REFERENCE_LEF"; exit 1; }
+	@test -s "$(VIEWS_REFERENCE_LEF)" || { echo "views-compare: reference $(VIEWS_REFERENCE_LEF) is missing"; exit 1; }
+	@test -s $(VIEWS_DIR)/$(BACKEND_TOP).lef || { echo "views-compare: no abstract in $(VIEWS_DIR); make views first"; exit 1; }
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(BACKEND_TOP).lef --macro $(BACKEND_TOP)
+
+# a copy with tx_tvalid moved by one M4 track (48 nm) and one without irq must each fail, as must
+# a pin shape that is not understood and a missing file or macro
+VIEWS_COMPARE_SAMPLE := tests/scripts/abstract_few_pins.lef
+views-compare-selftest: SELFTEST_DIR = $(BACKEND_BUILD)/views_compare_selftest
+views-compare-selftest:
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS_COMPARE_SAMPLE) $(VIEWS_COMPARE_SAMPLE)
+	sed 's/RECT  73.626 96.576 73.71 96.6 ;/RECT  73.626 96.624 73.71 96.648 ;/' $(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/moved.lef
+	@$(call expect_failure,1,pin tx_tvalid: shapes differ,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/moved.lef)
+	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/missing.lef
+	@$(call expect_failure,1,pin irq: in the reference$(comma) missing in the candidate,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/missing.lef)
+	sed 's/^        RECT  33.888 351.186 33.912 351.27 ;/        POLYGON 33.888 351.186 33.912 351.186 33.912 351.27 ;/' \
+		$(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/polygon.lef
+	@$(call expect_failure,2,pin core_clk: port statement not understood,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/polygon.lef)
+	@$(call expect_failure,2,cannot read,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/absent.lef)
+	@$(call expect_failure,2,no macro kasai_msg_top,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(VIEWS_COMPARE_SAMPLE) --macro kasai_msg_top)
