@@ -575,11 +575,8 @@ module sa_context
 `ifndef SYNTHESIS
   // protocol checks taken from the pipeline model
   // they hold only once a reset has acted, so a start from unknown or random state is not judged
-  logic reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
+  // the flag is two-state so that it starts at 0 without an initial block, since the always_ff block must be its only writer
+  bit reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
