@@ -48,5 +48,8 @@ export ASYNC_INPUTS = core_rst_n fabric_rst_n
 # run
 export SKIP_REPORT_METRICS = 1
 
+# settings of a grade other than release 1.0
+-include $(FLOW_DIR)/grade_$(GRADE).mk
+
 # clock tree, routing and final stages
 include $(FLOW_DIR)/backend.mk

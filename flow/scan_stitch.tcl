@@ -218,6 +218,16 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set net $out
+  } elseif {[info exists ::env(SCAN_OUTPUT_BUFFER)]} {
+    # the last flop of a chain can also drive logic, so a buffer of its own stands between it and the port
+    set out [odb::dbNet_create $block scan_out_buffered_$index]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] scan_out_buffer_$index]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    lassign [centre [lindex $chain end 0]] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net $out
   }
   $bterm connect $net
   set clock [expr {$index < $core_chains ? $core_clock : $fabric_clock}]
