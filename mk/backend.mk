@@ -139,10 +139,10 @@ reset-outputs: $(SIGNED_DIR)/$(BACKEND_TOP).def $(BACKEND_BUILD)/cells.v
 
 # the whole sign-off command first, then the scripts for what it does not measure
 # the project's own scripts run whatever the sign-off verdict, and either failing fails the target
-signoff:
+signoff: $(SIGNOFF_DESIGN)
 	$(MAKE) synth
 	$(MAKE) recover
-	status=0; signoff run signoff/$(BACKEND_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/$(BACKEND_TOP).toml $(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) clock-report vt-mix scan-shift reset-outputs || status=1; exit $$status
 
 # each own script must stop on a bad input, with its exit code and message
@@ -176,7 +176,7 @@ backend-scripts-selftest: $(BACKEND_BUILD)/cells.v
 # stages run now (sign-off's extraction of the DEF, scan constants lifted for slews), and sign-off's own timer
 # on sign-off's layout and parasitics, set beside sign-off's figures of its run on that layout, pin by pin
 CORRELATE_DIR := $(BACKEND_BUILD)/correlate
-CORRELATE_SIGNOFF ?= $(BUILD)/signoff/$(BACKEND_TOP)
+CORRELATE_SIGNOFF ?= $(SIGNOFF_OUT)
 CORRELATE_DB ?= 6_final.odb
 CORRELATE_DEF ?= $(BACKEND_RESULTS)/6_final.def
 correlate_session = CORRELATE_SDC=$(abspath constraints/$(1).sdc) CORRELATE_OUT=$(CORRELATE_DIR)/$(1).$(2).tsv \

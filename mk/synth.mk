@@ -32,6 +32,6 @@ synth-sizes:
 PLACED_DEF ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.def)
 EARLY_INPUT ?= $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_DIR)/$(DESIGN_TOP).v)
 
-early:
+early: $(SIGNOFF_DESIGN)
 	test -f $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_INPUT) $(if $(EARLY_OUT),--out $(EARLY_OUT))
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_VARIANT) --early $(EARLY_INPUT) $(if $(EARLY_OUT),--out $(EARLY_OUT))

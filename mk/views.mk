@@ -7,7 +7,7 @@ VIEWS_GDS ?= $(VIEWS_FROM)/$(BACKEND_TOP).gds
 VIEWS_DIR ?= $(BACKEND_FLOW)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_SUPPLY_LAYERS := M8 M9
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(BACKEND_TOP)
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 
@@ -25,7 +25,7 @@ views:
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(BACKEND_TOP).gds
 	for corner in $(VIEWS_CORNERS); do \
 		cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(BACKEND_TOP)_$$(echo $$corner | tr A-Z a-z).spef || exit 1; done
-	cp constraints/func.sdc $(VIEWS_DIR)/$(BACKEND_TOP).func.sdc
+	sed 's/^set core_period 853.333$$/set core_period $(CORE_PERIOD_PS)/' constraints/func.sdc > $(VIEWS_DIR)/$(BACKEND_TOP).func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(BACKEND_TOP).shift.sdc
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_WORK)/timing_model.sdc
 	grep "^set_driving_cell" constraints/func.sdc > $(VIEWS_WORK)/drivers.sdc
