@@ -1,0 +1,1 @@
+# the closed database is the start of recovery, so nothing is held frozen against it
