@@ -82,13 +82,18 @@ check-placement: $(FLOW_RESULTS)/3_place.def
 check-placement-selftest:
 	$(PYTHON) tests/flow/run_selftest.py
 
-# worst setup slack of each risk class on the placed database, at the grade's period and at any other
+# worst setup slack of each risk class, at the grade's period and at any other: on the placed database with ideal
+# clocks, or with RISK_STAGE=final or recovered on that routed database with sign-off's extraction of its DEF
 RISK_PERIODS ?= $(CORE_PERIOD_PS)
+RISK_STAGE ?= place
+risk_databases = place=3_place.odb final=$(FLOW_RESULTS)/6_final.odb recovered=$(FLOW_BUILD)/recovered/kasai_msg.odb
+RISK_DB = $(patsubst $(RISK_STAGE)=%,%,$(filter $(RISK_STAGE)=%,$(risk_databases)))
+RISK_SPEF = $(if $(filter place,$(RISK_STAGE)),,$(abspath $(BUILD)/flow/$(RISK_STAGE)/kasai_msg.spef))
 .PHONY: risk-report
-risk-report: $(FLOW_RESULTS)/3_place.def
+risk-report: $(if $(filter place,$(RISK_STAGE)),$(FLOW_RESULTS)/3_place.def)
 	for period in $(RISK_PERIODS); do \
-		CORE_PERIOD_PS=$$period RISK_DB=3_place.odb RISK_REPORT=risk_classes_$$period.txt \
-		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/risk_report.tcl) RUN_LOG_NAME_STEM=3_7_risk_$$period > /dev/null \
-		|| { tail -20 $(FLOW_BUILD)/logs/asap7/kasai_msg/base/3_7_risk_$$period.log; exit 1; }; \
-		echo "core period $$period ps"; cat $(FLOW_REPORTS)/risk_classes_$$period.txt; \
+		CORE_PERIOD_PS=$$period RISK_DB=$(RISK_DB) RISK_SPEF=$(RISK_SPEF) RISK_REPORT=risk_classes_$(RISK_STAGE)_$$period.txt \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/risk_report.tcl) RUN_LOG_NAME_STEM=risk_$(RISK_STAGE)_$$period > /dev/null \
+		|| { tail -20 $(FLOW_BUILD)/logs/asap7/kasai_msg/base/risk_$(RISK_STAGE)_$$period.log; exit 1; }; \
+		echo "$(RISK_STAGE), core period $$period ps"; cat $(FLOW_REPORTS)/risk_classes_$(RISK_STAGE)_$$period.txt; \
 	done
