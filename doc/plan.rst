@@ -326,7 +326,8 @@ Clocks
      - 8 ps
 
 The core clock is three times the 25GBASE-R block rate (390.625 MHz), so the
-MAC and this block share a reference. The fabric clock runs AHB-Lite and
+MAC and this block share a reference. The 1.25 GHz grade (see Grades) runs
+the core clock at 0.8 ns with the same uncertainties. The fabric clock runs AHB-Lite and
 ``irq`` and is asynchronous to the core clock. Register accesses cross in a
 four-phase request and acknowledge handshake whose command, address and data
 are held stable in flops while the handshake is in progress. Rekey events set
@@ -592,3 +593,42 @@ RTL freeze
 The RTL is frozen at the commit that declares it in the README. The outline
 above is fixed with it. A later RTL change needs a reason from a report, a
 review or a failing test, and goes through the same review as the plan.
+
+Grades
+------
+
+The same RTL, outline, pins and supply straps are built for two core clocks.
+A grade changes the core period in the functional constraints and the
+implementation below it, and nothing that a chip sees at the block's edge, so
+one grade takes the other's place without a change to the chip's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - release
+     - ``core_clk``
+     - build
+   * - 1172
+     - 1.0
+     - 1.171875 GHz, 0.853333 ns
+     - ``make signoff``, in ``build/``
+   * - 1250
+     - 1.1
+     - 1.25 GHz, 0.8 ns
+     - ``make signoff GRADE=1250``, in ``build/grade1250/``
+
+Every target above holds for each grade at its own core period. The port
+budgets stay in absolute terms (340 ps, 380 ps and 1.25 ns), so at 0.8 ns the
+block keeps 460 ps of the descriptor cycle and 420 ps of the output cycle, 53
+ps less than at 0.853 ns. The fabric clock, scan shift at 100 MHz and the
+reset lengths are the same. The crossing bound of one core period follows the
+grade. The grade's leakage goal is the leakage of its own closed database.
+
+The bench counts cycles, so the first output beat (40 cycles) does not change.
+Its throughput figure is computed at 1.0's nominal core period whatever clock
+the bench runs at, so for the 1.25 GHz grade it reads 30.48 Gb/s where the
+block delivers 32.5 Gb/s at 0.8 ns.
+
+The grade's own settings stand in ``flow/grade_1250.mk``. Release 1.0 is built
+as released, and its closed database is byte for byte that of route 04.
