@@ -203,6 +203,33 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC, LVS and frozen pass; worst slew 0.2969 ns
      - 10,853
+   * - :doc:`place-09-grade1250`
+     - frozen RTL, 1.25 GHz grade
+     - detailed placement
+     - +30.7 (800 ps period)
+     - 0.0
+     - not judged
+     - 0 in later global route
+     - not run
+     - not counted
+   * - :doc:`route-05-grade1250`, first pass
+     - frozen RTL, 1.25 GHz grade
+     - merged GDS; sign-off 07 in part
+     - +32.4 (800 ps)
+     - 0.0
+     - +11.8 ps
+     - 0 tracks
+     - 0 router markers; three scan outputs without a port buffer
+     - not counted
+   * - :doc:`route-05-grade1250`, second pass
+     - frozen RTL, 1.25 GHz grade
+     - merged GDS; sign-off 08, whole, on the closed database
+     - +19.4 (800 ps)
+     - 0.0
+     - +10.4 ps
+     - 0 tracks
+     - 0 router markers; DRC and LVS pass
+     - 10,945
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -214,5 +241,6 @@ Runs that only prove a netlist against the RTL reach no new stage, so they
 have a record without a row: :doc:`equivalence-01-stale-netlist` found why
 the proof of route 01 gave no answer. :doc:`equivalence-02-content-check` shows the
 content check refusing a stale netlist. :doc:`correlation-01` set the ECO's
-timing beside sign-off's, pin by pin, and :doc:`views-01` and
-:doc:`views-02-final` read every hand-off view back.
+timing beside sign-off's, pin by pin, and :doc:`correlation-02-grade1250`
+did so again at 800 ps. :doc:`views-01` and :doc:`views-02-final` read every
+hand-off view back.
