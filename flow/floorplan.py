@@ -11,6 +11,16 @@ TARGET_UTILIZATION = 0.54
 
 # core outline fixed at RTL freeze, from the frozen netlist at 54%
 FROZEN_CORE = (69.390, 346.950)
+
+# band edges in core coordinates (um), as release 1.0's netlist gave them; every grade keeps them, so that the
+# macros, and with them the supply straps, stand where release 1.0 has them
+FROZEN_BAND_EDGES = {
+    "A": (324.540, 346.950),
+    "B": (245.700, 324.540),
+    "C": (159.570, 245.700),
+    "D1": (110.430, 159.570),
+    "D2": (0.0, 110.430),
+}
 ASPECT = 5.0
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -262,6 +272,9 @@ def main():
             bottom = 0.0
         edges[band] = (bottom, top)
         top = bottom
+    derived = ", ".join(f"{band} {edges[band][0]:.2f} to {edges[band][1]:.2f}" for band, _ in BANDS)
+    print(f"bands derived from this netlist: {derived}; the frozen bands are used")
+    edges = dict(FROZEN_BAND_EDGES)
 
     # macro slots inside the core, as lower-left corners
     for slot in slots:
