@@ -1,5 +1,11 @@
 source $::env(FLOORPLAN_DATA)
 
+# a grade other than release 1.0 takes 1.0's pins where they are, so that it drops into 1.0's place
+if {[info exists ::env(FROZEN_PINS)] && $::env(FROZEN_PINS) ne ""} {
+  source $::env(FROZEN_PINS)
+  return
+}
+
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die dx] / 1000.0}]
 set die_height [expr {[$die dy] / 1000.0}]

@@ -17,7 +17,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	MACRO_MASTERS="fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64"
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/grade_$(GRADE).mk) flow/floorplan.py \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/grade_$(GRADE).mk) flow/pins_release10.tcl flow/floorplan.py \
 	flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl
@@ -97,3 +97,10 @@ risk-report: $(if $(filter place,$(RISK_STAGE)),$(FLOW_RESULTS)/3_place.def)
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/kasai_msg/base/risk_$(RISK_STAGE)_$$period.log; exit 1; }; \
 		echo "$(RISK_STAGE), core period $$period ps"; cat $(FLOW_REPORTS)/risk_classes_$(RISK_STAGE)_$$period.txt; \
 	done
+
+# release 1.0's signal pins as place_pin commands, which the other grades take (flow/grade_1250.mk)
+.PHONY: frozen-pins
+frozen-pins:
+	test "$(GRADE)" = 1172 || { echo "frozen-pins: the pins are release 1.0's; run it with GRADE=1172"; exit 1; }
+	$(PYTHON) scripts/freeze_pins.py $(BUILD)/flow/final/kasai_msg.def \
+		--source "the closed DEF of release 1.0 (route 04, commit 1ecdf7f)" --out flow/pins_release10.tcl
