@@ -95,6 +95,8 @@ layout.
      - not run
      - pass (DRC on 58 of 288 windows, no marker beyond the stock rules)
 
-The leakage of the second pass's closed database, 0.827179 mW, is the grade's
-goal for recovery (``signoff/grade_1250.toml``). Nothing of the second pass
-needed a further ECO.
+The leakage of the second pass's closed database, 0.827179 mW, became the
+grade's goal for recovery (``signoff/grade_1250.toml``). Nothing of the second
+pass needed a further ECO. Its pins and one M8 strap, however, were not
+release 1.0's (sign-off 09), so the grade was built once more on 1.0's frozen
+bands and pins (route 06).

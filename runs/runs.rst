@@ -230,6 +230,24 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC and LVS pass
      - 10,945
+   * - :doc:`recover-03-grade1250`
+     - frozen RTL, 1.25 GHz grade
+     - leakage recovery of route 05's closed database (8,027 swaps, no cell moved, no wire changed)
+     - +5.0 (the stage's timer)
+     - 0.0
+     - +10.4 ps
+     - 0 tracks
+     - not rerouted
+     - 10,945
+   * - :doc:`signoff-09-grade1250-clean`
+     - frozen RTL, 1.25 GHz grade
+     - make signoff GRADE=1250 on a clean checkout of 822f4f3; SIGNOFF PASS, but pins and one strap apart from 1.0's
+     - +5.1
+     - 0.0
+     - +10.4 ps
+     - 0 tracks
+     - 0 router markers; DRC, LVS and frozen pass; abstract comparison with 1.0 fails (323 differences)
+     - 10,945
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
