@@ -1,4 +1,4 @@
-# leakage no higher than the closed database's, 0.827179 mW in sign-off 08 (the whole run on the closed layout of route 05)
+# leakage no higher than the closed database's, 0.817126 mW by sign-off's power check on the closed layout of route 06 (run record sign-off 10)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.827180
+max = 0.817127
