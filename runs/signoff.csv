@@ -14,3 +14,18 @@ kasai_msg,setup_slack_ns,0.005125
 kasai_msg,synth_cells,55630
 kasai_msg,timed_endpoints,57700
 kasai_msg,wire_length_um,635547
+kasai_msg-1250,bench_first_beat_cycles,40
+kasai_msg-1250,bench_throughput_gbps,30.36
+kasai_msg-1250,cell_area_um2,10967.7
+kasai_msg-1250,core_area_um2,24074.9
+kasai_msg-1250,die_area_um2,25892.1
+kasai_msg-1250,excepted_endpoints,344
+kasai_msg-1250,exceptions,13
+kasai_msg-1250,hold_slack_ns,0.010906
+kasai_msg-1250,max_delays_ns,10.8
+kasai_msg-1250,period_ns,0.8
+kasai_msg-1250,power_mw,68.7181
+kasai_msg-1250,setup_slack_ns,0.004916
+kasai_msg-1250,synth_cells,56556
+kasai_msg-1250,timed_endpoints,57700
+kasai_msg-1250,wire_length_um,647956
