@@ -248,6 +248,33 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC, LVS and frozen pass; abstract comparison with 1.0 fails (323 differences)
      - 10,945
+   * - :doc:`route-06-grade1250`
+     - frozen RTL, 1.25 GHz grade, release 1.0's bands and pins
+     - merged GDS; sign-off 10 in part on the closed database
+     - +23.3 (800 ps)
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - 0 router markers
+     - 10,968
+   * - :doc:`recover-04-grade1250`
+     - frozen RTL, 1.25 GHz grade
+     - leakage recovery of route 06's closed database (6,934 swaps, no cell moved, no wire changed)
+     - +5.0 (the stage's timer)
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - not rerouted
+     - 10,968
+   * - :doc:`signoff-10-grade1250-release`
+     - frozen RTL, 1.25 GHz grade
+     - make signoff GRADE=1250 on a clean checkout of 6297fee; release 1.1
+     - +4.9
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - 0 router markers; DRC, LVS and frozen pass; worst slew 0.2997 ns; abstract equal to 1.0's
+     - 10,968
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -260,5 +287,5 @@ have a record without a row: :doc:`equivalence-01-stale-netlist` found why
 the proof of route 01 gave no answer. :doc:`equivalence-02-content-check` shows the
 content check refusing a stale netlist. :doc:`correlation-01` set the ECO's
 timing beside sign-off's, pin by pin, and :doc:`correlation-02-grade1250`
-did so again at 800 ps. :doc:`views-01` and :doc:`views-02-final` read every
-hand-off view back.
+did so again at 800 ps. :doc:`views-01`, :doc:`views-02-final` and
+:doc:`views-03-grade1250` read every hand-off view back.
