@@ -520,7 +520,9 @@ register file draws about 6.4 mW in the workload on a footprint of 8.4 by
 and a few cuts, which dropped 4.4% of VDD. Signals route on M2 to M7, and the
 grid's M6 and M7 straps take about a fifth of those layers' tracks. The static
 IR drop is at most 2% of the supply on each rail, with each SRAM taken at 3 mW
-(an estimate, since the macros have no power view).
+(an estimate, since the macros have no power view). Sign-off adds those 3 mW
+to each SRAM's Liberty power at the workload, so the drop it measures bounds
+the case of 3 mW alone.
 
 Clock tree
 ~~~~~~~~~~

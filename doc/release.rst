@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Kasai-MSG is the block ``kasai_msg`` built from commit
 1ecdf7f: the frozen RTL (last change 9bbd682) at two round units, its
@@ -8,7 +11,7 @@ leakage-recovered layout on the ASAP7 kit with six SRAM macros. Nothing built
 is committed. Every result is rebuilt from the commit with one command.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ The final database is the closed block of route 04 after leakage recovery:
 70,256 logic cells on a die of 73.71 x 351.27 um, 97.5% of them RVT.
 
 Building
---------
+~~~~~~~~
 
 From a clean checkout::
 
@@ -70,7 +73,7 @@ The hand-off views are built from the final database, and read back, with::
      - ``kasai_msg.func.sdc``, ``kasai_msg.shift.sdc``
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` on a clean checkout of 1ecdf7f gave **SIGNOFF PASS** on
 the final database, with 29 checks passed and none open (run record sign-off
@@ -111,7 +114,7 @@ and every other check judged the same items with the same results.
      - 73.71 x 351.27 um, 25,892 um2
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The SRAMs have typical timing and power views only, so slack at their pins,
   power and IR drop are estimates, and their layouts are black boxes in LVS and
@@ -127,7 +130,7 @@ Not checked
   former, which no port shows.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The first output beat is 40 cycles after the descriptor at worst, exactly
   the specification's bound. A build with five round units would take 45 to
@@ -135,3 +138,115 @@ Known limitations
 * The netlist is 55,630 cells, 11% over the planned 50,000.
 * The block meets the port budgets against the mean clock arrival of its
   port registers, which the chip must balance to (``doc/integration.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.25 GHz grade of the block, built from commit 6297fee:
+the same RTL (frozen at 92b38b4, with the simulation-only fix of f2304fc that
+leaves the netlist as it was), outline, pins and M8/M9 supply straps as
+release 1.0, synthesized and closed with a core period of 0.8 ns, so that a
+chip with a faster core clock takes it in 1.0's place without a change to its
+floorplan. The grade's own settings are in ``flow/grade_1250.mk``: a buffer
+before every scan output that no inverter drives, and release 1.0's signal
+pins from ``flow/pins_release10.tcl``. The band edges, and with them the
+macros and the grid, are frozen at 1.0's for every grade.
+
+The final database is the closed block of route 06 after leakage recovery:
+71,952 logic cells, 95.2% of them RVT.
+
+Building
+~~~~~~~~
+
+From a clean checkout::
+
+    make signoff GRADE=1250
+
+builds the grade in ``build/grade1250``: synthesis at 0.8 ns, the closed
+database (``build/grade1250/flow/final``), leakage recovery
+(``build/grade1250/flow/recovered``), the whole sign-off of the recovered
+database as ``kasai_msg-1250``, and the project's own scripts. The run of
+sign-off 10 took 70 minutes on 8 threads and 8 sign-off jobs.
+``make views views-check GRADE=1250`` writes the grade's hand-off views into
+``build/grade1250/flow/views`` and reads each one back, and
+
+::
+
+    make views-compare GRADE=1250 VIEWS_REFERENCE_LEF=build/flow/views/kasai_msg.lef
+
+holds its LEF abstract to release 1.0's (built by ``make views``): the same
+macro, size, pins, pin shapes and supply straps, obstructions aside. The
+hand-off SDC of the grade states the 0.8 ns period.
+
+Sign-off
+~~~~~~~~
+
+``make signoff GRADE=1250`` on a clean checkout of 6297fee gave **SIGNOFF
+PASS** on the final database, with 29 checks passed and none open (run record
+sign-off 10). The project's own scripts passed on the same database: the
+clock report, the Vt mix, the scan shift through all eight chains and the
+check for unknown outputs after reset. The release run,
+``signoff run signoff/kasai_msg.toml --release`` with the grade's variables on
+the same build, gave **SIGNOFF PASS** with 30 checks passed and nothing open,
+the record check comparing the 15 figures of ``runs/signoff.csv``. It ran on
+commit c067b52, whose only change to what is judged is the leakage goal,
+set to route 06's closed figure (0.817126 mW, from sign-off's power check on
+the closed layout in the same build). The recovered block leaks 0.788 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final database
+   * - core period
+     - 0.8 ns (``core_clk``), 2.5 ns (``fabric_clk``)
+   * - setup, func, SS / TT / FF
+     - +4.9 / +131.5 / +198.0 ps
+   * - setup, shift, SS
+     - +5.25 ns
+   * - hold, both modes, FF / TT / SS
+     - +10.9 / +17.7 / +31.7 ps
+   * - TNS
+     - 0 in every mode, clock and corner
+   * - worst slew, capacitance at SS
+     - 0.2997 ns of 0.32, 27.39 fF of 46.08
+   * - core_clk insertion, skew at SS
+     - 444 to 464 ps, 19.7 ps (``make clock-report``)
+   * - IR drop, VDD / VSS
+     - 1.30% / 1.18% (estimate)
+   * - power at the workload, leakage
+     - 68.7 mW, 0.788 mW (SRAM figures are estimates)
+   * - Vt mix, logic cells
+     - SLVT 0.26%, LVT 4.51%, RVT 95.22%
+   * - leakage of the logic cells at TT, closed and final
+     - 57.5 uW, 18.4 uW
+   * - first output beat, throughput
+     - 40 cycles (bound 40), 30.36 Gb/s by the bench's figure (32.4 Gb/s at 0.8 ns)
+   * - die
+     - 73.71 x 351.27 um, 25,892 um2, release 1.0's abstract
+
+The hand-off views of the grade were written from this database and read
+back, and its LEF abstract equals 1.0's (run record Views 03).
+
+Not checked
+~~~~~~~~~~~
+
+* Everything listed for release 1.0 holds here too: typical-only SRAM views,
+  no antenna rules or LVS deck in the kit, no chip-level routing to the pins,
+  the cut-down Murphi models and mutant 105.
+* The sign-off DRC deck ran on 58 of the die's 288 windows of the grade's
+  GDS. DRC_LINE
+* The core clock tree was not rebuilt for the grade. Its insertion (444 to
+  464 ps at SS) is about 1.0's, and the 5% OCV on its unshared part is paid
+  out of the period.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The setup margin after recovery is 4.9 ps, the floor that recovery keeps
+  (5 ps on its own timer, which read 0.1 ps better than sign-off here). The
+  round units' state loop, the H fanout into GHASH, the packet-number loop
+  and the template read into the register decode all sit near it.
+* The first output beat is 40 cycles, exactly the specification's bound, as
+  in 1.0.
+* The netlist at 0.8 ns is 56,556 cells, 13% over the planned 50,000.

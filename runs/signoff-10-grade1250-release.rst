@@ -110,6 +110,44 @@ read +5.0 ps, 0.1 ps better than sign-off, within the 3 ps that Correlation
      - 10,968
      - 10,853
 
+The project's own scripts then passed on the final database in the same
+``make signoff GRADE=1250`` (70 minutes for the whole target):
+
+.. code-block:: text
+
+   clock_report: PASS, 6 sessions, 0 over
+   func/SS: core_clk insertion 443.8 to 463.5 ps, skew 19.7 ps, 13765 registers
+   func/SS: core_clk port registers 425, mean 452.0 ps, 8.1 below and 5.8 above
+   func/FF: core_clk port registers 425, mean 256.0 ps, 5.7 below and 7.9 above
+   vt_mix: recovered database
+     SLVT        190    0.26 %        22.13       2.375
+     LVT        3247    4.51 %       361.32       4.367
+     RVT       68515   95.22 %     10584.25      11.687
+   vt_mix: PASS
+   scan shift: PASS, 8 chains
+   reset outputs: PASS
+
 The power and the IR drop are estimates, since the SRAMs have typical Liberty
 views only. Each SRAM is taken at its Liberty power plus 3 mW (42.5 mW in the
 six). The grade's power is that of the bench's workload at 0.8 ns.
+
+The release run
+---------------
+
+The same build then ran ``signoff run signoff/kasai_msg.toml --release`` with
+the grade's variables (``-D grade=1250 -D suffix=-1250 -D build=build/grade1250
+-D design=build/grade1250/design.json -D core_period_ps=800``), on commit
+c067b52, which differs from 6297fee in the grade's leakage goal and in run
+records alone. It took 30 minutes with 8 jobs:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kasai_msg-1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   goals leakage_power_mw 0.78805 (at most 0.81713)
+
+Beyond the ordinary run it judged the record check against the 15 figures
+that the ordinary run had written, and the leakage goal of route 06's closed
+database. Every other check judged the same items with the same results.
