@@ -235,7 +235,8 @@ Not checked
   no antenna rules or LVS deck in the kit, no chip-level routing to the pins,
   the cut-down Murphi models and mutant 105.
 * The sign-off DRC deck ran on 58 of the die's 288 windows of the grade's
-  GDS. DRC_LINE
+  GDS in sign-off 10. Further seeds on it are recorded with those of
+  release 1.0's GDS (run record DRC windows).
 * The core clock tree was not rebuilt for the grade. Its insertion (444 to
   464 ps at SS) is about 1.0's, and the 5% OCV on its unshared part is paid
   out of the period.

@@ -151,3 +151,14 @@ records alone. It took 30 minutes with 8 jobs:
 Beyond the ordinary run it judged the record check against the 15 figures
 that the ordinary run had written, and the leakage goal of route 06's closed
 database. Every other check judged the same items with the same results.
+
+Release 1.0 unchanged
+---------------------
+
+With the flow files of 6297fee (the frozen bands, the frozen-pin option, the
+scan output buffer option and the grade's settings), ``make final`` in the
+default grade rebuilt release 1.0's closed DEF byte for byte as route 04
+(SHA-256 ``84e820db...934eb1``, the DEF of the release build of 1ecdf7f). The
+same held after the grade's first changes to the constraints and the flow
+configuration (commits e6c4dfd and c63c49a). The default grade's synthesized
+netlist kept its SHA-256 (``0aa743c1...5d5ff1``) throughout.
