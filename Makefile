@@ -62,5 +62,5 @@ ci-flow:
 
 ci: lock
 	$(MAKE) model-test
-	$(MAKE) check-placement-selftest backend-scripts-selftest views-compare-selftest
+	$(MAKE) check-placement-selftest backend-scripts-selftest views-compare-selftest drc-windows-selftest
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow

@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+"""Which of the die's 10 um windows the sampled ASAP7 DRC deck of sign-off checked.
+
+On a die of more than 36 windows, `signoff run ... --only drc` runs the deck on a
+draw of them only (a fifth, at least 36; `--seed N` draws others). This script
+reads one or more output folders of such runs (`--out FOLDER`), places every
+window that a run cut (drc/window*.gds) on the die's grid, and writes a coverage
+table: for each run its seed, date, the status of its drc check with the items
+that did not pass, its time, the windows it checked and those that no earlier
+run had checked; then the windows covered in all and those never checked, with
+their coordinates in um.
+
+The grid is the die's GDS outline (the bounding box of its top cell) cut into
+ceil(width / 10 um) columns and ceil(height / 10 um) rows of equal size. A
+window's GDS holds every shape that touches the window grown by the cut's
+margin (0.6 um), each written whole, and the shapes of one tap cell near it. The
+window is therefore the only cell of the grid whose grown box touches all of the
+file's shapes but for a few lying within one tap's span; a file for which no
+cell, or more than one, fits that is an error.
+
+A window counts as checked only where the deck finished on it: its report
+(window*.lyrdb) is a KLayout report on the top cell and its log says
+"DECK FINISHED"; and the run counts only where report.json holds a drc check
+that passed, or failed on `rule/NAME` items with the deck having run. Every
+marker of the run's drc/violations.txt must touch one of the windows placed, as
+the deck keeps no other. Anything else (no drc results, an unreadable report, a
+check that could not run, a window that cannot be placed, markers off the
+windows, a run of another GDS) stops the script with exit status 2 and a message
+naming the folder. With --cut-only, a folder whose deck has not
+run yet (or was stopped) is read for the windows it cut alone, as a preview:
+those are never counted as covered.
+
+Exit status: 0 when every run's drc check passed; 1 when the table was written
+but a run failed a rule (each failing item is printed as a MISS line); 2 on a bad
+input, as above.
+
+A run's seed is read from FOLDER@SEED, or from a folder named seed-N; the
+release sign-off's own folder, run without --seed, is seed 0
+(build/signoff/kasai_msg@0).
+"""
+
+import argparse
+import datetime
+import hashlib
+import json
+import math
+import re
+import sys
+from pathlib import Path
+from xml.etree import ElementTree
+
+import klayout.db as db
+import numpy as np
+
+WINDOW_UM = 10.0  # the deck's window side, as `signoff help decks` gives it
+MARGIN_UM = 0.6  # how far past its window a cut reaches
+TAP_SPAN_UM = 2.0  # shapes outside the grown window must fit in a box this size (the cut's one tap cell)
+EDGE_UM = 0.001  # the cut rounds its grown window to the GDS's grid, and a shape that only meets its edge is in it
+NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+WINDOW_FILE = re.compile(r"^window(\d+)\.gds$")
+GOOD_STATUS = ("pass", "fail")
+
+
+class BadInput(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+class Grid:
+    """The die's windows: columns from the left, rows from the bottom."""
+
+    def __init__(self, gds, top):
+        layout = db.Layout()
+        try:
+            layout.read(str(gds))
+        except RuntimeError as error:
+            raise BadInput(f"{gds}: not a readable GDS: {str(error)[:200]}") from None
+        if not layout.has_cell(top) or layout.cell(top).bbox().empty():
+            raise BadInput(f"{gds}: no cell {top} with shapes")
+        box = layout.cell(top).dbbox()
+        self.outline = (box.left, box.bottom, box.right, box.top)
+        self.columns = math.ceil(box.width() / WINDOW_UM - 1e-9)
+        self.rows = math.ceil(box.height() / WINDOW_UM - 1e-9)
+        self.xs = np.linspace(box.left, box.right, self.columns + 1)
+        self.ys = np.linspace(box.bottom, box.top, self.rows + 1)
+        self.sha = sha256(gds)
+
+    @property
+    def total(self):
+        return self.columns * self.rows
+
+    def box(self, window):
+        column, row = window
+        return (self.xs[column], self.ys[row], self.xs[column + 1], self.ys[row + 1])
+
+    def place(self, path):
+        """The (column, row) of a window file, or BadInput."""
+        layout = db.Layout()
+        try:
+            layout.read(str(path))
+        except RuntimeError as error:
+            raise BadInput(f"{path}: not a readable GDS: {str(error)[:200]}") from None
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            raise BadInput(f"{path}: {len(tops)} top cells, not one; cannot place the window")
+        boxes = []
+        for layer in layout.layer_indexes():
+            shapes = tops[0].begin_shapes_rec(layer)
+            while not shapes.at_end():
+                found = shapes.shape().bbox().transformed(shapes.trans())
+                boxes.append((found.left, found.bottom, found.right, found.top))
+                shapes.next()
+        if not boxes:
+            raise BadInput(f"{path}: holds no shape; cannot place the window")
+        shapes = np.array(boxes, float) * layout.dbu
+        grow = MARGIN_UM + EDGE_UM
+        across = (shapes[:, [0]] <= self.xs[1:] + grow) & (shapes[:, [2]] >= self.xs[:-1] - grow)
+        up = (shapes[:, [1]] <= self.ys[1:] + grow) & (shapes[:, [3]] >= self.ys[:-1] - grow)
+        touching = across.T.astype(np.int64) @ up.astype(np.int64)  # columns x rows: shapes each grown window touches
+        order = np.argsort(-touching, axis=None, kind="stable")
+        best = np.unravel_index(order[0], touching.shape)
+        runner = touching.ravel()[order[1]] if touching.size > 1 else -1
+        stray = shapes[~(across[:, best[0]] & up[:, best[1]])]
+        if touching[best] == runner:
+            raise BadInput(f"{path}: {int(touching[best])} of its {len(shapes)} shapes touch two or more windows alike; cannot place the window")
+        if len(stray):
+            span = (stray[:, 2].max() - stray[:, 0].min(), stray[:, 3].max() - stray[:, 1].min())
+            if max(span) > TAP_SPAN_UM:
+                raise BadInput(f"{path}: {len(stray)} of its {len(shapes)} shapes lie outside its best window {name(best)}, "
+                               f"over {span[0]:.2f} x {span[1]:.2f} um, more than one tap; cannot place the window")
+        return int(best[0]), int(best[1])
+
+
+def name(window):
+    return f"c{window[0]}r{window[1]}"
+
+
+def seed_of(spec):
+    folder, _, given = spec.partition("@")
+    if given:
+        if not re.fullmatch(r"-?\d+", given):
+            raise BadInput(f"{spec}: the seed after @ is not a whole number")
+        return Path(folder), int(given)
+    found = re.fullmatch(r"seed-?(-?\d+)", Path(folder).name)
+    if not found:
+        raise BadInput(f"{folder}: no seed in its name (seed-N); give it as {folder}@SEED")
+    return Path(folder), int(found.group(1))
+
+
+def read_report(folder):
+    path = folder / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        checks = report["checks"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise BadInput(f"{folder}: unreadable report {path.name} ({type(error).__name__}: {error}); "
+                       "a run that was stopped or never finished checks nothing") from None
+    if not isinstance(checks, dict) or "drc" not in checks:
+        raise BadInput(f"{folder}: report.json holds no drc check (checks: {', '.join(checks) if isinstance(checks, dict) else '?'})")
+    return report
+
+
+def judge_drc(folder, drc):
+    """(status, items that did not pass, windows noted, die windows noted) of a drc check that passed or failed cleanly."""
+    status, items = drc.get("status"), drc.get("items")
+    if not isinstance(items, list) or not items:
+        raise BadInput(f"{folder}: the drc check has no items; it judged nothing")
+    missed = [item for item in items if item.get("status") != "pass"]
+    broken = [item for item in missed if item.get("status") == "error" or item.get("name") == "run"]
+    if broken:
+        raise BadInput(f"{folder}: the drc check could not run ({broken[0].get('name')}: {str(broken[0].get('text'))[:300]}); "
+                       "a check that can't run is never a pass")
+    if status not in GOOD_STATUS:
+        raise BadInput(f"{folder}: the drc check's status is {status!r}, neither pass nor fail")
+    deck = [item for item in items if item.get("name") == "deck"]
+    if not deck or deck[0].get("status") != "pass":
+        raise BadInput(f"{folder}: the drc check has no passed 'deck' item, so the deck did not run to its end")
+    if (status == "pass") != (not missed):
+        raise BadInput(f"{folder}: the drc check's status {status!r} disagrees with its items")
+    notes = [NOTE.search(note) for note in drc.get("notes", [])]
+    noted = [(int(found.group(1)), int(found.group(2))) for found in notes if found]
+    return status, missed, noted[0] if noted else None
+
+
+def windows_cut(folder):
+    drc = folder / "drc"
+    files = sorted((int(WINDOW_FILE.match(path.name).group(1)), path) for path in drc.glob("window*.gds") if WINDOW_FILE.match(path.name))
+    if not files:
+        raise BadInput(f"{folder}: no drc results (no {drc}/window*.gds)")
+    numbers = [number for number, _ in files]
+    if numbers != list(range(len(numbers))):
+        raise BadInput(f"{folder}: the window files are not window0 to window{len(numbers) - 1}")
+    return [path for _, path in files]
+
+
+def deck_finished(path, top):
+    """Whether the deck ran to its end on one window file."""
+    log, report = path.with_suffix(".log"), path.with_suffix(".lyrdb")
+    try:
+        if "DECK FINISHED" not in log.read_text(errors="replace"):
+            return f"{log.name} does not say DECK FINISHED"
+        root = ElementTree.parse(report).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        return f"{type(error).__name__}: {error}"
+    if root.findtext("top-cell") != top or root.find("items") is None:
+        return f"{report.name} is no report on {top}"
+    return None
+
+
+def run_date(folder):
+    report = folder / "report.json"
+    stamp = report.stat().st_mtime if report.exists() else (folder / "drc").stat().st_mtime
+    return datetime.datetime.fromtimestamp(stamp, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def read_run(spec, grid, top, cut_only):
+    folder, seed = seed_of(spec)
+    if not folder.is_dir():
+        raise BadInput(f"{folder}: no such folder")
+    run = {"folder": str(folder), "seed": seed, "counted": not cut_only}
+    if cut_only:
+        run.update(status="cut only", missed=[], seconds=None, date=run_date(folder))
+        files = windows_cut(folder)
+    else:
+        report = read_report(folder)
+        if report.get("top") not in (None, top):
+            raise BadInput(f"{folder}: a run on {report.get('top')}, not {top}")
+        drc = report["checks"]["drc"]
+        status, missed, noted = judge_drc(folder, drc)
+        gds = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")}
+        if grid.sha not in gds.values():
+            raise BadInput(f"{folder}: its report names no input GDS with the given GDS's content "
+                           f"({', '.join(gds) or 'no GDS at all'}); a run of another layout")
+        files = windows_cut(folder)
+        for path in files:
+            if problem := deck_finished(path, top):
+                raise BadInput(f"{folder}: the deck did not finish on {path.name}: {problem}")
+        expected = noted or (grid.total, grid.total)
+        if expected != (len(files), grid.total):
+            raise BadInput(f"{folder}: the drc check noted {expected[0]} of {expected[1]} windows, "
+                           f"but the folder holds {len(files)} and the GDS's grid has {grid.total}")
+        run.update(status=status, missed=missed, seconds=drc.get("seconds"), date=run_date(folder))
+    windows = [grid.place(path) for path in files]
+    if len(set(windows)) != len(windows):
+        twice = sorted({name(w) for w in windows if windows.count(w) > 1})
+        raise BadInput(f"{folder}: two window files place on the same window ({', '.join(twice)})")
+    run["windows"] = windows
+    if not cut_only:
+        outside = markers_outside(folder, grid, windows)
+        if outside:
+            raise BadInput(f"{folder}: {outside[0]} markers of drc/violations.txt touch none of the windows placed, "
+                           f"the first {outside[1]}; the windows are not where the deck ran")
+    return run
+
+
+def markers_outside(folder, grid, windows):
+    """(count, first line) of the markers in violations.txt that touch no placed window: the deck keeps only those
+    that touch their window, so every marker must lie on one of them."""
+    path = folder / "drc" / "violations.txt"
+    try:
+        lines = [line.split() for line in path.read_text().splitlines() if line.strip()]
+        boxes = np.array([[float(value) for value in line[1:5]] for line in lines]).reshape(-1, 4)
+    except (OSError, ValueError, IndexError) as error:
+        raise BadInput(f"{folder}: unreadable {path.name} ({type(error).__name__}: {error})") from None
+    if not len(boxes):
+        return None
+    inside = np.zeros(len(boxes), bool)
+    for window in windows:
+        x0, y0, x1, y1 = grid.box(window)
+        inside |= (boxes[:, 0] <= x1 + EDGE_UM) & (boxes[:, 2] >= x0 - EDGE_UM) & (boxes[:, 1] <= y1 + EDGE_UM) & (boxes[:, 3] >= y0 - EDGE_UM)
+    if inside.all():
+        return None
+    return int((~inside).sum()), " ".join(lines[int(np.argmin(inside))])
+
+
+def signal_wires(def_path, grid):
+    """Points of routed signal wires (NETS section, not SPECIALNETS) in each window, from the DEF."""
+    counts, scale, inside = np.zeros((grid.columns, grid.rows), int), 1000.0, False
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside and "(" in line and ("ROUTED" in line or "NEW" in line):
+                x = y = None
+                for px, py in point.findall(line.split("RECT")[0]):  # a RECT's points are offsets
+                    x = x if px == "*" else int(px) / scale
+                    y = y if py == "*" else int(py) / scale
+                    if x is None or y is None:
+                        continue
+                    column = min(max(int(np.searchsorted(grid.xs, x, "right")) - 1, 0), grid.columns - 1)
+                    row = min(max(int(np.searchsorted(grid.ys, y, "right")) - 1, 0), grid.rows - 1)
+                    counts[column, row] += 1
+    return counts
+
+
+def table(runs, grid, wires):
+    lines, seen = [], {}
+    lines.append(f"die {grid.outline[2] - grid.outline[0]:.2f} x {grid.outline[3] - grid.outline[1]:.2f} um: "
+                 f"{grid.columns} columns x {grid.rows} rows = {grid.total} windows of "
+                 f"{grid.xs[1] - grid.xs[0]:.3f} x {grid.ys[1] - grid.ys[0]:.3f} um; cN rM is column N from the left, row M from the bottom")
+    lines.append("")
+    lines.append(f"{'seed':>6}  {'date':<20} {'drc':<9} {'s':>7} {'checked':>7} {'new':>4} {'total':>5}  items not passed")
+    for run in runs:
+        new = [w for w in run["windows"] if w not in seen] if run["counted"] else []
+        for window in new:
+            seen[window] = run["seed"]
+        items = "; ".join(item.get("name", "?") for item in run["missed"]) or "-"
+        seconds = f"{run['seconds']:.0f}" if run["seconds"] is not None else "-"
+        counted = "" if run["counted"] else "  (cut only, not counted)"
+        lines.append(f"{run['seed']:>6}  {run['date']:<20} {run['status']:<9} {seconds:>7} {len(run['windows']):>7} "
+                     f"{len(new):>4} {len(seen):>5}  {items}{counted}")
+        run["new"] = new
+    lines.append("")
+    for run in runs:
+        lines.append(f"seed {run['seed']} ({run['folder']}), {len(run['windows'])} windows"
+                     f"{'' if run['counted'] else ' cut, not checked'}: {' '.join(name(w) for w in sorted(run['windows']))}")
+        if run["counted"]:
+            lines.append(f"  new: {' '.join(name(w) for w in sorted(run['new'])) or 'none'}")
+    never = [(c, r) for c in range(grid.columns) for r in range(grid.rows) if (c, r) not in seen]
+    lines.append("")
+    lines.append(f"covered: {len(seen)} of {grid.total} windows; never checked: {len(never)}")
+    for window in never:
+        x0, y0, x1, y1 = grid.box(window)
+        extra = f"  signal wire points {wires[window]}" if wires is not None else ""
+        lines.append(f"  never {name(window):<7} x {x0:7.3f} .. {x1:7.3f}  y {y0:7.3f} .. {y1:7.3f}{extra}")
+    lines.append("")
+    lines.append("map: the seed of the first run that checked each window, '.' for never; top row first")
+    for row in reversed(range(grid.rows)):
+        cells = [str(seen[(column, row)]) if (column, row) in seen else "." for column in range(grid.columns)]
+        lines.append(f"  r{row:<3}" + "".join(f"{cell:>6}" for cell in cells))
+    lines.append("      " + "".join(f"{'c' + str(column):>6}" for column in range(grid.columns)))
+    if wires is not None:
+        checked = [wires[w] for w in seen]
+        unchecked = [wires[w] for w in never]
+        lines.append("")
+        lines.append(f"signal wire points per window (DEF): checked median {np.median(checked) if checked else 0:.0f}, "
+                     f"never checked median {np.median(unchecked) if unchecked else 0:.0f}; "
+                     f"die median {np.median(wires):.0f}, max {wires.max()}")
+    return "\n".join(lines) + "\n", seen, never
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("folders", nargs="+", metavar="FOLDER[@SEED]", help="sign-off output folders of drc runs, in the order they ran")
+    parser.add_argument("--gds", required=True, help="the GDS that the runs checked; its outline lays the grid")
+    parser.add_argument("--top", default="kasai_msg", help="the top cell (default kasai_msg)")
+    parser.add_argument("--def", dest="def_path", help="the DEF of the same layout: adds each never-checked window's signal wire points")
+    parser.add_argument("--cut-only", action="store_true", help="only place the windows that each folder cut; counts nothing (a preview for choosing seeds)")
+    parser.add_argument("--json", help="also write the runs and coverage to this file")
+    parser.add_argument("-o", "--output", help="write the table here as well as to standard output")
+    args = parser.parse_args(argv)
+    try:
+        for spec in args.folders:  # the cheap checks first, so that a bad folder fails before the GDS is read
+            folder, _ = seed_of(spec)
+            if not folder.is_dir():
+                raise BadInput(f"{folder}: no such folder")
+            if not args.cut_only:
+                report = read_report(folder)
+                judge_drc(folder, report["checks"]["drc"])
+            windows_cut(folder)
+        grid = Grid(args.gds, args.top)
+        runs = [read_run(spec, grid, args.top, args.cut_only) for spec in args.folders]
+        wires = signal_wires(args.def_path, grid) if args.def_path else None
+    except BadInput as error:
+        print(f"drc_windows: error: {error}", file=sys.stderr)
+        return 2
+    text, seen, never = table(runs, grid, wires)
+    sys.stdout.write(text)
+    if args.output:
+        Path(args.output).write_text(text)
+    if args.json:
+        Path(args.json).write_text(json.dumps({
+            "grid": {"outline_um": grid.outline, "columns": grid.columns, "rows": grid.rows, "gds_sha256": grid.sha},
+            "runs": [{key: run[key] for key in ("folder", "seed", "date", "status", "seconds", "counted")}
+                     | {"missed": [item.get("name") for item in run["missed"]], "windows": [name(w) for w in run["windows"]],
+                        "new": [name(w) for w in run["new"]]} for run in runs],
+            "covered": sorted(name(w) for w in seen), "never": [name(w) for w in never]}, indent=1) + "\n")
+    misses = [(run, item) for run in runs for item in run["missed"]]
+    for run, item in misses:
+        print(f"drc_windows: MISS seed {run['seed']}: {item.get('name')}: {item.get('text')}")
+    if args.cut_only:
+        print("drc_windows: cut only: these windows are not checked and count toward nothing")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
