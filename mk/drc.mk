@@ -8,7 +8,7 @@ DRC_GDS ?= $(BUILD)/flow/recovered/$(DRC_TOP).gds
 DRC_DEF ?= $(BUILD)/flow/recovered/$(DRC_TOP).def
 DRC_SEEDS_DIR ?= $(BUILD)/drc
 # the sign-off's own run (seed 0), then the runs of further seeds, each with --out $(DRC_SEEDS_DIR)/seed-N
-DRC_RUNS ?= $(SIGNOFF_OUT)@0 $(wildcard $(DRC_SEEDS_DIR)/seed-*)
+DRC_RUNS ?= $(SIGNOFF_OUT)@0 $(shell ls -d $(DRC_SEEDS_DIR)/seed-[0-9]* 2>/dev/null | sort -t- -k2 -n)
 DRC_WINDOWS_DIR ?= $(BUILD)/drc-windows
 
 drc_windows = $(PYTHON) scripts/drc_windows.py --gds $(DRC_GDS) --top $(DRC_TOP)

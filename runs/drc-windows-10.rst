@@ -10,9 +10,10 @@ alone. On 2026-12-26, further seeds ran on the released GDS of 1.0
 1ecdf7f, SHA-256 2a48632587fe...7fe7c, the input that every run's
 ``report.json`` names), each from that clone's root as::
 
-   signoff run signoff/kasai_msg.toml --only drc --seed N -j 3 --out build/drc/seed-N
+   signoff run signoff/kasai_msg.toml --only drc --seed N -j 3 --out FOLDER
 
-(seed 1 alone ran with ``-j 4``). ``scripts/drc_windows.py`` placed every
+each seed with a folder of its own outside the build and pinned to three
+cores (seed 1 alone ran with ``-j 4`` on four). ``scripts/drc_windows.py`` placed every
 window that a run cut on the die's grid and wrote the table below (``make
 drc-windows``, on the folders in the order they ran).
 
@@ -116,36 +117,40 @@ judge.
 
 **How the seeds were chosen.** A run writes its windows' GDS before the deck
 starts. From the start of ``signoff run`` to the deck's first window took 110
-to 290 s (median 160 s, over 45 such starts at ``-j 1``), against 1162 to 1726 s
-for a whole drc check, so screening was cheap: while one run used cores 0-2, core 3
-started seeds 2 to 46 one after another with folders of their own, stopped
-each when its deck started, and read
-its windows with ``drc_windows.py --cut-only``. The seed run next was the
-screened one that added the most windows not yet checked nor in the run going.
-A stopped run checks nothing and counts for nothing: ``drc_windows.py`` without
-``--cut-only`` refuses such a folder (``screen/seed-2``: "unreadable report
-report.json ... a run that was stopped or never finished checks nothing", exit
-2). Of the 45 seeds screened, 9 ran; the others were stopped at the cut.
+to 290 s (median 160 s, over the 45 screened starts at ``-j 1``), against 1162
+to 1726 s for a whole drc check, so screening was cheap: while one run used
+cores 0-2, core 3 started seeds 2 to 46 one after another, each with a folder
+of its own, stopped each when its deck started, and read its windows with ``drc_windows.py --cut-only``. The seed run
+next was the screened one that added the most windows not yet checked nor in
+the run going. A stopped run checks nothing and counts for nothing:
+``drc_windows.py`` without ``--cut-only`` refuses such a folder
+(``screen/seed-2``: "unreadable report report.json ... a run that was stopped
+or never finished checks nothing", exit 2). Of the 45 seeds screened, 9 ran;
+the others were stopped at the cut and are counted nowhere.
 
 **The windows never checked.** The deck's draw favours windows with more
-signal wires, and the data show it: counting the points of routed signal wires
-in the released DEF, the median window that was checked holds about 9,900 and the
-median window never checked 97 (the die's median is 8,601). Of the 66 windows
-never checked, 64 have half or more of their area under a macro; the die has
-74 such windows, and only 10 of them were drawn in eleven runs. They lie over
-the three fakeram_256x128 (columns 0-1, rows 2-9 and 17-24; columns 6-7, rows
-16-25), the fakeram7_128x64 (column 7, rows 14-15, and column 6, row 16), the
-fakeram7_64x256 (columns 4-7, rows 26-29) and the register file (column 0, row
-31). The die's margin alone is not the cause: of the 84 windows on its edge, 32
-were never checked, and all but two of those are over a macro. Those two,
-c0r30 (39% under the register file, 4,330 wire points) and c7r1 (no macro,
-5,067 wire points), are wired windows that the draws missed; each was in the
-draw of screened seeds that did not run (c0r30 in seeds 15, 19, 24, 31 and 42,
-c7r1 in seeds 7, 18, 35 and 39).
+signal wires, and the data show it. Counting the points of routed signal wires
+in the released DEF (``drc_windows.py --def``), the median window that was
+checked holds 9,916 and the median window never checked 86 (the die's median
+is 8,601). Of the 66 windows never checked, 64 have half or more of their area
+under a macro (by the macros' places in the DEF and their LEF sizes); the die
+has 74 such windows, and only 10 of them were checked in the eleven runs. Over
+the 47 seeds whose windows are known (0 to 46, run or screened), a window under
+a macro was drawn about once in a hundred seeds (1.0% of the chances), any
+other window in 27%, and 48 of the 74 macro windows were never drawn at all.
+They lie over the three fakeram_256x128 (columns 0-1, rows 2-9 and 17-24;
+columns 6-7, rows 16-25), the fakeram7_128x64 (column 7, rows 14-16, and column
+6, row 16), the fakeram7_64x256 (columns 4-7, rows 25-29) and the register file
+(column 0, row 31). The die's margin alone is not the cause: of the 84 windows
+on its edge, 32 were never checked, and all but two of those are over a macro.
+Those two, c0r30 (39% under the register file, 4,330 wire points) and c7r1 (no
+macro, 5,067 wire points), are wired windows that the draws missed: each was in
+the draw of screened seeds that did not run (c0r30 in seeds 15, 19, 24, 31 and
+42, c7r1 in seeds 7, 18, 35 and 39), and were not run.
 
 .. code-block:: text
 
-   never checked (x and y in um)
+   never checked (x and y in um; make drc-windows on the eleven runs, 2026-12-26 10:37)
    c0r2..c0r9    x  0.000 ..  9.214  y  19.515 ..  97.575   (fakeram_256x128 u_framer)
    c1r2..c1r9    x  9.214 .. 18.428  y  19.515 ..  97.575   (same)
    c0r17, c0r19..c0r22, c0r24
@@ -154,8 +159,8 @@ c7r1 in seeds 7, 18, 35 and 39).
                  x  9.214 .. 18.428  y 165.877 .. 243.938   (same)
    c0r30         x  0.000 ..  9.214  y 292.725 .. 302.483
    c0r31         x  0.000 ..  9.214  y 302.483 .. 312.240   (register file)
-   c4r27..c4r29  x 36.855 .. 46.069  y 263.452 .. 292.725   (fakeram7_64x256)
-   c5r26..c5r29  x 46.069 .. 55.283  y 253.695 .. 292.725   (same)
+   c4r27, c4r29  x 36.855 .. 46.069  y 263.452 .. 273.210, 282.968 .. 292.725   (fakeram7_64x256)
+   c5r26..c5r28  x 46.069 .. 55.283  y 253.695 .. 282.968   (same)
    c6r16..c6r29  x 55.283 .. 64.496  y 156.120 .. 292.725   (fakeram_256x128 u_ring 1, fakeram7_64x256)
    c7r1          x 64.496 .. 73.710  y   9.758 ..  19.515
    c7r14..c7r18, c7r20..c7r29
@@ -172,3 +177,38 @@ unchecked for release 1.0. No run was repeated; the seed-0 figures are those
 of the release sign-off's own folder, read and not rerun. Nothing of the
 release clone's tracked files or its ``build/flow`` changed (its ``git status``
 was the same before and after: ``runs/signoff.csv`` modified, as found).
+
+The 1.25 GHz grade
+------------------
+
+On the grade's released GDS (sign-off 10's recovered database, route 06),
+sign-off 10 checked seed 0 and one further run checked seed 1, each passing
+with no rule beyond the stock ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drc
+     - time (s)
+     - windows checked
+     - new
+     - covered
+   * - seed 0, 2026-12-26 09:54 (sign-off 10)
+     - pass
+     - 2033 (in the whole run)
+     - 58
+     - 58
+     - 58
+   * - seed 1, 2026-12-26 10:44 (``-j 3``)
+     - pass
+     - 1158
+     - 58
+     - 39
+     - 97
+
+The draw depends on the seed and on where the wires lie, so the grade's
+windows differ from 1.0's. Together the two runs checked 97 of the 288
+windows, and 191 were not checked: the macro windows as on 1.0 and most of
+the wired ones that no second or third seed reached. No further seed ran on
+the grade's GDS, so its coverage stays at a third of the die.
