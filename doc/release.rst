@@ -119,7 +119,10 @@ Not checked
 * The SRAMs have typical timing and power views only, so slack at their pins,
   power and IR drop are estimates, and their layouts are black boxes in LVS and
   the GDS.
-* The sign-off DRC deck ran on 58 of the die's 288 windows.
+* The sign-off DRC deck ran on 58 of the die's 288 windows in sign-off 06.
+  Ten further seeds on the released GDS brought the windows checked to 222,
+  with no rule failed, and 66 windows, 64 of them mostly under a macro, were
+  never drawn (run record DRC windows 10).
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal to
   the cells' pins.
 * No chip-level router reached the block's pins, and no chip grid was built
@@ -235,8 +238,9 @@ Not checked
   no antenna rules or LVS deck in the kit, no chip-level routing to the pins,
   the cut-down Murphi models and mutant 105.
 * The sign-off DRC deck ran on 58 of the die's 288 windows of the grade's
-  GDS in sign-off 10. Further seeds on it are recorded with those of
-  release 1.0's GDS (run record DRC windows).
+  GDS in sign-off 10, and one further seed brought the windows checked to 97,
+  with no rule failed (run record DRC windows 10). 191 windows of the grade
+  were not checked.
 * The core clock tree was not rebuilt for the grade. Its insertion (444 to
   464 ps at SS) is about 1.0's, and the 5% OCV on its unshared part is paid
   out of the period.
