@@ -182,7 +182,8 @@ The 1.25 GHz grade
 ------------------
 
 On the grade's released GDS (sign-off 10's recovered database, route 06),
-sign-off 10 checked seed 0 and one further run checked seed 1, each passing
+sign-off 10 checked seed 0, and seeds 1 to 4 ran after it, each with
+``-j 3`` (seed 1) or ``-j 4`` (seeds 2 to 4, side by side). Every run passed
 with no rule beyond the stock ones:
 
 .. list-table::
@@ -200,15 +201,35 @@ with no rule beyond the stock ones:
      - 58
      - 58
      - 58
-   * - seed 1, 2026-12-26 10:44 (``-j 3``)
+   * - seed 1, 2026-12-26 10:44
      - pass
      - 1158
      - 58
      - 39
      - 97
+   * - seed 2, 2026-12-26 11:21
+     - pass
+     - 1074
+     - 58
+     - 29
+     - 126
+   * - seed 3, 2026-12-26 11:21
+     - pass
+     - 1053
+     - 58
+     - 23
+     - 149
+   * - seed 4, 2026-12-26 11:22
+     - pass
+     - 1086
+     - 58
+     - 21
+     - 170
 
-The draw depends on the seed and on where the wires lie, so the grade's
-windows differ from 1.0's. Together the two runs checked 97 of the 288
-windows, and 191 were not checked: the macro windows as on 1.0 and most of
-the wired ones that no second or third seed reached. No further seed ran on
-the grade's GDS, so its coverage stays at a third of the die.
+These seeds were taken in order, without screening. Together the five runs
+checked 170 of the 288 windows, and 118 were not checked. The median window
+checked holds 10,542 points of signal wire in the grade's DEF and the median
+window never checked 326: most of the unchecked windows lie over the macros,
+as on 1.0 (columns 0-1 and 6-7 of the round-key and template memories, the key
+memory's columns 4-7 in rows 25-29), and the rest are wired windows that five
+draws did not reach, such as c1r12 to c1r14 beside the odd round-key memory.
