@@ -232,4 +232,4 @@ checked holds 10,542 points of signal wire in the grade's DEF and the median
 window never checked 326: most of the unchecked windows lie over the macros,
 as on 1.0 (columns 0-1 and 6-7 of the round-key and template memories, the key
 memory's columns 4-7 in rows 25-29), and the rest are wired windows that five
-draws did not reach, such as c1r12 to c1r14 beside the odd round-key memory.
+draws did not reach, such as c1r12 to c1r14 in the GHASH region of band D1.
