@@ -48,6 +48,11 @@ set options {}
 foreach parameter $env(SYNTH_PARAMETERS) {
   lappend options -parameter $parameter
 }
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend options -define $define
+  }
+}
 read_rtl -top $top {*}$options {*}$env(SYNTH_FILES)
 
 # constraints

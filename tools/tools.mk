@@ -21,7 +21,8 @@ SYNTH_PARAMETERS = ROUND_UNITS=$(ROUND_UNITS)
 # the content that synthesis reads, the parameters and the core period as lines of their own; the rule
 # writes it beside the netlist with the netlist's own hash, and equivalence compares it
 synthesis_sources = { sha256sum $(DESIGN_FILES) constraints/func.sdc && echo "$(SYNTH_PARAMETERS)" | sha256sum | sed 's/-$$/parameters/' \
-	&& echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)" | sha256sum | sed 's/-$$/period/'; }
+	&& echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)" | sha256sum | sed 's/-$$/period/' \
+	$(if $(DESIGN_DEFINES),&& echo "DEFINES=$(DESIGN_DEFINES)" | sha256sum | sed 's/-$$/defines/'); }
 
 # synthesis starts when the content of what it reads changes, never for a new date alone
 $(SYNTH_DIR)/inputs.sha: tools/synth.tcl constraints/func.sdc design.json $(SYNTH_DIR)/parameters.txt $(SYNTH_FLOORPLAN) $(DESIGN_FILES) FORCE
@@ -36,7 +37,7 @@ $(SYNTH_DIR)/%.v $(SYNTH_DIR)/%.sources.sha: $$(@D)/inputs.sha
 	SYNTH_TOP=$* SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) ASAP7_LEF_DIR=$(ASAP7_LEF_DIR) \
 	SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) \
 	SYNTH_MACROS="$(DESIGN_MACROS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/func.sdc CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_DEFINES="$(DESIGN_DEFINES)" SYNTH_SDC=constraints/func.sdc CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	sha256sum < $(@D)/$*.v | sed 's/-$$/$*.v/' >> $(@D)/$*.sources.new
 	mv $(@D)/$*.sources.new $(@D)/$*.sources.sha
@@ -79,7 +80,7 @@ equivalence: $$(DESIGN_FILES) tools/eqcheck.yaml
 	@echo "$(call in_checkout,$(EQUIVALENCE_NETLIST)): built from the present sources ($(call in_checkout,$(EQUIVALENCE_RECORD))$(if $(EQUIVALENCE_STAMPS),$(comma) $(notdir $(EQUIVALENCE_STAMPS))))"
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(if $(ROUND_UNITS),-G ROUND_UNITS=$(ROUND_UNITS)) \
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(if $(ROUND_UNITS),-G ROUND_UNITS=$(ROUND_UNITS)) $(addprefix -D ,$(DESIGN_DEFINES)) \
 		--remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(DESIGN_FILES) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
 	$(PYTHON) tools/remove_ports.py --top $(DESIGN_TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
