@@ -281,6 +281,17 @@ module sa_context
     end
   end
 
+`ifdef KASAI_GATED_MACROS
+  // release 1.2: the write clock's enable may not wait for the read data, which decides the write inside
+  // the one-cycle loop, so it is the write candidate that C1 and the access state hold in registers; on
+  // an exhausted packet number the clock pulses and the write enable stays low
+  logic pn_write_clock_enable;
+  logic pn_write_dropped;
+
+  assign pn_write_clock_enable = access_run ? pn_access_write : (c1_descriptor & c1_reads);
+  assign pn_write_dropped = ~access_run & c1_descriptor & c1_reads & c1_exhausted;
+
+`endif
   sram_pn_64x64 u_pn_memory (
     .clk(clk),
     .scan_en(scan_en),
@@ -289,7 +300,13 @@ module sa_context
     .rdata(pn_rdata),
     .we(pn_we),
     .waddr(pn_waddr),
+`ifdef KASAI_GATED_MACROS
+    .wdata(pn_wdata),
+    .write_clock_enable(pn_write_clock_enable),
+    .write_dropped(pn_write_dropped)
+`else
     .wdata(pn_wdata)
+`endif
   );
 
   // frame queue push
