@@ -3,22 +3,34 @@ PYTHON ?= python3
 
 # grades
 # GRADE names the core clock in MHz: 1172 is release 1.0 in build/, 1250 the 1.25 GHz grade in a folder of its own
+# VARIANT names the RTL: base is releases 1.0 and 1.1, gated is release 1.2 at 1172, whose memories' clocks are
+# gated to their accesses (the define KASAI_GATED_MACROS), in a folder of its own
 GRADE ?= 1172
-ifeq ($(GRADE),1172)
+VARIANT ?= base
+ifeq ($(VARIANT)$(GRADE),base1172)
 CORE_PERIOD_PS := 853.333
 BUILD ?= build
 SIGNOFF_NAME := kasai_msg
 SIGNOFF_DESIGN := design.json
-else ifeq ($(GRADE),1250)
+else ifeq ($(VARIANT)$(GRADE),base1250)
 CORE_PERIOD_PS := 800
 BUILD ?= build/grade1250
 SIGNOFF_NAME := kasai_msg-1250
 SIGNOFF_DESIGN := $(BUILD)/design.json
+else ifeq ($(VARIANT)$(GRADE),gated1172)
+CORE_PERIOD_PS := 853.333
+BUILD ?= build/gated
+SIGNOFF_NAME := kasai_msg-gated
+SIGNOFF_DESIGN := $(BUILD)/design.json
+DESIGN_DEFINES := KASAI_GATED_MACROS
+DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
 else
-$(error GRADE is 1172 or 1250)
+$(error GRADE is 1172 or 1250, VARIANT base or gated, and gated is built at 1172 alone)
 endif
-export GRADE CORE_PERIOD_PS
-SIGNOFF_VARIANT := $(if $(filter-out 1172,$(GRADE)),-D grade=$(GRADE) -D suffix=-$(GRADE) -D build=$(BUILD) \
+export GRADE VARIANT CORE_PERIOD_PS
+# the name of a build other than release 1.0: the grade, or the variant
+BUILD_SUFFIX := $(if $(filter-out base,$(VARIANT)),$(VARIANT),$(filter-out 1172,$(GRADE)))
+SIGNOFF_VARIANT := $(if $(BUILD_SUFFIX),-D goals=$(BUILD_SUFFIX) -D suffix=-$(BUILD_SUFFIX) -D build=$(BUILD) \
 	-D design=$(SIGNOFF_DESIGN) -D core_period_ps=$(CORE_PERIOD_PS))
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
@@ -40,12 +52,16 @@ function: $(SIGNOFF_DESIGN)
 	signoff run signoff/kasai_msg.toml $(SIGNOFF_VARIANT) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/ci/function
 
-# a grade's design file is release 1.0's with the grade's core period, so that its bench, power and target follow it
+# a grade's or a variant's design file is release 1.0's with the grade's core period, so that its bench, power
+# and target follow it, and with the variant's files and defines
 ifneq ($(SIGNOFF_DESIGN),design.json)
 $(SIGNOFF_DESIGN): design.json Makefile
 	mkdir -p $(@D)
 	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
 		design['clocks'][0].update(period_ns=$(CORE_PERIOD_PS) / 1000, target_ns=$(CORE_PERIOD_PS) / 1000); \
+		files = design['files']; at = files.index('rtl/clock_gate.sv') + 1; \
+		files[at:at] = '$(DESIGN_VARIANT_FILES)'.split(); \
+		design.update(defines='$(DESIGN_DEFINES)'.split()) if '$(DESIGN_DEFINES)' else None; \
 		json.dump(design, sys.stdout, indent=2)" > $@
 endif
 

@@ -51,5 +51,8 @@ export SKIP_REPORT_METRICS = 1
 # settings of a grade other than release 1.0
 -include $(FLOW_DIR)/grade_$(GRADE).mk
 
+# settings of a variant of the RTL other than releases 1.0 and 1.1
+-include $(FLOW_DIR)/variant_$(VARIANT).mk
+
 # clock tree, routing and final stages
 include $(FLOW_DIR)/backend.mk

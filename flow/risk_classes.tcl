@@ -41,6 +41,17 @@ set pn_loop [get_cells -quiet {u_context.forward_pn* u_context.c1_*}]
 set core_inputs [get_ports {desc_valid desc_data[*] tx_tready}]
 set core_outputs [get_ports {desc_ready tx_tvalid tx_tdata[*] tx_tkeep[*] tx_tlast}]
 
+# memory clock gates of release 1.2, whose enables are due at the gate's own clock pin, ahead of the macro's
+set pn_write_gate [get_cells -quiet u_context.u_pn_memory.u_write_clock_gate.u_gate.u_icg]
+set memory_gates [get_cells -quiet {*.u_clock_gate.u_gate.u_icg *.u_read_clock_gate.u_gate.u_icg}]
+set gate_classes {}
+if {[llength $pn_write_gate]} {
+  lappend gate_classes pn_write_gate [list [list {} $pn_write_gate]]
+}
+if {[llength $memory_gates]} {
+  lappend gate_classes memory_gates [list [list {} $memory_gates]]
+}
+
 set report [open $::env(REPORTS_DIR)/$risk_report_name w]
 puts $report [format "%-16s %10s  %s" class "slack_ps" "worst path"]
 foreach {name pairs} [list \
@@ -51,7 +62,7 @@ foreach {name pairs} [list \
     h_to_ghash [list [list $h_sources [get_cells u_ghash.*]]] \
     pn_loop [list [list $pn_loop {}] [list [get_cells u_context.u_pn_memory.u_macro] {}]] \
     input_ports [list [list $core_inputs {}]] \
-    output_ports [list [list {} $core_outputs]]] {
+    output_ports [list [list {} $core_outputs]] {*}$gate_classes] {
   set worst {}
   foreach pair $pairs {
     lassign $pair from to

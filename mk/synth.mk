@@ -5,6 +5,8 @@ DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 ifeq ($(strip $(DESIGN_FILES)),)
 DESIGN_FILES := rtl/kasai_pkg.sv $(filter-out rtl/kasai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
+# a variant's own files (Makefile) come after release 1.0's
+DESIGN_FILES += $(DESIGN_VARIANT_FILES)
 DESIGN_MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))" 2>/dev/null)
 
 .PHONY: synth synth-sizes early

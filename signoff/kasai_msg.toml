@@ -1,12 +1,15 @@
-include = ["signoff/kasai_msg.limits.toml", "signoff/grade_$grade.toml", "signoff/database_$database.toml"]
+include = ["signoff/kasai_msg.limits.toml", "signoff/goals_$goals.toml", "signoff/database_$database.toml"]
 name = "kasai_msg$suffix"
 design = "$design"
 
-# grades: release 1.0 at 1.171875 GHz by default, and the 1.25 GHz grade with
-# -D grade=1250 -D suffix=-1250 -D build=build/grade1250 -D design=build/grade1250/design.json -D core_period_ps=800;
+# builds: release 1.0 at 1.171875 GHz by default; the 1.25 GHz grade (release 1.1) with
+# -D goals=1250 -D suffix=-1250 -D build=build/grade1250 -D design=build/grade1250/design.json -D core_period_ps=800;
+# release 1.2, whose memories' clocks are gated, with
+# -D goals=gated -D suffix=-gated -D build=build/gated -D design=build/gated/design.json;
+# each build's goals stand in signoff/goals_NAME.toml, and make passes these for GRADE=1250 or VARIANT=gated;
 # -D database=final judges the closed database before leakage recovery
 [vars]
-grade = "1172"
+goals = "1172"
 suffix = ""
 build = "build"
 design = "design.json"
