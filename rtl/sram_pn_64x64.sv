@@ -11,7 +11,7 @@ module sram_pn_64x64 (
   input  logic [63:0] wdata
 `ifdef KASAI_GATED_MACROS
   ,
-  // release 1.2: the write clock's enable, registered a cycle before, and the cycle in which it may
+  // release 1.2: the write clock's enable, decided from registers a cycle before, and the cycle in which it may
   // pulse with no write (an exhausted packet number, whose write is dropped by the read data)
   input  logic        write_clock_enable,
   input  logic        write_dropped
