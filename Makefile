@@ -24,6 +24,10 @@ SIGNOFF_NAME := kasai_msg-gated
 SIGNOFF_DESIGN := $(BUILD)/design.json
 DESIGN_DEFINES := KASAI_GATED_MACROS
 DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
+# release 1.0's mean clock arrivals at its port registers (own clock report on the release build of 1ecdf7f),
+# against which the chip clocks the scheduler, the MAC and the fabric
+CLOCK_REFERENCE_MEANS := SS/core_clk=465.86 SS/fabric_clk=85.92 TT/core_clk=336.63 TT/fabric_clk=60.13 \
+	FF/core_clk=263.25 FF/fabric_clk=46.31
 else
 $(error GRADE is 1172 or 1250, VARIANT base or gated, and gated is built at 1172 alone)
 endif
@@ -78,5 +82,6 @@ ci-flow:
 
 ci: lock
 	$(MAKE) model-test
-	$(MAKE) check-placement-selftest backend-scripts-selftest views-compare-selftest drc-windows-selftest
+	$(MAKE) check-placement-selftest backend-scripts-selftest views-compare-selftest drc-windows-selftest \
+		power-breakdown-selftest unit-gating gating-four-state
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow

@@ -105,7 +105,9 @@ clock-report: $(SIGNED_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/clock_report.py --def $< --spef $(SIGNED_DIR)/$(BACKEND_TOP).spef \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --corner SS --corner TT --corner FF \
 		--platform-dir $(FLOW_PLATFORM) --macros $(MACRO_MASTERS) --clock-ports core_clk fabric_clk \
-		--skip-ports $(CORE_SCAN_PORTS) --window-ps 30 --out $(BACKEND_BUILD)/clock_report
+		--skip-ports $(CORE_SCAN_PORTS) --window-ps 30 --macro-clock-pins 7 \
+		$(if $(CLOCK_REFERENCE_MEANS),--reference-means $(CLOCK_REFERENCE_MEANS) --max-mean-shift-ps 10) \
+		--out $(BACKEND_BUILD)/clock_report
 
 vt-mix: $(SIGNED_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/vt_mix.py $< --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES) \

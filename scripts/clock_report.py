@@ -2,10 +2,11 @@
 """Clock tree figures of a layout, one timer session per mode and corner.
 
 Prints the insertion delay and skew of each clock, the spread of the port
-registers' clock arrivals about their mean, and the slew at every pin of the
-clock trees. Exits 1 where a slew is over a clock-path limit that the mode's
-SDC sets, or where --window-ps is given and a port register lies outside it,
-and 2 where anything could not be read.
+registers' clock arrivals about their mean (and against a reference layout's
+means where given), the arrival at each memory clock pin, and the slew at every
+pin of the clock trees. Exits 1 where a slew is over a clock-path limit that the mode's
+SDC sets, where --window-ps is given and a port register lies outside it, or
+where a mean moved from its reference by more than --max-mean-shift-ps, and 2 where anything could not be read.
 """
 
 import argparse
@@ -26,6 +27,7 @@ NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 CLOCK_LINE = re.compile(rf"^clock (\S+) sinks (\d+) insertion_min ({NUMBER}) insertion_max ({NUMBER}) skew ({NUMBER})$")
 PORTS_LINE = re.compile(rf"^ports (\S+) registers (\d+) mean ({NUMBER}) below ({NUMBER}) above ({NUMBER})$")
 SLEW_LINE = re.compile(rf"^slew (\S+) ({NUMBER})$")
+MACRO_LINE = re.compile(rf"^macro (\S+) clock (\S+) arrival_min ({NUMBER}) arrival_max ({NUMBER})$")
 END_LINE = re.compile(r"^end pins (\d+)$")
 MAX_TRANSITION = re.compile(r"^\s*set_max_transition\b(.*)$")
 
@@ -111,8 +113,8 @@ def session_script(args, sdc, corner):
     return "\n".join(lines) + "\n"
 
 
-def parse_session(text, where):
-    clocks, ports, slews = {}, {}, {}
+def parse_session(text, where, expected_macro_pins):
+    clocks, ports, slews, macros = {}, {}, {}, {}
     end = None
     for line in text.splitlines():
         if re.search(r"\[ERROR|^Error|^error", line):
@@ -126,6 +128,9 @@ def parse_session(text, where):
         elif match := PORTS_LINE.match(body):
             ports[match.group(1)] = {"registers": int(match.group(2)), "mean_ps": float(match.group(3)),
                                      "below_ps": float(match.group(4)), "above_ps": float(match.group(5))}
+        elif match := MACRO_LINE.match(body):
+            macros[match.group(1)] = {"clock": match.group(2), "arrival_min_ps": float(match.group(3)),
+                                      "arrival_max_ps": float(match.group(4))}
         elif match := SLEW_LINE.match(body):
             slews[match.group(1)] = float(match.group(2))
         elif match := END_LINE.match(body):
@@ -140,7 +145,9 @@ def parse_session(text, where):
         raise ReportError(f"{where}: no port register in the report")
     if not slews or len(slews) != end:
         raise ReportError(f"{where}: {len(slews)} slews read, the report counted {end}")
-    return {"clocks": clocks, "ports": ports, "slews": slews}
+    if len(macros) != expected_macro_pins:
+        raise ReportError(f"{where}: {len(macros)} memory clock pins in the report, {expected_macro_pins} expected")
+    return {"clocks": clocks, "ports": ports, "slews": slews, "macros": macros}
 
 
 def main():
@@ -157,6 +164,10 @@ def main():
     parser.add_argument("--clock-ports", nargs="+", required=True)
     parser.add_argument("--skip-ports", nargs="*", default=[])
     parser.add_argument("--window-ps", type=float)
+    parser.add_argument("--macro-clock-pins", type=int, default=0, help="memory clock pins that the layout must have")
+    parser.add_argument("--reference-means", nargs="*", default=[],
+                        help="CORNER/CLOCK=PS: the port registers' mean arrival of a reference layout")
+    parser.add_argument("--max-mean-shift-ps", type=float, help="largest shift of a mean from its reference")
     parser.add_argument("--tool", default="openroad")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -168,6 +179,14 @@ def main():
     results = {}
     misses = []
     try:
+        references = {}
+        for text in args.reference_means:
+            match = re.match(rf"^(SS|TT|FF)/(\S+)=({NUMBER})$", text)
+            if not match:
+                raise ReportError(f"--reference-means wants CORNER/CLOCK=PS, not {text}")
+            references[(match.group(1), match.group(2))] = float(match.group(3))
+        if references and args.max_mean_shift_ps is None:
+            raise ReportError("--reference-means needs --max-mean-shift-ps")
         for mode_text in args.mode:
             if "=" not in mode_text:
                 raise ReportError(f"--mode wants NAME=SDC, not {mode_text}")
@@ -188,7 +207,7 @@ def main():
                 log.write_text(run.stdout + run.stderr)
                 if run.returncode != 0:
                     raise ReportError(f"{where}: the timer exited {run.returncode}, see {log}")
-                session = parse_session(run.stdout + run.stderr, where)
+                session = parse_session(run.stdout + run.stderr, where, args.macro_clock_pins)
                 session["clock_path_limits_ps"] = limits
                 results[where] = session
 
@@ -204,10 +223,26 @@ def main():
                     print(f"{where}: {clock} insertion {figures['insertion_min_ps']:.1f} to "
                           f"{figures['insertion_max_ps']:.1f} ps, skew {figures['skew_ps']:.1f} ps, "
                           f"{figures['sinks']} registers")
+                for pin, figures in sorted(session["macros"].items()):
+                    clock = session["clocks"][figures["clock"]]
+                    print(f"{where}: memory clock {pin} arrival {figures['arrival_min_ps']:.1f} to "
+                          f"{figures['arrival_max_ps']:.1f} ps, {figures['arrival_max_ps'] - clock['insertion_min_ps']:+.1f} "
+                          f"from the earliest and {figures['arrival_max_ps'] - clock['insertion_max_ps']:+.1f} from the "
+                          f"latest register of {figures['clock']}")
                 for clock, figures in session["ports"].items():
                     spread = max(figures["below_ps"], figures["above_ps"])
                     print(f"{where}: {clock} port registers {figures['registers']}, mean {figures['mean_ps']:.1f} ps, "
                           f"{figures['below_ps']:.1f} below and {figures['above_ps']:.1f} above")
+                    if references:
+                        if (corner, clock) not in references:
+                            raise ReportError(f"{where}: no reference mean for {clock} at {corner}")
+                        shift = figures["mean_ps"] - references[(corner, clock)]
+                        figures["reference_mean_ps"] = references[(corner, clock)]
+                        print(f"{where}: {clock} port registers' mean {shift:+.1f} ps from the reference "
+                              f"{references[(corner, clock)]:.1f} ps")
+                        if abs(shift) > args.max_mean_shift_ps:
+                            misses.append(f"{where}: {clock} port registers' mean {shift:+.1f} ps from the reference, "
+                                          f"over {args.max_mean_shift_ps:.1f} ps")
                     if args.window_ps is not None and spread > args.window_ps:
                         misses.append(f"{where}: {clock} port registers lie {spread:.1f} ps from their mean, "
                                       f"over {args.window_ps:.1f} ps")

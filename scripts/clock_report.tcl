@@ -35,6 +35,14 @@ dict for {clock times} $by_clock {
   emit clock $clock sinks [llength $times] insertion_min [ps $low] insertion_max [ps $high] skew [ps [expr {$high - $low}]]
 }
 
+# memory clock pins, each against its clock's registers
+dict for {pin clock} $register_clock {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  if {![get_property $cell is_macro]} continue
+  set pin_object [get_pins $pin]
+  emit macro $pin clock $clock arrival_min [ps [get_property $pin_object arrival_min_rise]] arrival_max [ps [dict get $arrival $pin]]
+}
+
 # port registers
 # a register is a port register when an input port reaches its data pin or it launches into an output port
 set port_registers {}
