@@ -191,6 +191,19 @@ for {set column 0} {$column < $core_chains} {incr column} {
 }
 lappend chains [end_off_synchronizer [serpentine $flops(fabric)]]
 
+# a cell between a chain's last flop and its port, placed on that flop
+proc output_cell {master cell_name net_name net last_flop} {
+  set block [ord::get_db_block]
+  set out [odb::dbNet_create $block $net_name]
+  set cell [odb::dbInst_create $block $master $cell_name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  lassign [centre $last_flop] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $out
+}
+
 # stitch; each SDFH inverts, so a chain of odd length gets an inverter at its output
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
@@ -210,24 +223,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   set bterm [release_output scan_out\[$index\]]
   set length [llength $chain]
   if {$length % 2} {
-    set out [odb::dbNet_create $block scan_out_inverted_$index]
-    set cell [odb::dbInst_create $block $inverter scan_out_inverter_$index]
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    lassign [centre [lindex $chain end 0]] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set net $out
+    set net [output_cell $inverter scan_out_inverter_$index scan_out_inverted_$index $net [lindex $chain end 0]]
   } elseif {[info exists ::env(SCAN_OUTPUT_BUFFER)]} {
     # the last flop of a chain can also drive logic, so a buffer of its own stands between it and the port
-    set out [odb::dbNet_create $block scan_out_buffered_$index]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] scan_out_buffer_$index]
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    lassign [centre [lindex $chain end 0]] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set net $out
+    set buffer [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)]
+    set net [output_cell $buffer scan_out_buffer_$index scan_out_buffered_$index $net [lindex $chain end 0]]
   }
   $bterm connect $net
   set clock [expr {$index < $core_chains ? $core_clock : $fabric_clock}]
