@@ -204,7 +204,7 @@ correlate:
 		--out $(CORRELATE_DIR)/correlation.rst
 
 # the README's picture of the signed-off block: each standard cell coloured by its unit, macros dark
-UNIT_PICTURE ?= runs/kasai_msg$(if $(filter-out 1172,$(GRADE)),_$(GRADE))_units.png
+UNIT_PICTURE ?= runs/kasai_msg$(if $(BUILD_SUFFIX),_$(BUILD_SUFFIX))_units.png
 .PHONY: unit-picture
 unit-picture: $(SIGNED_DIR)/$(BACKEND_TOP).def
 	$(PYTHON) scripts/unit_picture.py $< --lef $(EXTRACT_LEFS) --width 120 --out $(UNIT_PICTURE)
