@@ -3,10 +3,12 @@
 
 Prints the insertion delay and skew of each clock, the spread of the port
 registers' clock arrivals about their mean (and against a reference layout's
-means where given), the arrival at each memory clock pin, and the slew at every
-pin of the clock trees. Exits 1 where a slew is over a clock-path limit that the mode's
-SDC sets, where --window-ps is given and a port register lies outside it, or
-where a mean moved from its reference by more than --max-mean-shift-ps, and 2 where anything could not be read.
+means where given), the arrival at each memory clock pin, the worst hold slack
+at each memory's inputs, and the slew at every pin of the clock trees. Exits 1
+where a slew is over a clock-path limit that the mode's SDC sets, where
+--window-ps is given and a port register lies outside it, where a mean moved
+from its reference by more than --max-mean-shift-ps, or where a memory input
+misses hold, and 2 where anything could not be read.
 """
 
 import argparse
@@ -28,6 +30,7 @@ CLOCK_LINE = re.compile(rf"^clock (\S+) sinks (\d+) insertion_min ({NUMBER}) ins
 PORTS_LINE = re.compile(rf"^ports (\S+) registers (\d+) mean ({NUMBER}) below ({NUMBER}) above ({NUMBER})$")
 SLEW_LINE = re.compile(rf"^slew (\S+) ({NUMBER})$")
 MACRO_LINE = re.compile(rf"^macro (\S+) clock (\S+) arrival_min ({NUMBER}) arrival_max ({NUMBER})$")
+MACRO_HOLD_LINE = re.compile(rf"^macro_hold (\S+) pins (\d+) worst ({NUMBER})$")
 END_LINE = re.compile(r"^end pins (\d+)$")
 MAX_TRANSITION = re.compile(r"^\s*set_max_transition\b(.*)$")
 
@@ -109,12 +112,13 @@ def session_script(args, sdc, corner):
         lines.append("estimate_parasitics -placement")
     lines.append(f"set ::clock_ports {{{' '.join(args.clock_ports)}}}")
     lines.append(f"set ::skip_ports {{{' '.join(args.skip_ports)}}}")
+    lines.append(f"set ::macro_masters {{{' '.join(args.macros)}}}")
     lines.append(f"source {HERE / 'clock_report.tcl'}")
     return "\n".join(lines) + "\n"
 
 
 def parse_session(text, where, expected_macro_pins):
-    clocks, ports, slews, macros = {}, {}, {}, {}
+    clocks, ports, slews, macros, macro_hold = {}, {}, {}, {}, {}
     end = None
     for line in text.splitlines():
         if re.search(r"\[ERROR|^Error|^error", line):
@@ -131,6 +135,8 @@ def parse_session(text, where, expected_macro_pins):
         elif match := MACRO_LINE.match(body):
             macros[match.group(1)] = {"clock": match.group(2), "arrival_min_ps": float(match.group(3)),
                                       "arrival_max_ps": float(match.group(4))}
+        elif match := MACRO_HOLD_LINE.match(body):
+            macro_hold[match.group(1)] = {"pins": int(match.group(2)), "worst_hold_ps": float(match.group(3))}
         elif match := SLEW_LINE.match(body):
             slews[match.group(1)] = float(match.group(2))
         elif match := END_LINE.match(body):
@@ -147,7 +153,7 @@ def parse_session(text, where, expected_macro_pins):
         raise ReportError(f"{where}: {len(slews)} slews read, the report counted {end}")
     if len(macros) != expected_macro_pins:
         raise ReportError(f"{where}: {len(macros)} memory clock pins in the report, {expected_macro_pins} expected")
-    return {"clocks": clocks, "ports": ports, "slews": slews, "macros": macros}
+    return {"clocks": clocks, "ports": ports, "slews": slews, "macros": macros, "macro_hold": macro_hold}
 
 
 def main():
@@ -229,6 +235,11 @@ def main():
                           f"{figures['arrival_max_ps']:.1f} ps, {figures['arrival_max_ps'] - clock['insertion_min_ps']:+.1f} "
                           f"from the earliest and {figures['arrival_max_ps'] - clock['insertion_max_ps']:+.1f} from the "
                           f"latest register of {figures['clock']}")
+                for cell, figures in sorted(session["macro_hold"].items()):
+                    print(f"{where}: memory {cell} inputs, worst hold slack {figures['worst_hold_ps']:.1f} ps over "
+                          f"{figures['pins']} pins")
+                    if figures["worst_hold_ps"] < 0:
+                        misses.append(f"{where}: hold slack {figures['worst_hold_ps']:.1f} ps at the inputs of {cell}")
                 for clock, figures in session["ports"].items():
                     spread = max(figures["below_ps"], figures["above_ps"])
                     print(f"{where}: {clock} port registers {figures['registers']}, mean {figures['mean_ps']:.1f} ps, "

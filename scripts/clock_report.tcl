@@ -36,11 +36,31 @@ dict for {clock times} $by_clock {
 }
 
 # memory clock pins, each against its clock's registers
-dict for {pin clock} $register_clock {
-  set cell [get_cells -of_objects [get_pins $pin]]
-  if {![get_property $cell is_macro]} continue
-  set pin_object [get_pins $pin]
-  emit macro $pin clock $clock arrival_min [ps [get_property $pin_object arrival_min_rise]] arrival_max [ps [dict get $arrival $pin]]
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ni $::macro_masters} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    emit macro [get_full_name $pin] clock [get_full_name $clocks] arrival_min [ps [get_property $pin arrival_min_rise]] \
+      arrival_max [ps [get_property $pin arrival_max_rise]]
+  }
+
+  # hold at the memory's inputs, which a later gated clock makes harder
+  set worst {}
+  set timed 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack > 1e20} continue
+    incr timed
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {!$timed} {
+    error "clock_report: no hold check at the inputs of [get_full_name $cell]"
+  }
+  emit macro_hold [get_full_name $cell] pins $timed worst [ps $worst]
 }
 
 # port registers
