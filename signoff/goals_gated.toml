@@ -4,8 +4,8 @@
 figure = "power_mw"
 max = 55.0
 
-# leakage no higher than release 1.2's own closed database; until that database is built and judged, the goal
-# stays release 1.0's
+# leakage no higher than the closed database's, 0.800498 mW by sign-off's power check on the closed layout of
+# route 07 (-D database=final, run record Route 07)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.809140
+max = 0.800499
