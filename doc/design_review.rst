@@ -214,3 +214,76 @@ rules in the specification.
    * - M12
      - Install admitted at request time, on a stale next-ready in C1.
      - bench ``test=install`` (R9)
+
+Release 1.2 order
+-----------------
+
+The order for release 1.2 (power at the workload cut by gating the memory
+clocks, at 1.171875 GHz, as a drop-in for release 1.0) was read against the
+released design before work on it began. Each finding was shown with a
+failing case, and the order was corrected as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The packet-number memory's write enable depends on the memory's own
+       read data (an exhausted PN is not written) inside the one-cycle loop.
+       A clock gate enabled by it must meet setup at its own clock pin,
+       which sees the clock before the macro, so the loop loses that margin
+       once the tree is built, where placement timing does not show it.
+     - The gate enables are risk classes of their own, the PN write gate
+       first. Its enable is the write candidate that C1 holds in registers,
+       so the write clock may pulse with no write on an exhausted PN. Every
+       enable is timed with propagated clocks.
+     - risk classes of Route 07 (placed, closed and recovered); hold at every
+       memory input in the clock report of sign-off 11
+   * - P2
+     - medium
+     - The scan-stitch clean-up and the gated memory branches in the tree
+       change flow scripts that release 1.1 also runs, while only release
+       1.0's closed DEF had a recorded hash.
+     - The grade's netlist and closed DEF hashes are recorded from a rebuild
+       of its release commit, and both releases are rebuilt on 1.2's release
+       commit.
+     - run record Rebuild 01
+   * - P3
+     - medium
+     - Sign-off's mutant draw counts a mutant that only changes power (an
+       enable held high) as proved, so a gate that does too little would go
+       unseen.
+     - Assertions in the variant's RTL that each memory clock pulses only
+       with an access, each seen failing once on an enable held high in a
+       unit bench; the power check's instance table shows each gated memory
+       near its 3 mW.
+     - ``make unit-gating`` (run record Gating 01); power table of sign-off
+       11 (run record Power 02)
+   * - P4
+     - medium
+     - The leakage goal comes from 1.2's own closed database, which exists
+       only after the flow has run, so the release run and the clean-checkout
+       run fell on different commits with different goals, as they did for
+       release 1.1.
+     - The closed database is built, the goal is taken from sign-off's
+       power check on it and committed, and the clean-checkout sign-off and
+       the release run both run on that one commit, whose closed DEF must be
+       the one the goal came from, byte for byte.
+     - run record Sign-off 11
+   * - P5
+     - high
+     - A clock tree rebuilt or gated for power moves the port registers'
+       mean arrival. The port budgets count from the block's own mean, so
+       sign-off still passes, but the chip clocks the scheduler, the MAC and
+       the fabric against release 1.0's arrivals, with no hold budget outside
+       the block.
+     - The port registers' mean arrival at SS, TT and FF stays within 10 ps
+       of release 1.0's with the 30 ps window kept, and the clock report
+       fails otherwise; a release that can't hold it is declared no drop-in.
+     - ``make clock-report VARIANT=gated`` in sign-off 11's build

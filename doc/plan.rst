@@ -634,3 +634,52 @@ block delivers 32.5 Gb/s at 0.8 ns.
 
 The grade's own settings stand in ``flow/grade_1250.mk``. Release 1.0 is built
 as released, and its closed database is byte for byte that of route 04.
+
+Gated memory clocks
+-------------------
+
+Release 1.2 is release 1.0's block at 1.171875 GHz with every SRAM clock
+gated to the cycles that access it. The SRAM views charge their clock pins
+1.345 pJ on every edge whether the memory is accessed or not, 3.15 mW a clock
+pin at 1.171875 GHz, and four of the six memories are accessed in under 1% of
+the workload's cycles. Gating them is the one change: the RTL variant adds an
+ICG in front of each memory clock pin (``macro_clock_gate``, behind the define
+``KASAI_GATED_MACROS``), and outline, pins, supply straps, bands, constraints
+and every other register stay as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory port
+     - gate enable
+     - clock pulses with no access
+   * - key, H, template and both round-key memories
+     - the port's own enable (``ce``)
+     - never
+   * - packet-number read port
+     - the read enable
+     - never
+   * - packet-number write port
+     - the write candidate that C1 holds in registers (a descriptor in C1
+       that reads the table), or a software PN write
+     - in a cycle whose PN read is exhausted, where the write is dropped
+
+The packet-number write enable waits for the memory's own read data within
+the one-cycle loop, and a gate's enable is due at the gate's clock pin, which
+sees the edge before the macro does. The write gate is therefore enabled a
+cycle ahead by the registered candidate, and the macro's own write enable
+still decides the write. Each gate's scan enable is ``scan_en``, as for the
+design's other gates, so every memory clock runs in shift mode.
+
+Power at the workload is to be at most 55.0 mW, 15% below release 1.0's 64.7
+mW, with 3 mW still added for each SRAM. The gated clock pins leave the two
+round-key memories, which the ring reads in 90% of the cycles, the
+specification's 18 mW for the SRAMs, and the logic. The clock tree is not
+rebuilt, because the chip clocks the scheduler, the MAC and the fabric
+against release 1.0's mean arrival at the port registers; that mean must stay
+within 10 ps of 1.0's at SS, TT and FF, with the 30 ps window kept. The leakage
+goal is the leakage of release 1.2's own closed database.
+
+``make signoff VARIANT=gated`` builds it in ``build/gated/``, with the sign-off
+name ``kasai_msg-gated``; its settings stand in ``flow/variant_gated.mk`` and
+``signoff/goals_gated.toml``.
