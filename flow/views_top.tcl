@@ -35,35 +35,49 @@ foreach term [$instance getITerms] {
 puts "views: [llength [$instance getITerms]] pins on the instance, $shaped with shapes"
 
 # port budgets
-# The budgets count from the mean clock arrival at the block's registers, where the chip clocks its own
-# registers too, so the block's clock pin leads the ports by that mean: by the late mean on the block's
-# early clock paths and by the early one on its late paths, as for sign-off's reference register. The
-# model's arcs already carry the block's derates, so the SDC's derates are taken off again.
+# Sign-off counts a port from its reference register, late on setup checks and early on hold checks,
+# so setup and hold are read one after the other, each with its own arrival at the block's clock pin.
+# The pin gets no slew, as the model was written, and the delay that the clock port's driver adds at
+# the block's registers. The model's check arcs carry the block's derates and its delay arcs do not, so
+# the SDC's derates stay on, but not on the clock nets, which carry that arrival alone. A derate on the
+# net itself does not reach an assigned delay.
 read_sdc $::env(VIEW_SDC)
-unset_timing_derate
 set_propagated_clock [all_clocks]
-set arrivals [open $::env(VIEW_WORK)/${block_name}_[string tolower $corner].arrival.tsv]
-foreach line [split [string trim [read $arrivals]] \n] {
-  lassign [split $line \t] clock registers early late
-  set_assigned_delay -net -from [get_ports $clock] -to [get_pins u_block/$clock] -min [expr {-$late}]
-  set_assigned_delay -net -from [get_ports $clock] -to [get_pins u_block/$clock] -max [expr {-$early}]
-  puts "views: $clock mean arrival at $registers registers $early ps early, $late ps late"
+set_timing_derate -early -clock -net_delay 1.0
+set_timing_derate -late -clock -net_delay 1.0
+set references [open $::env(VIEW_WORK)/${block_name}_[string tolower $corner].reference.tsv]
+set offsets {}
+set slacks {}
+foreach line [split [string trim [read $references]] \n] {
+  lassign [split $line \t] clock registers early_low early_high late_low late_high driver_early driver_late
+  set_assigned_transition 0 [get_pins u_block/$clock]
+  dict set offsets $clock setup [list [expr {$driver_early - $late_high}] [expr {$driver_late - $late_low}]]
+  dict set offsets $clock hold [list [expr {$driver_early - $early_high}] [expr {$driver_late - $early_low}]]
+  puts "views: $clock reference at $registers registers, early $early_low to $early_high ps,\
+    late $late_low to $late_high ps, driver $driver_early ps early and $driver_late ps late"
 }
-close $arrivals
+close $references
 
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
+foreach check {setup hold} side {max min} {
+  dict for {clock pairs} $offsets {
+    lassign [dict get $pairs $check] early late
+    set_assigned_delay -net -from [get_ports $clock] -to [get_pins u_block/$clock] -min $early
+    set_assigned_delay -net -from [get_ports $clock] -to [get_pins u_block/$clock] -max $late
+    puts "views: $check, $clock pin at [format %.2f $early] ps early and [format %.2f $late] ps late"
+  }
+  report_worst_slack -$side
+  report_checks -path_delay $side -group_path_count 3 -format end
+  foreach port [get_ports *] {
+    dict set slacks [get_full_name $port] $check [get_property $port slack_$side]
+  }
+}
 
 # slack at each port
 set out [open $::env(VIEW_PORTS) w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[llength [get_clocks -quiet $name]]} continue
-  set setup [get_property $port slack_max]
-  set hold [get_property $port slack_min]
-  puts $out "$name\t[get_property $port direction]\t$setup\t$hold"
+  puts $out "$name\t[get_property $port direction]\t[dict get $slacks $name setup]\t[dict get $slacks $name hold]"
 }
 close $out
 puts "views: top $corner done"

@@ -40,7 +40,7 @@ views:
 	$(PYTHON) scripts/clock_report.py --def $(VIEWS_DB) --spef $(VIEWS_SPEF) \
 		--mode func=constraints/func.sdc $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)) \
 		--platform-dir $(FLOW_PLATFORM) --macros $(MACRO_MASTERS) --clock-ports core_clk fabric_clk \
-		--skip-ports $(CORE_SCAN_PORTS) --tool $(PNR_EXE) --out $(VIEWS_WORK)/clock > $(VIEWS_WORK)/clock.log 2>&1 \
+		--skip-ports $(CORE_SCAN_PORTS) --macro-clock-pins 7 --tool $(PNR_EXE) --out $(VIEWS_WORK)/clock > $(VIEWS_WORK)/clock.log 2>&1 \
 		|| { cat $(VIEWS_WORK)/clock.log; exit 1; }
 	ls -l $(VIEWS_DIR)
 
@@ -51,6 +51,8 @@ VIEWS_LAYERS ?= $(FLOW_PLATFORM)/KLayout/asap7.lyp
 views_read = VIEW_PLATFORM=$(FLOW_PLATFORM) VIEW_TOP=$(BACKEND_TOP) VIEW_MACROS="$(MACRO_MASTERS)" \
 	VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_WORK=$(abspath $(VIEWS_WORK)) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 views_expect = grep -q "$(1)" $(2) || { grep "views:" $(2); echo "views-check: $(2) lacks: $(1)"; exit 1; }
+# ports that the chip times with a margin of its own, where the model cannot read as sign-off does
+VIEWS_MARGINS := doc/integration_margins.csv
 
 views-check:
 	@test -s $(VIEWS_DIR)/$(BACKEND_TOP).lef || { echo "views-check: no views in $(VIEWS_DIR); make views first"; exit 1; }
@@ -66,7 +68,7 @@ views-check:
 	done
 	grep -h "^views: \|^worst slack" $(VIEWS_CHECK_DIR)/top_*.log
 	$(PYTHON) scripts/views_ports.py $(foreach corner,$(VIEWS_CORNERS),--top $(corner)=$(VIEWS_CHECK_DIR)/top_$(corner).tsv) \
-		--signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/ports.rst
+		--signoff $(VIEWS_SIGNOFF) --margins $(VIEWS_MARGINS) --out $(VIEWS_CHECK_DIR)/ports.rst
 
 	for corner in $(filter-out SS,$(VIEWS_CORNERS)); do \
 		cmp $(VIEWS_DIR)/$(BACKEND_TOP)_ss.spef $(VIEWS_DIR)/$(BACKEND_TOP)_$$(echo $$corner | tr A-Z a-z).spef || exit 1; done
@@ -111,6 +113,12 @@ views-selftest:
 	grep -v "^tx_tready" $(VIEWS_CHECK_DIR)/top_SS.tsv > $(SELFTEST_DIR)/top_SS.tsv
 	@$(call expect_failure,1,which the top does not know,$(PYTHON) scripts/views_ports.py \
 		--top SS=$(SELFTEST_DIR)/top_SS.tsv --signoff $(VIEWS_SIGNOFF) --out $(SELFTEST_DIR)/ports.rst)
+	awk -F '\t' -v OFS='\t' '$$1 == "desc_valid" {$$3 += 500} {print}' $(VIEWS_CHECK_DIR)/top_SS.tsv > $(SELFTEST_DIR)/better_SS.tsv
+	@$(call expect_failure,1,desc_valid setup reads,$(PYTHON) scripts/views_ports.py \
+		--top SS=$(SELFTEST_DIR)/better_SS.tsv --signoff $(VIEWS_SIGNOFF) --margins $(VIEWS_MARGINS) --out $(SELFTEST_DIR)/ports.rst)
+	awk -F '\t' -v OFS='\t' '$$1 == "desc_data[10]" {$$4 += 500} {print}' $(VIEWS_CHECK_DIR)/top_SS.tsv > $(SELFTEST_DIR)/hold_SS.tsv
+	@$(call expect_failure,1,beyond its margin,$(PYTHON) scripts/views_ports.py \
+		--top SS=$(SELFTEST_DIR)/hold_SS.tsv --signoff $(VIEWS_SIGNOFF) --margins $(VIEWS_MARGINS) --out $(SELFTEST_DIR)/ports.rst)
 	@$(call expect_failure,1,top cells are,$(PYTHON) scripts/gds_summary.py $(VIEWS_DIR)/$(BACKEND_TOP).gds \
 		--top $(BACKEND_TOP)_top --lef $(VIEWS_DIR)/$(BACKEND_TOP).lef --netlist $(VIEWS_DIR)/$(BACKEND_TOP).physical.v)
 	{ cat constraints/shift.sdc; echo "set_input_delay -clock core_clk 1 [get_ports no_such_port]"; } > $(SELFTEST_DIR)/stray.sdc

@@ -288,4 +288,6 @@ the proof of route 01 gave no answer. :doc:`equivalence-02-content-check` shows 
 content check refusing a stale netlist. :doc:`correlation-01` set the ECO's
 timing beside sign-off's, pin by pin, and :doc:`correlation-02-grade1250`
 did so again at 800 ps. :doc:`views-01`, :doc:`views-02-final` and
-:doc:`views-03-grade1250` read every hand-off view back.
+:doc:`views-03-grade1250` read every hand-off view back, and
+:doc:`views-04-port-optimism` found why the top-level check read ports better
+than sign-off.

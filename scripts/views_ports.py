@@ -5,13 +5,16 @@ session, beside sign-off's slacks at the same ports, corner by corner.
 Sign-off records the worst path of each endpoint: an output port is an
 endpoint of its own, and an input counts through every endpoint whose worst
 path starts at it. Exits 1 where a port that sign-off times is unknown at the
-top or has no path there, and 2 where a file is missing or a line cannot be
-read.
+top or has no path there, or reads a better slack at the top than in sign-off
+by more than the margin that the integration notes give it (none where they
+list none), and 2 where a file is missing or a line cannot be read.
 """
 
 import argparse
+import csv
 import math
 import os
+import re
 import sys
 
 GROUPS = [
@@ -87,6 +90,36 @@ def read_signoff(path):
     return ports
 
 
+def read_margins(path):
+    """{(port, check): (ps, row)} of the ports that the chip times with a margin of its own; a row names
+    one port, or the bits of a bus as NAME[FIRST:LAST]."""
+    if not os.path.isfile(path):
+        raise ReadError(f"margins not found: {path}")
+    margins = {}
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if not rows or [field.strip() for field in rows[0][:3]] != ["port", "check", "margin (ps)"]:
+        raise ReadError(f"{path}: the first line must name the columns port, check, margin (ps)")
+    for line_number, fields in enumerate(rows[1:], 2):
+        if len(fields) < 3 or fields[1].strip() not in ("setup", "hold"):
+            raise ReadError(f"{path}:{line_number}: unparsed line: {','.join(fields)}")
+        name, check = fields[0].strip(), fields[1].strip()
+        value = number(fields[2].strip(), f"{path}:{line_number}")
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if bus:
+            first, last = sorted((int(bus.group(2)), int(bus.group(3))))
+            ports = [f"{bus.group(1)}[{bit}]" for bit in range(first, last + 1)]
+        elif re.fullmatch(r"\w+(\[\d+\])?", name):
+            ports = [name]
+        else:
+            raise ReadError(f"{path}:{line_number}: not a port or a bus range: {name}")
+        for port in ports:
+            if (port, check) in margins:
+                raise ReadError(f"{path}:{line_number}: {port} {check} is listed twice")
+            margins[(port, check)] = (value, f"{name} {check}")
+    return margins
+
+
 def cell(value):
     return "none" if math.isinf(value) else f"{value:.1f}"
 
@@ -96,13 +129,17 @@ def main():
     parser.add_argument("--top", action="append", required=True, help="CORNER=TSV of the top-level session")
     parser.add_argument("--signoff", required=True, help="sign-off's folder of the block")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--margins", help="CSV of port, check and the margin (ps) that the chip adds there")
     parser.add_argument("--out", required=True, help="table in reStructuredText")
     args = parser.parse_args()
 
     rows = []
     misses = []
+    better = []
     notes = []
+    used = set()
     try:
+        margins = read_margins(args.margins) if args.margins else {}
         for item in args.top:
             if "=" not in item:
                 raise ReadError(f"--top wants CORNER=TSV, not {item}")
@@ -114,8 +151,17 @@ def main():
                     misses.append(f"{corner}: sign-off times port {port}, which the top does not know")
                     continue
                 for check, slack in checks.items():
-                    if math.isinf(top[port][1 if check == "setup" else 2]):
+                    top_slack = top[port][1 if check == "setup" else 2]
+                    if math.isinf(top_slack):
                         misses.append(f"{corner}: {port} {check} {slack:.1f} ps in sign-off, no path at the top")
+                        continue
+                    margin, row = margins.get((port, check), (0.0, None))
+                    if top_slack - slack > 0.0 and row:
+                        used.add(row)
+                    if top_slack - slack > margin:
+                        better.append(f"{corner}: {port} {check} reads {top_slack - slack:.2f} ps better at the top "
+                                      f"({top_slack:.2f} ps) than in sign-off ({slack:.2f} ps)"
+                                      + (f", beyond its margin of {margin:.1f} ps" if margin else ""))
             unseen = [port for port, (direction, setup, hold) in top.items()
                       if port not in signoff and not (math.isinf(setup) and math.isinf(hold))]
             if unseen:
@@ -154,10 +200,16 @@ def main():
         print("  ".join(value.ljust(width[i]) for i, value in enumerate(row)))
     for note in notes:
         print(f"views_ports: note: {note}")
+    for row in sorted({row for _, row in margins.values()} - used):
+        print(f"views_ports: note: margin {row} is not needed here, every bit reads no better than sign-off")
     for miss in misses:
         print(f"views_ports: miss: {miss}")
-    print(f"views_ports: {'FAIL' if misses else 'PASS'}, {len(misses)} unmatched")
-    sys.exit(1 if misses else 0)
+    for item in better:
+        print(f"views_ports: better: {item}")
+    failed = misses or better
+    print(f"views_ports: {'FAIL' if failed else 'PASS'}, {len(misses)} unmatched, "
+          f"{len(better)} better than sign-off beyond their margin")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
