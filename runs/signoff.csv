@@ -29,3 +29,18 @@ kasai_msg-1250,setup_slack_ns,0.004916
 kasai_msg-1250,synth_cells,56556
 kasai_msg-1250,timed_endpoints,57700
 kasai_msg-1250,wire_length_um,647956
+kasai_msg-gated,bench_first_beat_cycles,40
+kasai_msg-gated,bench_throughput_gbps,30.48
+kasai_msg-gated,cell_area_um2,10851.9
+kasai_msg-gated,core_area_um2,24074.9
+kasai_msg-gated,die_area_um2,25892.1
+kasai_msg-gated,excepted_endpoints,344
+kasai_msg-gated,exceptions,13
+kasai_msg-gated,hold_slack_ns,0.010896
+kasai_msg-gated,max_delays_ns,10.8533
+kasai_msg-gated,period_ns,0.853333
+kasai_msg-gated,power_mw,48.6563
+kasai_msg-gated,setup_slack_ns,0.004613
+kasai_msg-gated,synth_cells,55671
+kasai_msg-gated,timed_endpoints,57714
+kasai_msg-gated,wire_length_um,637376
