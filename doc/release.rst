@@ -255,3 +255,121 @@ Known limitations
 * The first output beat is 40 cycles, exactly the specification's bound, as
   in 1.0.
 * The netlist at 0.8 ns is 56,556 cells, 13% over the planned 50,000.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.0's block with every SRAM clock gated to the cycles
+that access the memory, built from commit 0ab320f. It runs at 1.171875 GHz
+on release 1.0's constraints, outline, bands, pins and M8/M9 supply straps,
+and draws 48.7 mW at the workload where 1.0 draws 64.7 mW. The RTL variant is
+release 1.0's RTL with the define ``KASAI_GATED_MACROS``: an ICG
+(``rtl/macro_clock_gate.sv``) in front of each of the seven memory clock
+pins, with assertions that each pulses only with an access. The packet-number
+write clock is enabled by the write candidate that C1 holds in registers, so
+it may pulse with no write on an exhausted packet number. Without the define
+the RTL reads as before, and releases 1.0 and 1.1 build from the same commit
+byte for byte (run record Rebuild 01). The variant's own settings are in
+``flow/variant_gated.mk`` (release 1.0's signal pins) and
+``signoff/goals_gated.toml`` (power at most 55.0 mW, leakage no more than its
+closed database's 0.800498 mW).
+
+The final database is the closed block of route 07 after leakage recovery:
+70,030 logic cells, 97.7% of them RVT.
+
+Building
+~~~~~~~~
+
+From a clean checkout::
+
+    make signoff VARIANT=gated
+
+builds release 1.2 in ``build/gated``: synthesis, the closed database
+(``build/gated/flow/final``), leakage recovery (``build/gated/flow/recovered``),
+the whole sign-off of the recovered database as ``kasai_msg-gated``, and the
+project's own scripts, whose clock report also holds the port registers' mean
+arrival to release 1.0's within 10 ps. The run of sign-off 11 took 61 minutes
+on 8 threads and 8 sign-off jobs. ``make views views-check VARIANT=gated``
+writes its hand-off views into ``build/gated/flow/views``, and ``make
+views-compare VARIANT=gated VIEWS_REFERENCE_LEF=build/flow/views/kasai_msg.lef``
+holds its LEF abstract to release 1.0's.
+
+Sign-off
+~~~~~~~~
+
+The leakage goal was taken from sign-off's power check on route 07's closed
+database and committed (0ab320f) before the clean checkout ran. ``make
+signoff VARIANT=gated`` on a clean checkout of 0ab320f built that closed DEF
+byte for byte and gave **SIGNOFF PASS** on the final database, with 29 checks
+passed and none open (run record sign-off 11). The project's own scripts
+passed on the same database: the clock report, the Vt mix, the scan shift
+through all eight chains and the check for unknown outputs after reset.
+``signoff run signoff/kasai_msg.toml --release`` with the variant's variables,
+on the same build and commit, gave **SIGNOFF PASS** with 30 checks passed and
+nothing open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final database
+   * - power at the workload, leakage
+     - 48.7 mW (goal 55.0 mW; 1.0: 64.7 mW), 0.785 mW (SRAM figures are
+       estimates)
+   * - setup, func, SS / TT / FF
+     - +4.6 / +163.5 / +246.3 ps
+   * - setup, shift, SS
+     - +5.30 ns
+   * - hold, func, SS / TT / FF
+     - +37.3 / +19.8 / +10.9 ps; every memory input +16.7 ps or more at FF
+   * - TNS
+     - 0 in every mode, clock and corner
+   * - worst slew, capacitance at SS
+     - 0.298 ns of 0.32, 3.87 fF of 23.04
+   * - core_clk insertion, skew at SS
+     - 453 to 475 ps, 22.6 ps (``make clock-report``); memory clock pins 453
+       to 472 ps
+   * - port registers' mean arrival against release 1.0's, SS / TT / FF
+     - core_clk -1.7 / -1.1 / -0.7 ps, fabric_clk +6.8 / +5.0 / +4.2 ps
+   * - IR drop, VDD / VSS
+     - 0.73% / 0.38% (estimate)
+   * - Vt mix, logic cells
+     - SLVT 0.05%, LVT 2.25%, RVT 97.70%
+   * - leakage of the logic cells at TT, closed and final
+     - 35.8 uW, 14.1 uW
+   * - first output beat, throughput
+     - 40 cycles (bound 40), 30.48 Gb/s
+   * - die
+     - 73.71 x 351.27 um, 25,892 um2, release 1.0's abstract
+
+The port registers' mean arrival stays within 10 ps of release 1.0's at every
+corner, so release 1.2 is a drop-in for 1.0, and the chip's tree needs no
+change. The integration notes give each SRAM's power beside 1.0's and the
+fabric clock's shift.
+
+Not checked
+~~~~~~~~~~~
+
+* Everything listed for release 1.0 holds here too: typical-only SRAM views,
+  so the power, the IR drop and the timing through the memories are
+  estimates; no antenna rules or LVS deck in the kit; no chip-level routing
+  to the pins; the cut-down Murphi models and mutant 105.
+* Sign-off's mutant draw counts a mutant that only holds a gate's enable high
+  as proved. The gates' assertions stand in for it, each seen failing once on
+  an enable held high and once held low in the unit bench (``make
+  unit-gating``), not in the whole-block bench.
+* The clock report's hold check at the memory inputs was not seen failing,
+  since no layout at hand misses hold there.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The setup margin after recovery is 4.6 ps by sign-off (5.0 ps by recovery's
+  own timer), at the template read into the register decode; the state loop,
+  the packet-number loop and the memory gate enables (+6.5 ps) sit near it.
+* Register banks that hold in most cycles are still clocked in every cycle:
+  by the breakdown about 1.2 mW in the register block's staging, the key
+  expander, the injector's next-frame words and the framer's template read
+  data (run record Power 02).
+* The first output beat is 40 cycles, exactly the specification's bound, as
+  in 1.0.

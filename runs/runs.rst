@@ -275,6 +275,33 @@ without taps and fill.
      - 0 tracks
      - 0 router markers; DRC, LVS and frozen pass; worst slew 0.2997 ns; abstract equal to 1.0's
      - 10,968
+   * - :doc:`route-07-gated`
+     - release 1.2 RTL (memory clocks gated), release 1.0's bands and pins
+     - merged GDS; sign-off in part on the closed database
+     - +41.9
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - 0 router markers
+     - 10,852
+   * - :doc:`recover-05-gated`
+     - release 1.2 RTL
+     - leakage recovery of route 07's closed database (4,066 swaps, no cell moved, no wire changed)
+     - +5.0 (the stage's timer)
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - not rerouted
+     - 10,852
+   * - :doc:`signoff-11-gated-release`
+     - release 1.2 RTL
+     - make signoff VARIANT=gated on a clean checkout of 0ab320f; release 1.2
+     - +4.6
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - 0 router markers; DRC, LVS and frozen pass; worst slew 0.298 ns; 48.7 mW
+     - 10,852
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -290,4 +317,9 @@ timing beside sign-off's, pin by pin, and :doc:`correlation-02-grade1250`
 did so again at 800 ps. :doc:`views-01`, :doc:`views-02-final` and
 :doc:`views-03-grade1250` read every hand-off view back, and
 :doc:`views-04-port-optimism` found why the top-level check read ports better
-than sign-off.
+than sign-off. :doc:`correlation-03-gated` checked the ECO margins on release
+1.2. :doc:`rebuild-01-references` rebuilt both released databases byte for
+byte on release 1.2's commit. :doc:`power-01-release10` and
+:doc:`power-02-gated` break the power at the workload down by unit and kind
+before and after the memory clock gates, and :doc:`gating-01-unit` shows each
+gate's assertion failing on an enable held high or low.
