@@ -13,10 +13,10 @@ DESIGN_MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(ope
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 
-# rewritten only when a parameter changes, so that a new ROUND_UNITS or core period rebuilds the netlist
+# rewritten only when a parameter changes, so that a new ROUND_UNITS, core period or define rebuilds the netlist
 $(SYNTH_DIR)/parameters.txt: FORCE
 	mkdir -p $(@D)
-	echo "ROUND_UNITS=$(ROUND_UNITS) CORE_PERIOD_PS=$(CORE_PERIOD_PS)" > $@.new
+	echo "ROUND_UNITS=$(ROUND_UNITS) CORE_PERIOD_PS=$(CORE_PERIOD_PS)$(if $(DESIGN_DEFINES), DEFINES=$(DESIGN_DEFINES))" > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
