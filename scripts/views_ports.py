@@ -30,6 +30,10 @@ class ReadError(Exception):
     pass
 
 
+# both timers print slacks to the hundredth of a ps and the model interpolates its tables, so a port that
+# reads better by less than this is rounding
+ROUNDING_PS = 0.05
+
 def group_of(port):
     for name, prefixes in GROUPS:
         if port.startswith(prefixes):
@@ -158,7 +162,7 @@ def main():
                     margin, row = margins.get((port, check), (0.0, None))
                     if top_slack - slack > 0.0 and row:
                         used.add(row)
-                    if top_slack - slack > margin:
+                    if top_slack - slack > margin + ROUNDING_PS:
                         better.append(f"{corner}: {port} {check} reads {top_slack - slack:.2f} ps better at the top "
                                       f"({top_slack:.2f} ps) than in sign-off ({slack:.2f} ps)"
                                       + (f", beyond its margin of {margin:.1f} ps" if margin else ""))
