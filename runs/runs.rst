@@ -322,4 +322,5 @@ than sign-off. :doc:`correlation-03-gated` checked the ECO margins on release
 byte on release 1.2's commit. :doc:`power-01-release10` and
 :doc:`power-02-gated` break the power at the workload down by unit and kind
 before and after the memory clock gates, and :doc:`gating-01-unit` shows each
-gate's assertion failing on an enable held high or low.
+gate's assertion failing on an enable held high or low. :doc:`views-05-gated`
+wrote and read back the hand-off views of release 1.2.
