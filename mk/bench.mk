@@ -4,7 +4,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS ?= 4
 
-BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(DESIGN_VARIANT_FILES)
+BENCH_DEFINES := $(addprefix +define+,$(DESIGN_DEFINES))
 BENCH_MACROS := $(wildcard sim/macros/*.sv)
 BENCH_FILES := tb/kasai_tb_pkg.sv tb/kasai_msg_tb.sv
 BENCH_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -39,7 +40,8 @@ BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 
 $(BENCH_DIR)/verilator/Vkasai_msg_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_DEFINES) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) \
+		$(BENCH_FILES) > $(@D)/build.log 2>&1 \
 		|| (tail -40 $(@D)/build.log; exit 1)
 
 # the same bench with ROUND_UNITS = 5 on its dut instance, as a generated copy
