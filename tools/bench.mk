@@ -3,7 +3,7 @@ POPPY_BENCH_DIR := $(BENCH_DIR)/poppy
 
 $(POPPY_BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) mk/bench.mk
 	@mkdir -p $(@D)
-	printf '%s\n' --timescale 1ns/1ps $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) > $@
+	printf '%s\n' --timescale 1ns/1ps $(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) > $@
 
 .PHONY: bench-four-state
 bench-four-state: $(POPPY_BENCH_DIR)/files.f
