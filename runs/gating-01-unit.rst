@@ -156,3 +156,27 @@ The four-state target runs the passing seeds only, because the simulator
 reports the failing instance on a line of its own, which the target's check
 does not read. Timing of the ICG enable and of the gated clock tree, and
 simulation of the synthesized netlist with its clock gates, were not run.
+
+The whole block in the four-state simulator
+-------------------------------------------
+
+The locked bench of the whole block, built with the define (``make
+bench-four-state VARIANT=gated``), then failed all eleven of its runs, each
+after BENCH PASS, on the same seven assertions at the first five rising edges
+of ``core_clk``:
+
+.. code-block:: text
+
+   ERROR: rtl/macro_clock_gate.sv:26: macro_clock_gate: memory clock pulse in a cycle with no access
+          Time: 428  Scope: kasai_msg_tb.dut.u_framer.u_template.u_clock_gate
+
+Before the reset has acted every enable is unknown, so the gate's output
+moves from or to unknown on each edge, which counts as a rising edge, and the
+access is unknown too. The unit bench drives known enables from its first
+cycle, and Verilator has no unknown value, so neither saw it. The assertions
+now judge no cycle whose enable or access is unknown (commit 4f14f64). The
+eleven runs then passed in the four-state simulator and in Verilator (``make
+bench VARIANT=gated``), and ``make unit-gating`` still failed each held and
+dropped enable as before. The netlist is unchanged, since the assertions are
+not synthesized. An enable that is unknown after the reset is no longer
+caught by these assertions.
