@@ -36,8 +36,21 @@ closed DEF route 04 had already reproduced three times.
    * - 1.1, ``make synth GRADE=1250``, ``make final GRADE=1250`` on 0ab320f
      - the same
      - the same
+   * - 1.0, ``make synth``, ``make final`` on fe4d567
+     - the same
+     - the same
+   * - 1.1, ``make synth GRADE=1250``, ``make final GRADE=1250`` on fe4d567
+     - the same
+     - the same
 
-Commit 0ab320f is release 1.2's (sign-off 11). Both released databases come
-out of it byte for byte. The recovered databases and the GDS were not
+Commit 0ab320f was release 1.2's first clean-checkout sign-off (sign-off 11),
+and fe4d567, which adds the assertion fix of Gating 01 and the variant's bench
+targets, is release 1.2 (sign-off 12). Both released databases come out of
+each byte for byte. The recovered databases and the GDS were not
 compared: recovery and the GDS merge run on the closed DEF with scripts that
 release 1.2 did not change, and the GDS carries its write date.
+
+The rebuild of release 1.1 on fe4d567 stopped once at the filler stage when
+the disk filled (``ODB-0172 cannot write the database: No space left on
+device``). After space was freed, ``make final GRADE=1250`` restarted from
+the routing stage, whose inputs had not changed, and gave the DEF above.
