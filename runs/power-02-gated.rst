@@ -1,5 +1,5 @@
 Power 02: release 1.2 at the workload, before and after the memory gates
-=======================================================================
+========================================================================
 
 Release 1.2 draws 48.656 mW at TT on the bench's workload by the power check
 of sign-off 11 (``make signoff VARIANT=gated`` on a clean checkout of

@@ -295,12 +295,21 @@ without taps and fill.
      - 10,852
    * - :doc:`signoff-11-gated-release`
      - release 1.2 RTL
-     - make signoff VARIANT=gated on a clean checkout of 0ab320f; release 1.2
+     - make signoff VARIANT=gated on a clean checkout of 0ab320f; first clean-checkout sign-off of release 1.2
      - +4.6
      - 0.0
      - +10.9 ps
      - 0 tracks
      - 0 router markers; DRC, LVS and frozen pass; worst slew 0.298 ns; 48.7 mW
+     - 10,852
+   * - :doc:`signoff-12-gated-release`
+     - release 1.2 RTL, gate assertions fixed
+     - make signoff VARIANT=gated on a clean checkout of fe4d567; release 1.2, the same layout as sign-off 11
+     - +4.6
+     - 0.0
+     - +10.9 ps
+     - 0 tracks
+     - as sign-off 11
      - 10,852
 
 The stand-in is a generated netlist with the block's ports, unit instance

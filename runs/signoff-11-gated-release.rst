@@ -1,5 +1,5 @@
-Sign-off 11: make signoff VARIANT=gated on a clean checkout of 0ab320f, release 1.2
-==================================================================================
+Sign-off 11: make signoff VARIANT=gated on a clean checkout of 0ab320f, first run of release 1.2
+================================================================================================
 
 Commit 0ab320f holds release 1.2's leakage goal, taken from sign-off's power
 check on route 07's closed database (``-D database=final``, 0.800498 mW), and
