@@ -260,7 +260,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.0's block with every SRAM clock gated to the cycles
-that access the memory, built from commit 0ab320f. It runs at 1.171875 GHz
+that access the memory, built from commit fe4d567. It runs at 1.171875 GHz
 on release 1.0's constraints, outline, bands, pins and M8/M9 supply straps,
 and draws 48.7 mW at the workload where 1.0 draws 64.7 mW. The RTL variant is
 release 1.0's RTL with the define ``KASAI_GATED_MACROS``: an ICG
@@ -298,15 +298,19 @@ Sign-off
 ~~~~~~~~
 
 The leakage goal was taken from sign-off's power check on route 07's closed
-database and committed (0ab320f) before the clean checkout ran. ``make
+database and committed (0ab320f) before any clean checkout ran. ``make
 signoff VARIANT=gated`` on a clean checkout of 0ab320f built that closed DEF
-byte for byte and gave **SIGNOFF PASS** on the final database, with 29 checks
-passed and none open (run record sign-off 11). The project's own scripts
-passed on the same database: the clock report, the Vt mix, the scan shift
-through all eight chains and the check for unknown outputs after reset.
-``signoff run signoff/kasai_msg.toml --release`` with the variant's variables,
-on the same build and commit, gave **SIGNOFF PASS** with 30 checks passed and
-nothing open.
+byte for byte and gave **SIGNOFF PASS** (sign-off 11), but the locked bench
+then failed in the four-state simulator on the gates' assertions before
+reset. Commit fe4d567 fixes the assertions alone, and ``make signoff
+VARIANT=gated`` on a clean checkout of it built the same netlist and the same
+closed and recovered DEFs and gave **SIGNOFF PASS** on the final database,
+with 29 checks passed and none open and every figure as in sign-off 11 (run
+record sign-off 12). The project's own scripts passed on the same database:
+the clock report, the Vt mix, the scan shift through all eight chains and the
+check for unknown outputs after reset. ``signoff run signoff/kasai_msg.toml
+--release`` with the variant's variables, on the same build and commit, gave
+**SIGNOFF PASS** with 30 checks passed and nothing open.
 
 .. list-table::
    :header-rows: 1

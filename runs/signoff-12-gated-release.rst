@@ -48,3 +48,20 @@ the clock report's JSON is byte for byte sign-off 11's:
    vt_mix: PASS
    scan shift: PASS, 8 chains
    reset outputs: PASS
+
+The release run
+---------------
+
+The same build and commit then ran ``signoff run signoff/kasai_msg.toml
+-D goals=gated -D suffix=-gated -D build=build/gated -D
+design=build/gated/design.json -D core_period_ps=853.333 --release`` (39
+minutes with 8 jobs, started while the own scripts were still running):
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kasai_msg-gated: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The leakage goal was the same in the ordinary run and the release run, since
+it was committed before any clean checkout.
