@@ -3,8 +3,8 @@ Views 05: hand-off views of release 1.2, and the drop-in comparison
 
 ``make views views-check VARIANT=gated`` wrote the views of sign-off 11's
 final database (route 07 after recovery, in the clean checkout of 0ab320f,
-with the views scripts of Views 04) into ``build/gated/flow/views`` and read
-each back. The first ``views-check`` failed:
+with the views scripts of Views 04; the same DEF and SPEF as release 1.2's
+sign-off 12) into ``build/gated/flow/views`` and read each back. The first ``views-check`` failed:
 
 .. code-block:: text
 
