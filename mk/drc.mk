@@ -10,6 +10,10 @@ DRC_SEEDS_DIR ?= $(BUILD)/drc
 # the sign-off's own run (seed 0), then the runs of further seeds, each with --out $(DRC_SEEDS_DIR)/seed-N
 DRC_RUNS ?= $(SIGNOFF_OUT)@0 $(shell ls -d $(DRC_SEEDS_DIR)/seed-[0-9]* 2>/dev/null | sort -t- -k2 -n)
 DRC_WINDOWS_DIR ?= $(BUILD)/drc-windows
+# the macros' outlines, which tell the wired windows (half or more of the area outside the macros)
+DRC_MACRO_LEFS ?= $(foreach macro,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+# --cut-only JSON files of screened seeds; when given, drc-windows also picks seeds for the wired windows never checked
+DRC_SCREENS ?=
 
 drc_windows = $(PYTHON) scripts/drc_windows.py --gds $(DRC_GDS) --top $(DRC_TOP)
 
@@ -18,14 +22,17 @@ drc-windows:
 	@test -s $(DRC_GDS) || { echo "drc-windows: the GDS $(DRC_GDS) is missing; set DRC_GDS"; exit 2; }
 	@test -n "$(strip $(DRC_RUNS))" || { echo "drc-windows: no runs; set DRC_RUNS"; exit 2; }
 	mkdir -p $(DRC_WINDOWS_DIR)
-	$(drc_windows) $(if $(wildcard $(DRC_DEF)),--def $(DRC_DEF)) --json $(DRC_WINDOWS_DIR)/coverage.json \
+	$(drc_windows) $(if $(wildcard $(DRC_DEF)),--def $(DRC_DEF) --lef $(DRC_MACRO_LEFS)) \
+		$(if $(strip $(DRC_SCREENS)),--choose $(DRC_SCREENS)) --json $(DRC_WINDOWS_DIR)/coverage.json \
 		-o $(DRC_WINDOWS_DIR)/coverage.txt $(DRC_RUNS)
 
 # each bad input must stop the script with exit 2 and its message: a run with no drc results, an unreadable report,
 # a drc check that could not run, a deck stopped on a window, a window that lies on no one cell of the grid, a
 # marker off every window, and a folder with no seed; a good run of the whole die must count all of it, and a run
-# that failed a rule must give exit 1 and name the rule. The fixtures are made here, on a
-# 20 x 20 um die of 2 x 2 windows
+# that failed a rule must give exit 1 and name the rule. The macro share must follow a turned block, and a block
+# with no size, a block off the die, a screen of another GDS or a counted run given as a screen must stop it too;
+# of three screens, the two that cover the wired windows must be chosen, also where the greedy pick takes three.
+# The fixtures are made here, on a 20 x 20 um die of 2 x 2 windows
 DRC_SELFTEST_DIR = $(DRC_WINDOWS_DIR)/selftest
 drc_expect_failure = { $(3); } > $(DRC_SELFTEST_DIR)/out.txt 2>&1; status=$$?; \
 	if test $$status -eq $(1) && grep -q "$(2)" $(DRC_SELFTEST_DIR)/out.txt; then echo "fails as it must: $(2)"; \
@@ -63,6 +70,29 @@ gds(here / "astray" / "drc" / "window3.gds", [(1, 1, 2, 2), (18, 18, 19, 19)])
 (here / "unreadable").mkdir()
 (here / "empty").mkdir()
 (here / "unreadable" / "report.json").write_text('{"checks": {"drc": ')
+
+# a 10 x 15 um block on the lower left and a 2 x 8 um one turned on its side in the lower right: c0r0 is all macro,
+# c0r1 half, c1r0 16%
+block = "MACRO {0}\n  CLASS BLOCK ;\n{1}  SYMMETRY X Y R90 ;\nEND {0}\n"
+(here / "blocks.lef").write_text(block.format("fakeblock", "  SIZE 10.000 BY 15.000 ;\n") + block.format("fakestrip", "  SIZE 2.000 BY 8.000 ;\n"))
+(here / "nosize.lef").write_text(block.format("fakeblock", "") + block.format("fakestrip", "  SIZE 2.000 BY 8.000 ;\n"))
+def def_file(path, strip):
+    path.write_text("VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 20000 ) ;\nCOMPONENTS 3 ;\n"
+                    "    - u_block fakeblock + FIXED ( 0 0 ) FN ;\n    - u_strip fakestrip\n      + FIXED ( " + strip + " ) E ;\n"
+                    "    - u_inv INVx1_ASAP7_75t_R + PLACED ( 12000 12000 ) N ;\nEND COMPONENTS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
+def_file(here / "die.def", "10000 0")
+def_file(here / "offdie.def", "15000 0")
+def screen(path, sha, runs):
+    path.write_text(json.dumps({"grid": {"gds_sha256": sha}, "runs": runs}))
+cut = lambda seed, windows: {"seed": seed, "counted": False, "windows": windows}
+screen(here / "screens.json", sha, [cut(11, ["c0r0", "c1r1"]), cut(12, ["c0r1", "c1r1"]), cut(13, ["c0r0", "c1r0"])])
+screen(here / "othergds.json", "0" * 64, [cut(11, ["c0r0", "c1r1"])])
+screen(here / "counted.json", sha, [{"seed": 7, "counted": True, "windows": ["c0r0"]}])
+
+# with the strip alone every window is wired; the greedy pick would take seed 11 first and need three
+def_file(here / "strip.def", "10000 0")
+(here / "strip.def").write_text((here / "strip.def").read_text().replace("    - u_block fakeblock + FIXED ( 0 0 ) FN ;\n", ""))
+screen(here / "cover.json", sha, [cut(11, ["c0r1", "c1r0"]), cut(12, ["c0r0", "c0r1"]), cut(13, ["c1r0", "c1r1"])])
 endef
 export DRC_SELFTEST_FIXTURES
 
@@ -80,4 +110,18 @@ drc-windows-selftest:
 	$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 > $(DRC_SELFTEST_DIR)/good.txt
 	grep -q "covered: 4 of 4 windows; never checked: 0" $(DRC_SELFTEST_DIR)/good.txt
 	@$(call drc_expect_failure,1,MISS seed 8: rule/M2.W.1,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 $(DRC_SELFTEST_DIR)/seed-8)
-	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, and a failed rule was named"
+	@$(call drc_expect_failure,2,has no SIZE,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/nosize.lef)
+	@$(call drc_expect_failure,2,reaches outside the die,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 --def $(DRC_SELFTEST_DIR)/offdie.def --lef $(DRC_SELFTEST_DIR)/blocks.lef)
+	@$(call drc_expect_failure,2,a screen of another GDS,$(drc_selftest) --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef --choose $(DRC_SELFTEST_DIR)/othergds.json)
+	@$(call drc_expect_failure,2,a counted run,$(drc_selftest) --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef --choose $(DRC_SELFTEST_DIR)/counted.json)
+	@$(call drc_expect_failure,2,needs --def and --lef,$(drc_selftest) --choose $(DRC_SELFTEST_DIR)/screens.json)
+	$(drc_selftest) --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef --json $(DRC_SELFTEST_DIR)/share.json \
+		--choose $(DRC_SELFTEST_DIR)/screens.json > $(DRC_SELFTEST_DIR)/choose.txt
+	$(PYTHON) -c "import json, sys; share = json.load(open(sys.argv[1]))['macro_share']; \
+		sys.exit(share != {'c0r0': 1.0, 'c0r1': 0.5, 'c1r0': 0.16, 'c1r1': 0.0} and f'macro share {share}')" $(DRC_SELFTEST_DIR)/share.json
+	grep -q "wired windows (half or more of the area outside the macros): 3 of 4; never checked: 3: c0r1 c1r0 c1r1" $(DRC_SELFTEST_DIR)/choose.txt
+	grep -q "choose: seeds 12 13; in no screen: none" $(DRC_SELFTEST_DIR)/choose.txt
+	$(drc_selftest) --def $(DRC_SELFTEST_DIR)/strip.def --lef $(DRC_SELFTEST_DIR)/blocks.lef \
+		--choose $(DRC_SELFTEST_DIR)/cover.json > $(DRC_SELFTEST_DIR)/cover.txt
+	grep -q "choose: seeds 12 13; in no screen: none" $(DRC_SELFTEST_DIR)/cover.txt
+	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, a failed rule was named, the macro share followed a turned block and the fewest screens were chosen"

@@ -37,6 +37,18 @@ input, as above.
 A run's seed is read from FOLDER@SEED, or from a folder named seed-N; the
 release sign-off's own folder, run without --seed, is seed 0
 (build/signoff/kasai_msg@0).
+
+With --def and --lef (the macros' LEFs), each window's macro share is the part
+of its area under the outlines of the placed blocks (LEF CLASS BLOCK, sized by
+their SIZE and turned by their DEF orientation). A window with half or more of
+its area outside the macros is a wired window, and the table lists the wired
+windows never checked apart from the others. --choose reads the JSON files that
+--cut-only wrote for screened seeds of the same GDS and picks the fewest of
+those seeds whose draws hold every wired window not yet checked that any screen
+holds. The search starts from the greedy pick (the seed that adds the most,
+then the next) and branches on the window that the fewest screens hold; should
+it run too long, the greedy pick stands and the table says so. The wired
+windows that no screen holds are listed.
 """
 
 import argparse
@@ -59,6 +71,9 @@ EDGE_UM = 0.001  # the cut rounds its grown window to the GDS's grid, and a shap
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 WINDOW_FILE = re.compile(r"^window(\d+)\.gds$")
 GOOD_STATUS = ("pass", "fail")
+WIRED_OUTSIDE = 0.5  # a window with at least this share of its area outside the macros is a wired one
+SEARCH_NODES = 2_000_000  # past this many steps the search for the fewest seeds stops and the greedy pick stands
+BLOCK_ORIENTS = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
 
 class BadInput(Exception):
@@ -305,7 +320,132 @@ def signal_wires(def_path, grid):
     return counts
 
 
-def table(runs, grid, wires):
+def block_sizes(lefs):
+    """{master: (width, height) in um} of the CLASS BLOCK macros in the LEF files."""
+    sizes = {}
+    for path in lefs:
+        try:
+            text = Path(path).read_text(errors="replace")
+        except OSError as error:
+            raise BadInput(f"{path}: unreadable LEF ({error})") from None
+        for found in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            master, body = found.group(1), found.group(2)
+            if not re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                continue
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if not size:
+                raise BadInput(f"{path}: the block {master} has no SIZE; cannot lay its outline")
+            sizes[master] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise BadInput(f"{', '.join(map(str, lefs))}: no CLASS BLOCK macro with a SIZE; give the macros' LEFs")
+    return sizes
+
+
+def macro_share(def_path, lefs, grid):
+    """Share of each window's area under a placed block, from the DEF's COMPONENTS and the blocks' LEF sizes."""
+    sizes, scale, inside, entry, boxes = block_sizes(lefs), 1000.0, False, "", []
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                entry += " " + line.strip()
+                if not entry.rstrip().endswith(";"):
+                    continue
+                fields, entry = entry.split(), ""
+                if len(fields) < 3 or fields[0] != "-" or fields[2] not in sizes:
+                    continue
+                place = re.search(r"\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", " ".join(fields))
+                if not place or place.group(4) not in BLOCK_ORIENTS:
+                    raise BadInput(f"{def_path}: the block {fields[1]} ({fields[2]}) is not placed; cannot lay its outline")
+                width, height = sizes[fields[2]]
+                if BLOCK_ORIENTS[place.group(4)]:
+                    width, height = height, width
+                x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
+                left, bottom, right, top = grid.outline
+                if x < left - EDGE_UM or y < bottom - EDGE_UM or x + width > right + EDGE_UM or y + height > top + EDGE_UM:
+                    raise BadInput(f"{def_path}: the block {fields[1]} at ({x:.3f}, {y:.3f}) reaches outside the die")
+                boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise BadInput(f"{def_path}: places none of the blocks {', '.join(sorted(sizes))}; the DEF and the LEFs disagree")
+    share = np.zeros((grid.columns, grid.rows))
+    area = (grid.xs[1] - grid.xs[0]) * (grid.ys[1] - grid.ys[0])
+    for x0, y0, x1, y1 in boxes:
+        across = np.clip(np.minimum(grid.xs[1:], x1) - np.maximum(grid.xs[:-1], x0), 0, None)
+        up = np.clip(np.minimum(grid.ys[1:], y1) - np.maximum(grid.ys[:-1], y0), 0, None)
+        share += np.outer(across, up) / area
+    return np.clip(share, 0.0, 1.0)
+
+
+def read_screens(paths, grid):
+    """{seed: windows} of the screened seeds in --cut-only JSON files of the same GDS."""
+    screens = {}
+    for path in paths:
+        try:
+            data = json.loads(Path(path).read_text())
+            sha, runs = data["grid"]["gds_sha256"], data["runs"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise BadInput(f"{path}: unreadable screen ({type(error).__name__}: {error})") from None
+        if sha != grid.sha:
+            raise BadInput(f"{path}: a screen of another GDS (SHA-256 {str(sha)[:12]}..., not {grid.sha[:12]}...)")
+        for run in runs:
+            if run.get("counted", True):
+                raise BadInput(f"{path}: seed {run.get('seed')} is a counted run, not a screen; give it as a folder")
+            windows = []
+            for label in run["windows"]:
+                found = re.fullmatch(r"c(\d+)r(\d+)", label)
+                if not found or int(found.group(1)) >= grid.columns or int(found.group(2)) >= grid.rows:
+                    raise BadInput(f"{path}: seed {run.get('seed')} names {label}, no window of the grid")
+                windows.append((int(found.group(1)), int(found.group(2))))
+            screens[int(run["seed"])] = set(windows)
+    return screens
+
+
+def greedy(options, left):
+    """Seeds taken one at a time for the most windows of left that each adds."""
+    left, picks = set(left), []
+    while left:
+        best = max(sorted(options), key=lambda seed: len(options[seed] & left))
+        picks.append((best, sorted(options[best] & left)))
+        left -= options[best]
+    return picks
+
+
+def choose(screens, target, runs):
+    """The fewest screened seeds whose draws hold every target window that a screen holds, in the order of what each
+    adds; the target windows that no screen holds; and whether the search ran to its end (else the greedy pick)."""
+    ran = {run["seed"] for run in runs}
+    options = {seed: frozenset(windows) & set(target) for seed, windows in screens.items() if seed not in ran}
+    options = {seed: windows for seed, windows in options.items() if windows}
+    reachable = frozenset().union(*options.values())
+    best, nodes = [seed for seed, _ in greedy(options, reachable)], 0
+
+    def search(left, chosen):
+        nonlocal best, nodes
+        nodes += 1
+        if nodes > SEARCH_NODES:
+            return
+        if not left:
+            best = list(chosen) if len(chosen) < len(best) else best
+            return
+        largest = max(len(windows & left) for windows in options.values())
+        if len(chosen) + -(-len(left) // largest) >= len(best):
+            return
+        window = min(sorted(left), key=lambda window: sum(window in windows for windows in options.values()))
+        holders = sorted((seed for seed in options if window in options[seed]), key=lambda seed: (-len(options[seed] & left), seed))
+        for seed in holders:
+            search(left - options[seed], chosen + [seed])
+
+    search(reachable, [])
+    picks = greedy({seed: options[seed] for seed in best}, reachable)
+    return picks, sorted(set(target) - reachable), nodes <= SEARCH_NODES
+
+
+def table(runs, grid, wires, share=None):
     lines, seen = [], {}
     lines.append(f"die {grid.outline[2] - grid.outline[0]:.2f} x {grid.outline[3] - grid.outline[1]:.2f} um: "
                  f"{grid.columns} columns x {grid.rows} rows = {grid.total} windows of "
@@ -334,6 +474,7 @@ def table(runs, grid, wires):
     for window in never:
         x0, y0, x1, y1 = grid.box(window)
         extra = f"  signal wire points {wires[window]}" if wires is not None else ""
+        extra += f"  macro {100 * share[window]:.0f}%" if share is not None else ""
         lines.append(f"  never {name(window):<7} x {x0:7.3f} .. {x1:7.3f}  y {y0:7.3f} .. {y1:7.3f}{extra}")
     lines.append("")
     lines.append("map: the seed of the first run that checked each window, '.' for never; top row first")
@@ -348,20 +489,37 @@ def table(runs, grid, wires):
         lines.append(f"signal wire points per window (DEF): checked median {np.median(checked) if checked else 0:.0f}, "
                      f"never checked median {np.median(unchecked) if unchecked else 0:.0f}; "
                      f"die median {np.median(wires):.0f}, max {wires.max()}")
+    if share is not None:
+        wired = [w for w in never if 1 - share[w] >= WIRED_OUTSIDE - 1e-9]
+        total = int((1 - share >= WIRED_OUTSIDE - 1e-9).sum())
+        lines.append("")
+        lines.append(f"wired windows (half or more of the area outside the macros): {total} of {grid.total}; "
+                     f"never checked: {len(wired)}: {' '.join(name(w) for w in wired) or 'none'}")
+        lines.append(f"windows mostly under a macro never checked: {len(never) - len(wired)}: "
+                     f"{' '.join(name(w) for w in never if w not in wired) or 'none'}")
     return "\n".join(lines) + "\n", seen, never
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("folders", nargs="+", metavar="FOLDER[@SEED]", help="sign-off output folders of drc runs, in the order they ran")
+    parser.add_argument("folders", nargs="*", metavar="FOLDER[@SEED]", help="sign-off output folders of drc runs, in the order they ran")
     parser.add_argument("--gds", required=True, help="the GDS that the runs checked; its outline lays the grid")
     parser.add_argument("--top", default="kasai_msg", help="the top cell (default kasai_msg)")
     parser.add_argument("--def", dest="def_path", help="the DEF of the same layout: adds each never-checked window's signal wire points")
+    parser.add_argument("--lef", nargs="+", default=[], help="the macros' LEFs, with --def: adds each window's macro share")
+    parser.add_argument("--choose", nargs="+", metavar="JSON", help="--cut-only JSON files of screened seeds: picks seeds "
+                        "that cover the wired windows not yet checked (needs --def and --lef)")
     parser.add_argument("--cut-only", action="store_true", help="only place the windows that each folder cut; counts nothing (a preview for choosing seeds)")
     parser.add_argument("--json", help="also write the runs and coverage to this file")
     parser.add_argument("-o", "--output", help="write the table here as well as to standard output")
     args = parser.parse_args(argv)
     try:
+        if not args.folders and not args.choose:
+            raise BadInput("no folders of runs, and nothing to choose from")
+        if args.lef and not args.def_path:
+            raise BadInput("--lef needs --def, which places the macros")
+        if args.choose and not args.lef:
+            raise BadInput("--choose needs --def and --lef, which tell the wired windows")
         for spec in args.folders:  # the cheap checks first, so that a bad folder fails before the GDS is read
             folder, _ = seed_of(spec)
             if not folder.is_dir():
@@ -373,10 +531,20 @@ def main(argv=None):
         grid = Grid(args.gds, args.top)
         runs = [read_run(spec, grid, args.top, args.cut_only) for spec in args.folders]
         wires = signal_wires(args.def_path, grid) if args.def_path else None
+        share = macro_share(args.def_path, args.lef, grid) if args.lef else None
+        screens = read_screens(args.choose, grid) if args.choose else None
     except BadInput as error:
         print(f"drc_windows: error: {error}", file=sys.stderr)
         return 2
-    text, seen, never = table(runs, grid, wires)
+    text, seen, never = table(runs, grid, wires, share)
+    if screens is not None:
+        target = [w for w in never if 1 - share[w] >= WIRED_OUTSIDE - 1e-9]
+        picks, left, fewest = choose(screens, target, runs)
+        text += f"\nchoose from {len(screens)} screened seeds for the {len(target)} wired windows never checked "
+        text += "(the fewest seeds):\n" if fewest else f"(the search stopped after {SEARCH_NODES} steps, so the greedy pick):\n"
+        for seed, windows in picks:
+            text += f"  seed {seed} adds {len(windows)}: {' '.join(name(w) for w in windows)}\n"
+        text += f"choose: seeds {' '.join(str(seed) for seed, _ in picks) or 'none'}; in no screen: {' '.join(name(w) for w in left) or 'none'}\n"
     sys.stdout.write(text)
     if args.output:
         Path(args.output).write_text(text)
@@ -386,7 +554,9 @@ def main(argv=None):
             "runs": [{key: run[key] for key in ("folder", "seed", "date", "status", "seconds", "counted")}
                      | {"missed": [item.get("name") for item in run["missed"]], "windows": [name(w) for w in run["windows"]],
                         "new": [name(w) for w in run["new"]]} for run in runs],
-            "covered": sorted(name(w) for w in seen), "never": [name(w) for w in never]}, indent=1) + "\n")
+            "covered": sorted(name(w) for w in seen), "never": [name(w) for w in never]}
+            | ({"macro_share": {name((c, r)): round(float(share[c, r]), 4) for c in range(grid.columns) for r in range(grid.rows)}}
+               if share is not None else {}), indent=1) + "\n")
     misses = [(run, item) for run in runs for item in run["missed"]]
     for run, item in misses:
         print(f"drc_windows: MISS seed {run['seed']}: {item.get('name')}: {item.get('text')}")
