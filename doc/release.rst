@@ -364,6 +364,11 @@ Not checked
   unit-gating``), not in the whole-block bench.
 * The clock report's hold check at the memory inputs was not seen failing,
   since no layout at hand misses hold there.
+* The sign-off DRC deck ran on 58 of the die's 288 windows in sign-off 12,
+  and further seeds brought the windows checked on release 1.2's GDS to 137,
+  with no rule failed (run record DRC windows 11). 78 windows with half or
+  more of their area outside the macros, and 73 mostly under them, were not
+  checked.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
