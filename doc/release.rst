@@ -239,8 +239,9 @@ Not checked
   the cut-down Murphi models and mutant 105.
 * The sign-off DRC deck ran on 58 of the die's 288 windows of the grade's
   GDS in sign-off 10, and four further seeds brought the windows checked to
-  170, with no rule failed (run record DRC windows 10). 118 windows of the
-  grade were not checked, most of them over the macros.
+  170, with no rule failed (run record DRC windows 10). Seeds 10 and 13 later
+  brought them to 199 (DRC windows 11). 89 windows of the grade were not
+  checked, 19 of them with half or more of their area outside the macros.
 * The core clock tree was not rebuilt for the grade. Its insertion (444 to
   464 ps at SS) is about 1.0's, and the 5% OCV on its unshared part is paid
   out of the period.
