@@ -4,7 +4,8 @@ PYTHON ?= python3
 # grades
 # GRADE names the core clock in MHz: 1172 is release 1.0 in build/, 1250 the 1.25 GHz grade in a folder of its own
 # VARIANT names the RTL: base is releases 1.0 and 1.1, gated is release 1.2 at 1172, whose memories' clocks are
-# gated to their accesses (the define KASAI_GATED_MACROS), in a folder of its own
+# gated to their accesses (the define KASAI_GATED_MACROS), in a folder of its own; spares is release 1.3, release
+# 1.2's RTL with spare cells for metal-only ECOs in its base layers
 GRADE ?= 1172
 VARIANT ?= base
 ifeq ($(VARIANT)$(GRADE),base1172)
@@ -28,8 +29,17 @@ DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
 # against which the chip clocks the scheduler, the MAC and the fabric
 CLOCK_REFERENCE_MEANS := SS/core_clk=465.86 SS/fabric_clk=85.92 TT/core_clk=336.63 TT/fabric_clk=60.13 \
 	FF/core_clk=263.25 FF/fabric_clk=46.31
+else ifeq ($(VARIANT)$(GRADE),spares1172)
+CORE_PERIOD_PS := 853.333
+BUILD ?= build/spares
+SIGNOFF_NAME := kasai_msg-spares
+SIGNOFF_DESIGN := $(BUILD)/design.json
+DESIGN_DEFINES := KASAI_GATED_MACROS
+DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
+CLOCK_REFERENCE_MEANS := SS/core_clk=465.86 SS/fabric_clk=85.92 TT/core_clk=336.63 TT/fabric_clk=60.13 \
+	FF/core_clk=263.25 FF/fabric_clk=46.31
 else
-$(error GRADE is 1172 or 1250, VARIANT base or gated, and gated is built at 1172 alone)
+$(error GRADE is 1172 or 1250, VARIANT base, gated or spares, and gated and spares are built at 1172 alone)
 endif
 export GRADE VARIANT CORE_PERIOD_PS
 # the name of a build other than release 1.0: the grade, or the variant
@@ -83,5 +93,6 @@ ci-flow:
 ci: lock
 	$(MAKE) model-test
 	$(MAKE) check-placement-selftest backend-scripts-selftest views-compare-selftest drc-windows-selftest \
-		power-breakdown-selftest unit-gating gating-four-state
+		power-breakdown-selftest unit-gating gating-four-state gating-unknown-enable clock-report-hold-selftest \
+		spare-list-selftest eco01-wiring-selftest
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow

@@ -304,6 +304,20 @@ class Checker:
         if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
             self.fail(f"utilization {utilization:.1f}% is outside {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
 
+        # the placed database, with the repair buffers and any spare cells
+        placed_area = 0.0
+        spare_area = 0.0
+        for name, component in self.placed["components"].items():
+            if self.is_macro(component["master"]):
+                continue
+            width, height = self.cell(component["master"])["size"]
+            placed_area += width * height
+            if name.startswith("spare."):
+                spare_area += width * height
+        placed = 100.0 * placed_area / (core_area - macro_area)
+        print(f"utilization placed: {placed:.1f}% (cells and taps {placed_area:.1f} um2, of them spare cells "
+              f"{spare_area:.1f} um2, {100.0 * spare_area / (core_area - macro_area):.2f}% of the core less macros)")
+
     def check_placed(self):
         unplaced = [n for n, c in self.placed["components"].items() if c["place"] is None]
         if unplaced:
@@ -459,11 +473,11 @@ class Checker:
                     found.append((instance, pin, inverted))
                     continue
                 master = self.placed["components"][instance]["master"]
-                if re.match(r"^(BUF|INV|HB)", master):
+                if re.match(r"^(BUF|INV|HB|CKINV)", master):
                     pins = self.cell(master)["pins"]
                     for out_pin, out_net in self.instance_nets[instance].items():
                         if pins[out_pin] == "OUTPUT":
-                            pending.append((out_net, inverted + master.startswith("INV")))
+                            pending.append((out_net, inverted + bool(re.match(r"^(CK)?INV", master))))
                 else:
                     found.append((instance, pin, inverted))
         return found

@@ -7,6 +7,11 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# spares before stitching, so their flops join the chains
+if {[info exists ::env(SPARE_PLAN)]} {
+  source $::env(SPARE_PLAN)
+}
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/place_report.tcl

@@ -13,6 +13,10 @@ if {$step ni {func shift final}} {
 }
 set ::sdc [expr {$step eq "shift" ? $::env(BACKEND_SHIFT_SDC) : $::env(BACKEND_SDC)}]
 set ::setup_margin $::env(RECOVER_SETUP_MARGIN)
+
+# ends named for a later ECO keep a floor of their own
+set ::eco_ends [expr {[info exists ::env(RECOVER_ECO_ENDS)] ? $::env(RECOVER_ECO_ENDS) : {}}]
+set ::eco_margin [expr {[llength $::eco_ends] ? $::env(RECOVER_ECO_MARGIN) : 0}]
 set ::hold_margin $::env(HOLD_SLACK_MARGIN)
 restore_constraints $::sdc
 
@@ -100,12 +104,20 @@ proc held {cell} {
 
 # timing floors
 # an end keeps the margin, or the slack that it had on the closed database where that was less
+proc setup_floor {pin} {
+  foreach pattern $::eco_ends {
+    if {[string match $pattern $pin]} { return $::eco_margin }
+  }
+  return $::setup_margin
+}
+
 proc timing_ends {} {
   set found {max {} min {}}
-  foreach {delay margin} [list max $::setup_margin min $::hold_margin] {
+  foreach {delay margin} [list max [expr {max($::setup_margin, $::eco_margin)}] min $::hold_margin] {
     foreach end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $end endpoint]]
       set slack [get_property $end slack]
+      if {$delay eq "max" && [llength $::eco_ends] && $slack >= [setup_floor $pin]} continue
       if {![dict exists $found $delay $pin] || $slack < [lindex [dict get $found $delay $pin] 0]} {
         dict set found $delay $pin [list $slack $end]
       }
@@ -119,9 +131,9 @@ proc timing_misses {} {
   dict for {delay ends} [timing_ends] {
     set margin [expr {$delay eq "max" ? $::setup_margin : $::hold_margin}]
     dict for {pin found} $ends {
-      set floor $margin
+      set floor [expr {$delay eq "max" ? [setup_floor $pin] : $margin}]
       if {[dict exists $::closed_timing $delay $pin]} {
-        set floor [expr {min($margin, [dict get $::closed_timing $delay $pin])}]
+        set floor [expr {min($floor, [dict get $::closed_timing $delay $pin])}]
       }
       if {[lindex $found 0] < $floor - 0.001} { lappend misses [list $delay [lindex $found 1]] }
     }
@@ -332,6 +344,9 @@ set ::closed_lifted [lifted_violations]
 lassign [worst] closed_setup closed_hold
 puts $report "closed database, $step session: worst setup [ps $closed_setup] ps, worst hold [ps $closed_hold] ps"
 puts $report "floors: setup [ps $::setup_margin] ps, hold [ps $::hold_margin] ps, or the closed slack where that is less; slews [expr {100 - $::env(RECOVER_SLEW_MARGIN)}]% of the limit"
+if {[llength $::eco_ends]} {
+  puts $report "ECO-prone ends ($::eco_ends): setup floor [ps $::eco_margin] ps, or the closed slack where that is less"
+}
 puts $report "closed ends under the margin: [llength [dict keys [dict get $::closed_timing max]]] setup,\
   [llength [dict keys [dict get $::closed_timing min]]] hold"
 puts $report "closed pins over a slew or capacitance limit: [dict size $::closed_limits],\

@@ -52,6 +52,13 @@ if {[llength $memory_gates]} {
   lappend gate_classes memory_gates [list [list {} $memory_gates]]
 }
 
+# paths that an ECO in the register block is likeliest to lengthen, where the layout holds spares for one
+if {[llength [get_cells -quiet spare.*]]} {
+  lappend gate_classes eco_read_data [list [list {} [get_cells u_regs.read_data*]]]
+  lappend gate_classes eco_irq_request [list [list {} [get_cells u_cdc.irq_core*]]]
+  lappend gate_classes eco_decode [list [list [get_cells u_cdc.copy_address*] [get_cells u_regs.*]]]
+}
+
 set report [open $::env(REPORTS_DIR)/$risk_report_name w]
 puts $report [format "%-16s %10s  %s" class "slack_ps" "worst path"]
 foreach {name pairs} [list \

@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/grade_$(GRADE).mk flow/variant_$(VARIANT).mk) flow/pins_release10.tcl flow/floorplan.py \
 	flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
-	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl
+	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl $(if $(filter spares,$(VARIANT)),flow/spares.tcl)
 
 # a stamp is rewritten only when the hash of its inputs changes, so make
 # reruns a stage for changed content and never for a new date alone

@@ -14,6 +14,7 @@ RECOVER_CLOSED_DEF = $(RECOVER_INPUT:.odb=.def)
 recover_vt_mix = $(PYTHON) scripts/vt_mix.py $(1) --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES)
 RECOVER_INPUTS = $(RECOVER_INPUT) $(RECOVER_CLOSED_DEF) $(RECOVER_WORK)/recover.settings flow/recover.tcl \
 	flow/parasitics.tcl flow/extract.tcl flow/via_resistance.tcl flow/config.mk flow/backend.mk constraints/func.sdc constraints/shift.sdc \
+	$(wildcard flow/variant_$(VARIANT).mk) \
 	scripts/vt_mix.py mk/recover.mk
 
 # the final stage writes the closed database beside its own outputs
