@@ -1,0 +1,92 @@
+# ECO 01, metal only, on release 1.3's recovered database: the change of eco/eco01 on band A's spares, the changed
+# nets routed around every other net's wiring, and the sign-off of its own configuration
+ECO01_START ?= build/spares/flow/recovered
+ECO01_FLOW = $(abspath $(ECO01_DIR)/flow)
+ECO01_RESULTS = $(ECO01_FLOW)/results/asap7/$(BACKEND_TOP)/eco01
+ECO01_REPORTS = $(ECO01_FLOW)/reports/asap7/$(BACKEND_TOP)/eco01
+ECO01_LOGS = $(ECO01_FLOW)/logs/asap7/$(BACKEND_TOP)/eco01
+ECO01_LAYOUT = $(ECO01_FLOW)/eco01
+ECO01_MAKE = $(BACKEND_MAKE) WORK_HOME=$(ECO01_FLOW) FLOW_VARIANT=eco01
+ECO01_SIGNOFF = $(ECO01_DIR)/signoff/$(BACKEND_TOP)-eco01
+ECO01_SIGNOFF_VARIANT = -D goals=spares -D suffix=-eco01 -D build=$(ECO01_DIR) -D design=$(ECO01_DESIGN) \
+	-D core_period_ps=$(CORE_PERIOD_PS) -D database=eco01
+ECO01_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO01_DESIGN)'))['files']))" 2>/dev/null)
+
+# spares left out of the choice, each for a reason of its own
+# spare.A_04.ao21_0: its A2 and B pins could not both be reached among the held M2 wires; every route left an
+# end-of-line spacing violation on M2 between the two nets on them (two attempts, run record ECO 01)
+ECO01_AVOID ?= spare.A_04.ao21_0
+
+eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).def ECO_PATCHED_DEF=$(ECO01_RESULTS)/patched.def \
+	ECO_ROUTED_DEF=$(ECO01_RESULTS)/routed.def ECO_NETS=$(ECO01_RESULTS)/nets.txt ECO_REPORT=$(ECO01_REPORTS)/spares_used.txt \
+	ECO_DRC_REPORT=$(ECO01_REPORTS)/route_drc.rpt ECO_FINAL_DEF=$(ECO01_RESULTS)/spliced.def \
+	$(ECO01_MAKE) run RUN_SCRIPT=$(abspath flow/eco01_$(1).tcl) RUN_LOG_NAME_STEM=eco01_$(1) > $(ECO01_REPORTS)/$(1).log 2>&1 \
+	|| { tail -20 $(ECO01_REPORTS)/$(1).log; exit 1; }
+
+.PHONY: eco01 eco01-start eco01-start-record eco01-layout eco01-synth eco01-equivalence eco01-wiring eco01-frozen-table eco01-scripts eco01-signoff \
+	eco01-wiring-selftest
+
+# the start is release 1.3's recovered DEF and GDS, as recorded
+eco01-start:
+	cd $(ECO01_START) && sha256sum --strict -c $(CURDIR)/eco/eco01/start.sha256
+
+# the record itself, written once from the release build and committed
+eco01-start-record:
+	cd $(ECO01_START) && sha256sum $(BACKEND_TOP).def $(BACKEND_TOP).gds > $(CURDIR)/eco/eco01/start.sha256
+
+# patch, route of the changed nets, splice, and the written layout with its GDS and extraction
+eco01-layout: eco01-start
+	test "$(VARIANT)" = spares || { echo "eco01: run it with VARIANT=spares"; exit 1; }
+	rm -rf $(ECO01_FLOW) && mkdir -p $(ECO01_RESULTS) $(ECO01_REPORTS) $(ECO01_LOGS) $(ECO01_LAYOUT)
+	$(call eco01_session,patch)
+	cat $(ECO01_REPORTS)/spares_used.txt
+	$(call eco01_session,route)
+	$(PYTHON) scripts/eco_splice.py --patched $(ECO01_RESULTS)/patched.def --routed $(ECO01_RESULTS)/routed.def \
+		--nets $(ECO01_RESULTS)/nets.txt --out $(ECO01_RESULTS)/spliced.def
+	$(call eco01_session,final)
+	$(ECO01_MAKE) do-gds > $(ECO01_REPORTS)/gds.log 2>&1 || { tail -20 $(ECO01_REPORTS)/gds.log; exit 1; }
+	for suffix in odb v gds def; do cp $(ECO01_RESULTS)/6_final.$$suffix $(ECO01_LAYOUT)/$(BACKEND_TOP).$$suffix || exit 1; done
+	$(call extract,$(ECO01_LAYOUT)/$(BACKEND_TOP).def,$(ECO01_LAYOUT)/$(BACKEND_TOP).spef)
+	$(MAKE) --no-print-directory eco01-wiring
+
+# every net outside the change keeps its wiring, and cells, pins and the supply grid stay as they were
+eco01-wiring:
+	$(PYTHON) scripts/eco_wiring.py --start $(ECO01_START)/$(BACKEND_TOP).def --final $(ECO01_LAYOUT)/$(BACKEND_TOP).def \
+		--nets $(ECO01_RESULTS)/nets.txt --report $(ECO01_REPORTS)/wiring.txt
+	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml signoff/database_eco01.toml \
+		--start-path $(ECO01_START)/$(BACKEND_TOP).def
+
+# the [frozen] table of the ECO's sign-off, with the changed nets as its exceptions
+eco01-frozen-table:
+	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml signoff/database_eco01.toml \
+		--start-path $(ECO01_START)/$(BACKEND_TOP).def --write
+
+eco01-wiring-selftest:
+	$(PYTHON) tests/scripts/eco_wiring_selftest.py
+
+# the patched RTL synthesized again, which equivalence and sign-off compare the ECO's netlist with
+eco01-synth:
+	test -f $(ECO01_DESIGN) || { echo "eco01: no $(ECO01_DESIGN); make eco01-source first"; exit 1; }
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO01_DIR)/synth DESIGN_FILES="$(ECO01_RTL)"
+
+eco01-equivalence:
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO01_DIR)/synth DESIGN_FILES="$(ECO01_RTL)" \
+		EQUIVALENCE_NETLIST=$(ECO01_LAYOUT)/$(BACKEND_TOP).v EQUIVALENCE_SYNTH_NETLIST=$(ECO01_DIR)/synth/$(BACKEND_TOP).v \
+		EQUIVALENCE_STAMPS= EQUIVALENCE_DIR=$(ECO01_DIR)/eqcheck
+
+# the project's own scripts on the ECO's layout, as for the releases
+eco01-scripts:
+	$(MAKE) --no-print-directory clock-report vt-mix scan-shift reset-outputs SIGNED_DIR=$(ECO01_LAYOUT) \
+		BACKEND_BUILD=$(abspath $(ECO01_DIR)/backend)
+
+eco01-signoff:
+	status=0; signoff run signoff/$(BACKEND_TOP).toml $(ECO01_SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(ECO01_SIGNOFF) \
+		$(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco01-scripts || status=1; exit $$status
+
+# the whole ECO from release 1.3's recovered database
+eco01:
+	$(MAKE) --no-print-directory eco01-source
+	$(MAKE) --no-print-directory eco01-synth
+	$(MAKE) --no-print-directory eco01-layout
+	$(MAKE) --no-print-directory eco01-equivalence
