@@ -89,3 +89,30 @@ gating-four-state:
 		cat $$log; \
 		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || exit 1; \
 	done
+
+# an enable left unknown or floating from the end of reset must fail the four-state run, and the first line
+# that reports a failure must be the bench's known-input check on that gate
+# Verilator has no unknown value, so these runs are made in the four-state simulator alone
+GATING_UNKNOWN_DIR := $(GATING_DIR)/unknown_enable
+GATING_UNKNOWN_CYCLES ?= 100
+
+.PHONY: gating-unknown-enable $(addprefix gating-unknown-enable-,$(GATING_GATES))
+
+$(GATING_UNKNOWN_DIR)/files.f: $(GATING_RTL) $(GATING_MODELS) tests/unit/macro_gating_tb.sv mk/gating.mk
+	mkdir -p $(@D)
+	printf '%s\n' +define+KASAI_GATED_MACROS $(abspath $(GATING_RTL) $(GATING_MODELS) tests/unit/macro_gating_tb.sv) > $@
+
+gating_expect_unknown = log=$(1)-$(2).log; \
+	if $(call four_state,$(abspath $(GATING_UNKNOWN_DIR))/files.f,macro_gating_tb,1) +cycles=$(GATING_UNKNOWN_CYCLES) \
+		$(3)=$(2) > $$log 2>&1; then \
+		echo "$(1) $(2): the run passed"; exit 1; \
+	fi; \
+	first="$$(grep -m1 -iE 'error|fail' $$log)"; \
+	echo "$(1) $(2): $$first"; \
+	case "$$first" in *": $(2): gate input unknown after reset"*) ;; *) echo "$(1) $(2): not the known-input check"; exit 1;; esac
+
+gating-unknown-enable: $(addprefix gating-unknown-enable-,$(GATING_GATES))
+
+$(addprefix gating-unknown-enable-,$(GATING_GATES)): gating-unknown-enable-%: $(GATING_UNKNOWN_DIR)/files.f
+	@cd $(GATING_UNKNOWN_DIR) && $(call gating_expect_unknown,unknown,$*,+unknown_enable) \
+		&& $(call gating_expect_unknown,floating,$*,+floating_enable)

@@ -170,7 +170,14 @@ module macro_gating_tb;
   bit hold [GATES];
   bit drop [GATES];
 
-  assign pn_write_clock_enable = hold[GATE_PN_WRITE] ? 1'b1 : drop[GATE_PN_WRITE] ? 1'b0 : pn_write_candidate;
+  // enables left unknown or floating from the end of reset, to see the known-input check fire
+  bit unknown [GATES];
+  bit floating [GATES];
+  bit reset_done;
+
+  assign pn_write_clock_enable = unknown[GATE_PN_WRITE] && reset_done ? 1'bx
+                               : floating[GATE_PN_WRITE] && reset_done ? 1'bz
+                               : hold[GATE_PN_WRITE] ? 1'b1 : drop[GATE_PN_WRITE] ? 1'b0 : pn_write_candidate;
 
   function automatic int gate_index(string name);
     for (int gate = 0; gate < GATES; gate++) begin
@@ -201,7 +208,28 @@ module macro_gating_tb;
     if (drop[GATE_TEMPLATE]) force u_template.clock_enable = 1'b0;
     if (drop[GATE_RK]) force u_rk.clock_enable = 1'b0;
     if (drop[GATE_PN_READ]) force u_pn.read_clock_enable = 1'b0;
+    if ($value$plusargs("unknown_enable=%s", name)) begin
+      unknown[gate_index(name)] = 1;
+      $display("enable of the %s gate left unknown after reset", name);
+    end
+    if ($value$plusargs("floating_enable=%s", name)) begin
+      floating[gate_index(name)] = 1;
+      $display("enable of the %s gate left floating after reset", name);
+    end
   end
+
+  task automatic leave_enables_unknown();
+    if (unknown[GATE_KEY]) force u_key.clock_enable = 1'bx;
+    if (unknown[GATE_H]) force u_h.clock_enable = 1'bx;
+    if (unknown[GATE_TEMPLATE]) force u_template.clock_enable = 1'bx;
+    if (unknown[GATE_RK]) force u_rk.clock_enable = 1'bx;
+    if (unknown[GATE_PN_READ]) force u_pn.read_clock_enable = 1'bx;
+    if (floating[GATE_KEY]) force u_key.clock_enable = 1'bz;
+    if (floating[GATE_H]) force u_h.clock_enable = 1'bz;
+    if (floating[GATE_TEMPLATE]) force u_template.clock_enable = 1'bz;
+    if (floating[GATE_RK]) force u_rk.clock_enable = 1'bz;
+    if (floating[GATE_PN_READ]) force u_pn.read_clock_enable = 1'bz;
+  endtask
 
   // gated clock pulses, counted per edge of the core clock
   int edge_pulses [GATES];
@@ -416,7 +444,11 @@ module macro_gating_tb;
 
   initial begin
     for (int gate = 0; gate < GATES; gate++) rate[gate] = draw_rate();
+
+    // the wrappers have no reset, and the two cycles before traffic stand for it
     step(2);
+    reset_done = 1;
+    leave_enables_unknown();
 
     repeat (cycles) begin
       drive_cycle();
@@ -440,6 +472,30 @@ module macro_gating_tb;
     if (failures != 0) $fatal(1, "BENCH FAIL: %0d failures", failures);
     $display("BENCH PASS");
     $finish;
+  end
+
+  // gate inputs known after reset
+  // the gate's own assertions skip a cycle with an unknown input, so an enable that never resolves is caught here
+  // this process comes last so that the four-state simulator seeds the earlier ones as before
+  function automatic void check_known(gate_e gate, logic enable, logic access, logic allowed);
+    if ($isunknown({enable, access, allowed})) begin
+      fail($sformatf("%s: gate input unknown after reset (enable %b, access %b, allowed %b)", GATE_NAMES[gate], enable,
+                     access, allowed));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset_done) begin
+      check_known(GATE_KEY, u_key.u_clock_gate.enable, u_key.u_clock_gate.access, u_key.u_clock_gate.allowed);
+      check_known(GATE_H, u_h.u_clock_gate.enable, u_h.u_clock_gate.access, u_h.u_clock_gate.allowed);
+      check_known(GATE_TEMPLATE, u_template.u_clock_gate.enable, u_template.u_clock_gate.access,
+                  u_template.u_clock_gate.allowed);
+      check_known(GATE_RK, u_rk.u_clock_gate.enable, u_rk.u_clock_gate.access, u_rk.u_clock_gate.allowed);
+      check_known(GATE_PN_READ, u_pn.u_read_clock_gate.enable, u_pn.u_read_clock_gate.access,
+                  u_pn.u_read_clock_gate.allowed);
+      check_known(GATE_PN_WRITE, u_pn.u_write_clock_gate.enable, u_pn.u_write_clock_gate.access,
+                  u_pn.u_write_clock_gate.allowed);
+    end
   end
 
 endmodule
