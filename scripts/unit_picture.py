@@ -7,6 +7,8 @@ import sys
 import zlib
 from collections import Counter
 
+import spare_cells
+
 # unit prefixes in the order of the bands, north to south, with their colours
 UNITS = [
     ("u_ahb", (230, 159, 0)),
@@ -25,6 +27,8 @@ OTHER = (200, 200, 200)
 EMPTY = (255, 255, 255)
 MACRO = (40, 40, 40)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FREE_SPARE = (0, 255, 0)
+USED_SPARE = (255, 0, 255)
 
 
 class PictureError(Exception):
@@ -92,6 +96,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the sizes of every master")
     parser.add_argument("--width", type=int, default=120, help="picture width in pixels")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells over the units, free and used apart")
     args = parser.parse_args()
     try:
         sizes = read_sizes(args.lef)
@@ -120,9 +125,22 @@ def main():
                         pixels[row * args.width + column] = MACRO
         if not macros:
             raise PictureError("no macro found")
+
+        # spares over everything else, one pixel at the centre of each
+        # used spares are drawn last, so that a pixel shared with free ones shows the used one
+        marked = Counter()
+        if args.spares:
+            spares, _ = spare_cells.read_spares(args.def_file, spare_cells.read_lef(args.lef))
+            for cell in sorted(spares, key=lambda cell: cell["state"] == "used"):
+                column = min(args.width - 1, int(cell["x"] / step))
+                row = min(height - 1, int((y1 - y0 - cell["y"]) / step))
+                pixels[row * args.width + column] = FREE_SPARE if cell["state"] == "free" else USED_SPARE
+                marked[cell["state"]] += 1
+
         write_png(args.out, pixels, args.width, height)
-        print(f"unit_picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros")
-    except (PictureError, OSError) as error:
+        print(f"unit_picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros"
+              + (f", {marked['free']} free and {marked['used']} used spare cells marked" if args.spares else ""))
+    except (PictureError, spare_cells.SpareError, OSError) as error:
         print(f"unit_picture: {error}", file=sys.stderr)
         sys.exit(1)
 
