@@ -33,6 +33,8 @@ else ifeq ($(VARIANT)$(GRADE),spares1172)
 CORE_PERIOD_PS := 853.333
 BUILD ?= build/spares
 SIGNOFF_NAME := kasai_msg-spares
+# the layout's constraints add the ECO reserve (constraints/eco_reserve.sdc) to sign-off's
+FLOW_SDC_RESERVE := constraints/eco_reserve.sdc
 SIGNOFF_DESIGN := $(BUILD)/design.json
 DESIGN_DEFINES := KASAI_GATED_MACROS
 DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv

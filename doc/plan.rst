@@ -683,3 +683,251 @@ goal is the leakage of release 1.2's own closed database.
 ``make signoff VARIANT=gated`` builds it in ``build/gated/``, with the sign-off
 name ``kasai_msg-gated``; its settings stand in ``flow/variant_gated.mk`` and
 ``signoff/goals_gated.toml``.
+
+Spare cells
+-----------
+
+Release 1.3 is release 1.2 (the ``KASAI_GATED_MACROS`` RTL at 1.171875 GHz,
+with 1.2's outline, pins, supply straps, bands and constraints) with spare
+cells in its base layers, so that a function or timing fix found after the
+base masks are made needs new metal masks only. The changes that such a block
+is likeliest to take after its base decide where the spares go and what they
+are:
+
+* register fields, their decode and read data, interrupt terms and counters in
+  the register block (band A), and the crossing's handshakes beside it;
+* the control of the context unit and the frame builder (bands B and D2);
+* timing and hold fixes anywhere, which want buffers and inverters.
+
+Islands
+~~~~~~~
+
+Spares stand in islands. Each island holds one tie cell (``TIELOx1``), which
+drives every input of the island's spare gates and the D pin of its spare
+flops, so a spare gate's output is constant and open and a spare flop holds
+0. A control island holds 19 gates and a datapath island 10. Every spare is
+RVT, the flavour of 97% of the recovered logic, because a spare leaks for the
+life of the part and is not timed until it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - control island
+     - datapath island
+   * - inverter, buffer
+     - ``INVx2``, ``BUFx4``
+     - 2, 1
+     - 2, 2
+   * - NAND2, NOR2, NOR3
+     - ``NAND2x1``, ``NOR2x1``, ``NOR3x1``
+     - 1, 2, 1
+     - 1, 1, 0
+   * - AND2, AND3, AND4, OR4
+     - ``AND2x2``, ``AND3x1``, ``AND4x1``, ``OR4x1``
+     - 1 each
+     - none
+   * - AO21, AO22, OAI22
+     - ``AO21x1``, ``AO22x1``, ``OAI22x1``
+     - 2 each
+     - 1 each
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - 1
+   * - scan flop
+     - ``SDFHx1``
+     - 2 in band A, else 1
+     - 1
+
+AO21 and AO22 add a term to an existing cone in one gate, OAI22 builds a
+register's load-or-hold next state from the flops' inverted outputs, and the
+wide ANDs and OR4 decode an address or gather an interrupt. No clock gate is
+kept spare: a new register bank of a few bits is cheaper as load-or-hold
+logic than as a gated branch that would also move the clock tree.
+
+Spare flops are the design's scan flop. The flow creates them with their
+clock pin on the clock root and their scan enable on ``scan_en`` before the
+chains are stitched, so the tree builder hangs each on its nearest leaf and
+the stitcher puts it on a chain like any other flop. They are left free of
+``dont_touch``, which would stop the tree builder. A used flop then changes
+its D pin and the gates in front of it alone, and scan needs no exception.
+The two band A islands nearest the fabric registers clock their flops from
+``fabric_clk``, for the crossing's handshakes; every other spare flop runs on
+``core_clk``.
+
+Spare gates and tie cells are ``dont_touch``, which keeps them from the
+optimizer and from leakage recovery, and the tie nets are ``dont_touch`` too.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - islands
+     - mix
+     - gates
+     - flops
+     - reason
+   * - A
+     - 18
+     - control
+     - 342
+     - 36 (4 on ``fabric_clk``)
+     - register block, crossing and reset logic; sized to take ECO 01's
+       change twice
+   * - B
+     - 10
+     - control
+     - 190
+     - 10
+     - context unit, frame queue and injector control
+   * - C
+     - 6
+     - datapath
+     - 60
+     - 6
+     - cipher ring
+   * - D1
+     - 6
+     - datapath
+     - 60
+     - 6
+     - GHASH
+   * - D2
+     - 14
+     - control
+     - 266
+     - 14
+     - frame builder control, output slice
+
+The cipher ring and GHASH are fixed datapaths whose likely changes are timing
+fixes and single gates, so their islands are smaller. A first placement with
+eight control islands in band C added pin density in the ring's crowded
+S-box columns and left global routing one track over on M3, which the
+smaller islands removed.
+
+The flow places the islands after global placement
+(``flow/spares.tcl``, run from the post-global-placement step before the
+chains are stitched). In each band the island sites are the points of a
+lattice over the band's logic area, less every macro with its halo and a
+micron, thinned by farthest-point choice to the band's count, so the
+channels beside the macros take islands where logic sits. An island's cells
+are set in two rows at its site and legalized with the rest by detailed
+placement, which moves them by a fraction of a micron.
+
+Reach
+~~~~~
+
+A spare is of use only where a changed path can afford its distance. A new
+gate adds its own delay and the load of its input wire to the net it taps.
+At SS an ``x1`` gate of the kit drives about 6 ps per fF, and a routed signal
+wire carries 0.17 fF and 32 ohm per micron, so each micron to a spare costs
+about 1 ps on the tapped net, while the wire's own RC stays under 2 ps up to
+25 um. The reach of a spare type is the distance from any point of its band
+to the nearest island holding one, which the island pitch sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - island pitch (um)
+     - reach of any kind (um)
+     - wire cost at SS (ps)
+   * - A
+     - 7.3 by 9.7
+     - 8.5
+     - 9
+   * - B
+     - 16.4 by 15.2
+     - 15.8
+     - 16
+   * - C
+     - 16.4 by 16.6
+     - 16.5
+     - 17
+   * - D1
+     - 16.4 by 23.1
+     - 19.7
+     - 20
+   * - D2
+     - 21.8 by 17.9
+     - 19.9
+     - 20
+
+Where a lattice point fell into a macro's keep-out, the points around it
+reach further, so these figures hold for the open logic area of each band.
+
+A change that needs more spares of one kind than the nearest island holds
+reaches further, to the n-th nearest island; ECO 01 took its sixteen flops
+and sixteen gates of each kind from up to 27 um away in band A.
+
+Slack kept for ECOs
+~~~~~~~~~~~~~~~~~~~
+
+After recovery every risk class sits at its 5 ps floor, and a metal-only
+change cannot resize a cell, so the paths that an ECO is likeliest to
+lengthen keep more. These are the register block's read data (a new field
+ORs into ``read_data`` in front of its D pin), the interrupt request into the
+crossing's first flop (``u_cdc.irq_core``), where a new interrupt term enters
+the same way, and the register decode, whose address and state registers
+take the new decode's loads.
+
+A first rehearsal of ECO 01 on a base without a reserve measured the cost of
+the added gate on the read data: an ``AO21x1`` at SS took 64 to 69 ps with
+its wire to the D pin, and the old cone's last gate slowed by 10 to 15 ps
+under the new wire, about 85 ps in all, while closure had left the read data
+paths 35.8 ps (the template memory's read data crosses from band D2 to band
+A in one cycle). The read data ended 49.7 ps short. The layout's
+constraints therefore add a reserve of 100 ps at the 32 ``read_data`` flops
+and at ``u_cdc.irq_core`` (a setup uncertainty of 125 ps at their clock pins
+in ``constraints/eco_reserve.sdc``), which closure and recovery meet and
+which sign-off and the hand-off views never read. Leakage recovery also
+keeps a setup floor of 60 ps, or the closed slack where that is less, at
+every other end in ``u_regs`` (``RECOVER_ECO_ENDS`` and
+``RECOVER_ECO_MARGIN`` in ``flow/variant_spares.mk``), for the decode's
+extra loads.
+
+Cost
+~~~~
+
+The 876 spare gates, 72 spare flops and 54 tie cells take 121.9 um2, 1.2% of
+the placed cell area and 0.7% of the core less its macros. Utilization on the
+placed database is 57.8% against release 1.2's 57.6%, because placement
+repair added less elsewhere. Their leakage and their share of the workload's
+power stand in run record Sign-off 13 and in the README.
+
+``make signoff VARIANT=spares`` builds release 1.3 in ``build/spares/``, with
+the sign-off name ``kasai_msg-spares``; its settings stand in
+``flow/variant_spares.mk`` and ``signoff/goals_spares.toml``.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+An ECO on release 1.3 leaves the frozen design's RTL and scripts as they
+are, so that make still rebuilds the base. Its RTL, model, specification and
+bench changes are patches in ``eco/NAME/``, which make applies to a copy of
+the sources, and the layout change is a script of the flow on 1.3's
+recovered database:
+
+#. The start DEF and GDS are checked against their recorded SHA-256
+   (``eco/eco01/start.sha256``).
+#. The change is the smallest difference at the old cones' outputs, mapped
+   onto free spares of band A by distance: new registers on spare flops, a
+   cut at each changed register's D pin with an AO21 in front of it, and
+   new decode on spare gates. No cell is added, removed, moved or resized,
+   and no flavour changes.
+#. Every net whose pins changed loses its wires. Every other net keeps its
+   wiring as special wiring in a routing session of its own, the router
+   routes the changed nets on M2 to M7 around it, and their wires are
+   spliced into the patched DEF. The supply grid is not touched.
+#. A project script compares every net's wiring, every cell, pin and supply
+   shape with the start and fails on any difference outside the ECO's list
+   of nets; the ECO's sign-off configuration carries the same list as the
+   exceptions of its ``[frozen]`` table.
+#. Equivalence proves the ECO's netlist against the patched RTL synthesized
+   again, and the whole sign-off and the project's own scripts judge it
+   against release 1.3's goals.

@@ -46,31 +46,60 @@ proc middle {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# a flop output reaches its loads through buffers, so a tap takes the copy of the signal nearest the new gate
+# a signal reaches its loads through buffers and inverters, and every net that carries it is rerouted once
+# tapped, so a tap takes the copy whose pins lie closest to the new gate and closest together: a long net
+# would be routed anew over other bands and couple into paths held at their floor. A copy of the other
+# polarity comes through a spare inverter of its own, which counts as 20 um.
+proc pins_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box left bottom right top
+      set box [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] [expr {max($right, $x)}] [expr {max($top, $y)}]]
+    }
+  }
+  return $box
+}
+
+set inverted_count 0
 proc tap {net point} {
   lassign $point x y
   set best {}
-  set pending [list $net]
+  set seen {}
+  set pending [list [list $net 0]]
   while {[llength $pending]} {
-    set current [lindex $pending 0]
+    lassign [lindex $pending 0] current polarity
     set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    lassign [pins_box $current] left bottom right top
+    set near 1e9
     foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        lassign [centre $inst] cx cy
-      } else {
-        lassign [centre $inst] cx cy
-        if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
-          lappend pending [[$inst findITerm Y] getNet]
-        }
-      }
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $current]
+      lassign [centre [$iterm getInst]] cx cy
+      set near [expr {min($near, abs($cx - $x) + abs($cy - $y))}]
+    }
+    set cost [expr {$near + ($right - $left) + ($top - $bottom) + ($polarity ? 20.0 : 0.0)}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $current $polarity]
+    }
+    foreach iterm [$current getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUFx|INVx|CKINVDC)} $master]} continue
+      set out [[$iterm getInst] findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pending [list [$out getNet] [expr {[string match BUFx* $master] ? $polarity : !$polarity}]]
       }
     }
   }
-  return [lindex $best 1]
+  lassign $best cost chosen polarity
+  if {!$polarity} {
+    return $chosen
+  }
+  incr ::inverted_count
+  return [gate inverted_$::inverted_count inv $point [list A $chosen]]
 }
 
 # free spares of band A by kind, and the clock of each spare flop
@@ -183,6 +212,16 @@ proc cut {flop} {
   return $old
 }
 
+# the gate in front of a cut sits between the old driver and the register, so that neither wire grows long
+proc between {net flop} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [middle [list [$iterm getInst] $flop]]
+    }
+  }
+  return [centre $flop]
+}
+
 # registers that the change reads
 set state [lmap bit {0 1 2} { register u_regs.state\[$bit\] }]
 set address {}
@@ -249,7 +288,7 @@ dict for {bit flop} $enable {
   set read_flop [register u_regs.read_data\[$bit\]]
   set value [gate value\[$bit\] inv [middle [list $flop $read_flop]] [list A $enable_low]]
   set old [cut $read_flop]
-  set new [gate read\[$bit\] ao21 [centre $read_flop] [list A1 $reading A2 $value B $old]]
+  set new [gate read\[$bit\] ao21 [between $old $read_flop] [list A1 $reading A2 $value B $old]]
   [$read_flop findITerm D] connect $new
 
   set missing [register u_regs.next_missing\[$bit\]]
@@ -272,7 +311,7 @@ for {set group 0} {$group < 4} {incr group} {
 set irq_site [centre $irq_core]
 set missing_any [gate missing_any or4 $irq_site [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3]]]
 set old [cut $irq_core]
-set request [gate irq_request ao21 $irq_site [list A1 $missing_any A2 [tap [pin_net $cdc_reset QN] $irq_site] B $old]]
+set request [gate irq_request ao21 [between $old $irq_core] [list A1 $missing_any A2 [tap [pin_net $cdc_reset QN] $irq_site] B $old]]
 [$irq_core findITerm D] connect $request
 
 # tie nets close again; every changed net is routed anew

@@ -23,7 +23,7 @@ eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START
 	$(ECO01_MAKE) run RUN_SCRIPT=$(abspath flow/eco01_$(1).tcl) RUN_LOG_NAME_STEM=eco01_$(1) > $(ECO01_REPORTS)/$(1).log 2>&1 \
 	|| { tail -20 $(ECO01_REPORTS)/$(1).log; exit 1; }
 
-.PHONY: eco01 eco01-start eco01-start-record eco01-layout eco01-synth eco01-equivalence eco01-wiring eco01-frozen-table eco01-scripts eco01-signoff \
+.PHONY: eco01 eco01-start eco01-start-record eco01-layout eco01-synth eco01-wiring eco01-frozen-table eco01-scripts eco01-signoff \
 	eco01-wiring-selftest
 
 # the start is release 1.3's recovered DEF and GDS, as recorded
@@ -64,15 +64,10 @@ eco01-frozen-table:
 eco01-wiring-selftest:
 	$(PYTHON) tests/scripts/eco_wiring_selftest.py
 
-# the patched RTL synthesized again, which equivalence and sign-off compare the ECO's netlist with
+# the patched RTL synthesized again, which sign-off's equivalence compares the ECO's netlist with
 eco01-synth:
 	test -f $(ECO01_DESIGN) || { echo "eco01: no $(ECO01_DESIGN); make eco01-source first"; exit 1; }
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO01_DIR)/synth DESIGN_FILES="$(ECO01_RTL)"
-
-eco01-equivalence:
-	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO01_DIR)/synth DESIGN_FILES="$(ECO01_RTL)" \
-		EQUIVALENCE_NETLIST=$(ECO01_LAYOUT)/$(BACKEND_TOP).v EQUIVALENCE_SYNTH_NETLIST=$(ECO01_DIR)/synth/$(BACKEND_TOP).v \
-		EQUIVALENCE_STAMPS= EQUIVALENCE_DIR=$(ECO01_DIR)/eqcheck
 
 # the project's own scripts on the ECO's layout, as for the releases
 eco01-scripts:
@@ -89,4 +84,3 @@ eco01:
 	$(MAKE) --no-print-directory eco01-source
 	$(MAKE) --no-print-directory eco01-synth
 	$(MAKE) --no-print-directory eco01-layout
-	$(MAKE) --no-print-directory eco01-equivalence

@@ -3,7 +3,7 @@ PNR_EXE ?= $(or $(ROUTER),openroad)
 FLOW_THREADS ?= 4
 FLOW_BUILD := $(abspath $(BUILD)/flow)
 FLOW_NETLIST ?= $(abspath $(BUILD)/synth/kasai_msg.v)
-FLOW_SDC ?= $(abspath constraints/func.sdc)
+FLOW_SDC ?= $(if $(FLOW_SDC_RESERVE),$(abspath $(BUILD)/constraints/func.sdc),$(abspath constraints/func.sdc))
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/kasai_msg/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/kasai_msg/base
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -30,6 +30,13 @@ define content_stamp
 	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
+
+# a variant's layout constraints: sign-off's, then its own reserve
+ifneq ($(FLOW_SDC_RESERVE),)
+$(abspath $(BUILD)/constraints/func.sdc): constraints/func.sdc $(FLOW_SDC_RESERVE)
+	mkdir -p $(@D)
+	cat $^ > $@
+endif
 
 $(FLOW_BUILD)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)

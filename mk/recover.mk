@@ -13,7 +13,7 @@ RECOVER_MAKE = $(BACKEND_MAKE) WORK_HOME=$(RECOVER_WORK) FLOW_VARIANT=recover
 RECOVER_CLOSED_DEF = $(RECOVER_INPUT:.odb=.def)
 recover_vt_mix = $(PYTHON) scripts/vt_mix.py $(1) --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES)
 RECOVER_INPUTS = $(RECOVER_INPUT) $(RECOVER_CLOSED_DEF) $(RECOVER_WORK)/recover.settings flow/recover.tcl \
-	flow/parasitics.tcl flow/extract.tcl flow/via_resistance.tcl flow/config.mk flow/backend.mk constraints/func.sdc constraints/shift.sdc \
+	flow/parasitics.tcl flow/extract.tcl flow/via_resistance.tcl flow/config.mk flow/backend.mk constraints/func.sdc constraints/shift.sdc $(FLOW_SDC_RESERVE) \
 	$(wildcard flow/variant_$(VARIANT).mk) \
 	scripts/vt_mix.py mk/recover.mk
 

@@ -1,2 +1,2 @@
-c8c2c0386ad1dab3284273d64364154630b584132fd147a4bd467b09dc297f0f  kasai_msg.def
-1d98f0cf6127bf9dc4a519ff75918de5b2011ae57556899d82f581cbc3d0a815  kasai_msg.gds
+3a6c365bd213180bc8542a2a4baba185d0318a2ca024e273afcbbb5cee793a33  kasai_msg.def
+5f8523b625a994f56e8629d767a29ce749f55ba42e29fbc0ab6f25bade797708  kasai_msg.gds
