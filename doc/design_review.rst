@@ -287,3 +287,88 @@ failing case, and the order was corrected as the fix column says.
        of release 1.0's with the 30 ps window kept, and the clock report
        fails otherwise; a release that can't hold it is declared no drop-in.
      - ``make clock-report VARIANT=gated`` in sign-off 11's build
+
+Release 1.3 order
+-----------------
+
+The order for release 1.3 (spare cells in the base of release 1.2, and a
+metal-only ECO stage rehearsed on it as ECO 01, a new ``NEXT_MISSING_ENABLE``
+register feeding ``irq``) was read against the requirements, the released
+design and the sign-off command's pages before it was issued. Each finding
+was shown with a failing case, and the order was corrected as the fix column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - An ECO placed on the closed database (``final``) lands on the layout
+       before leakage recovery, and a ``[frozen]`` start there fails the
+       base-layer check on every cell that recovery swapped.
+     - The ECO starts from release 1.3's recovered DEF, whose DEF and GDS it
+       first checks against their recorded SHA-256, and its ``[frozen]``
+       start names that DEF.
+     - ``make eco01-start`` (``eco/eco01/start.sha256``); run record ECO 01
+   * - E2
+     - high
+     - Spare scan flops with tied inputs and ``dont_touch`` fail the scan
+       check (a flop on no chain) and stop the tree builder; exempting them
+       by name would also exempt a used flop left off every chain.
+     - Spare flops are clocked from the clock root before the tree is built,
+       stitched into the chains with D tied, and left free of
+       ``dont_touch``; a used one changes only its D and the gates in front.
+     - placement check and ``make scan-shift`` on 1.3 and on ECO 01's netlist
+   * - E3
+     - high
+     - After recovery the risk classes sit at 5 ps, the router moves
+       untouched neighbours and clock trunks in an ECO reroute, and no cell
+       may be resized, so a few ps lost on a held path cannot be repaired.
+     - Untouched nets keep their wiring as special wiring while only the
+       changed nets are routed, clock wires near the change are kept clear,
+       taps avoid long nets, and the ECO-prone paths keep a reserve.
+     - ``make eco01-wiring`` (self-test ``eco01-wiring-selftest``), the
+       ``[frozen]`` check of ECO 01's sign-off, risk classes before and after
+   * - E4
+     - medium
+     - A sign-off of ECO 01 alone, outside ``make signoff``, with no goals,
+       would not measure the drop-in arrival and the 30 ps window, which
+       only the project's clock report does.
+     - ECO 01 keeps release 1.3's goals and is built and judged within
+       ``make signoff VARIANT=spares``, with the clock report against 1.0's
+       means, scan shift, the four-state reset run and the Vt mix.
+     - ``make signoff VARIANT=spares`` from a clean checkout
+   * - E5
+     - medium
+     - Rebuilding the changed cones from a fresh synthesis restructures the
+       whole register read mux, about 200 gates of types that no spare
+       holds, and would overload band A.
+     - The patch is the smallest difference at the old cones' outputs,
+       mapped onto spare types, with the ``irq`` term ahead of the
+       crossing's first flop; sign-off's equivalence proves it against the
+       patched RTL synthesized again.
+     - ECO 01: 100 spares used, sign-off's ``equiv`` and ``rtl`` checks
+   * - E6
+     - medium
+     - "Within reach" and "capacity left" had no figure, and the change sits
+       in band A alone, so the plan could neither pass nor fail its sizing
+       case.
+     - The plan derives a reach for each band in um and SS wire delay and
+       states the spares left by type in each band after ECO 01.
+     - the specification's spare plan; ``make spare-list`` on ECO 01
+   * - E7
+     - medium
+     - The bench list for the new register had no reset case, and both
+       equivalence checks compare against the patched RTL, so a register
+       reset from the wrong domain would be missed.
+     - In the bench's reset runs, each reset alone with its effect on the
+       register and ``irq``, and an access to 0x001C in the first cycle
+       after each reset ends.
+     - ECO 01's patched bench (``test=core_reset``, ``fabric_reset``,
+       ``both_resets``, ``next_missing_enable``)

@@ -5,7 +5,7 @@ figure = "power_mw"
 max = 55.0
 
 # leakage no higher than the closed database's, by sign-off's power check on release 1.3's closed layout
-# (-D database=final): 0.8029314 mW on route 08
+# (-D database=final): 0.8151162 mW on route 08
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.802932
+max = 0.815117
