@@ -96,11 +96,13 @@ RISK_STAGE ?= place
 risk_databases = place=3_place.odb final=$(FLOW_RESULTS)/6_final.odb recovered=$(FLOW_BUILD)/recovered/kasai_msg.odb
 RISK_DB = $(patsubst $(RISK_STAGE)=%,%,$(filter $(RISK_STAGE)=%,$(risk_databases)))
 RISK_SPEF = $(if $(filter place,$(RISK_STAGE)),,$(abspath $(BUILD)/flow/$(RISK_STAGE)/kasai_msg.spef))
+# sign-off's constraints, without any reserve that the layout's own constraints add
+RISK_SDC ?= $(abspath constraints/func.sdc)
 .PHONY: risk-report
 risk-report: $(if $(filter place,$(RISK_STAGE)),$(FLOW_RESULTS)/3_place.def)
 	for period in $(RISK_PERIODS); do \
 		CORE_PERIOD_PS=$$period RISK_DB=$(RISK_DB) RISK_SPEF=$(RISK_SPEF) RISK_REPORT=risk_classes_$(RISK_STAGE)_$$period.txt \
-		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/risk_report.tcl) RUN_LOG_NAME_STEM=risk_$(RISK_STAGE)_$$period > /dev/null \
+		$(FLOW_MAKE) run BACKEND_SDC=$(RISK_SDC) RUN_SCRIPT=$(abspath flow/risk_report.tcl) RUN_LOG_NAME_STEM=risk_$(RISK_STAGE)_$$period > /dev/null \
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/kasai_msg/base/risk_$(RISK_STAGE)_$$period.log; exit 1; }; \
 		echo "$(RISK_STAGE), core period $$period ps"; cat $(FLOW_REPORTS)/risk_classes_$(RISK_STAGE)_$$period.txt; \
 	done
