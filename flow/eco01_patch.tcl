@@ -48,8 +48,9 @@ proc middle {insts} {
 
 # a signal reaches its loads through buffers and inverters, and every net that carries it is rerouted once
 # tapped, so a tap takes the copy whose pins lie closest to the new gate and closest together: a long net
-# would be routed anew over other bands and couple into paths held at their floor. A copy of the other
-# polarity comes through a spare inverter of its own, which counts as 20 um.
+# would be routed anew over other bands and couple into paths held at their floor. A flop's own output is
+# weak, so a new load there slows every path from the flop and counts as 30 um; a copy of the other polarity
+# comes through a spare inverter of its own, which counts as 40 um.
 proc pins_box {net} {
   set box {}
   foreach iterm [$net getITerms] {
@@ -81,7 +82,13 @@ proc tap {net point} {
       lassign [centre [$iterm getInst]] cx cy
       set near [expr {min($near, abs($cx - $x) + abs($cy - $y))}]
     }
-    set cost [expr {$near + ($right - $left) + ($top - $bottom) + ($polarity ? 20.0 : 0.0)}]
+    set flop_driven 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        set flop_driven 1
+      }
+    }
+    set cost [expr {$near + ($right - $left) + ($top - $bottom) + ($polarity ? 40.0 : 0.0) + ($flop_driven ? 30.0 : 0.0)}]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $current $polarity]
     }
@@ -245,7 +252,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set enable_sites [lmap bit [dict keys $enable] { dict get $enable $bit }]
 set read_sites [lmap bit [dict keys $enable] { register u_regs.read_data\[$bit\] }]
 
-# decode of 0x001C in the execute state: address bits 15:5 low and 4:2 high, state 2
+# decode of 0x001C in the execute state: address bits 15:5 low and 4:2 high, state 2, in three levels
 set decode_site [middle [concat [dict values $address] $state]]
 proc qn {inst} {
   tap [pin_net $inst QN] $::decode_site
@@ -256,39 +263,67 @@ set high_a [gate address_15_12 and4 $decode_site [list A [qn [dict get $address 
   C [qn [dict get $address 13]] D [qn [dict get $address 12]]]]
 set high_b [gate address_11_8 and4 $decode_site [list A [qn [dict get $address 11]] B [qn [dict get $address 10]] \
   C [qn [dict get $address 9]] D [qn [dict get $address 8]]]]
-set high_c [gate address_7_5 and3 $decode_site [list A [qn [dict get $address 7]] B [qn [dict get $address 6]] \
-  C [qn [dict get $address 5]]]]
+set high_c [gate address_7_5 and4 $decode_site [list A [qn [dict get $address 7]] B [qn [dict get $address 6]] \
+  C [qn [dict get $address 5]] D $execute]]
 set low [gate address_4_2 nor3 $decode_site [list A [qn [dict get $address 4]] B [qn [dict get $address 3]] \
   C [qn [dict get $address 2]]]]
-set offset [gate offset_1c and4 $decode_site [list A $high_a B $high_b C $high_c D $low]]
-set selected [gate selected and2 $decode_site [list A $offset B $execute]]
+set selected [gate selected and4 $decode_site [list A $high_a B $high_b C $high_c D $low]]
 
 # write and hold terms, each low-active and held off in reset
+# the write and reset terms arrive early, so they are combined first and the load term is one gate behind
+# the decode
 set write_site [middle $enable_sites]
 set written [gate written inv $write_site [list A [tap [pin_net $write QN] $write_site]]]
-set load_low [gate load_low nand2 $write_site [list A $selected B $written]]
-set load [gate load inv $write_site [list A $load_low]]
 set regs_running [tap [pin_net $regs_reset QN] $write_site]
-set load_off [gate load_off nand2 $write_site [list A $load B $regs_running]]
+set written_running [gate written_running and2 $write_site [list A $written B $regs_running]]
+set load_off [gate load_off nand2 $write_site [list A $selected B $written_running]]
+set load_low [gate load_low nand2 $write_site [list A $selected B $written]]
 set hold_off [gate hold_off nand2 $write_site [list A $load_low B $regs_running]]
 
 # read term: selected in a read
 set read_site [middle $read_sites]
 set reading [gate reading and2 $read_site [list A $selected B [tap [pin_net $write QN] $read_site]]]
 
+# the load, hold and read terms each reach sixteen gates across band A, which one x1 gate drives with a slew
+# far over the limit, so a spare buffer drives each half of the band
+proc halves {insts} {
+  set by_x [lsort -real -index 1 [lmap inst $insts { list $inst [lindex [centre $inst] 0] }]]
+  set half [expr {[llength $by_x] / 2}]
+  list west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] { lindex $entry 0 }] \
+    east [lmap entry [lrange $by_x $half end] { lindex $entry 0 }]
+}
+
+proc side_of {inst sides} {
+  dict for {side members} $sides {
+    if {$inst in $members} { return $side }
+  }
+  error "eco01: [$inst getName] is on neither side"
+}
+
+set enable_sides [halves $enable_sites]
+set read_sides [halves $read_sites]
+set drives {}
+foreach {term net sides} [list load $load_off $enable_sides hold $hold_off $enable_sides read $reading $read_sides] {
+  dict for {side members} $sides {
+    dict set drives $term $side [gate ${term}_$side buf [middle $members] [list A $net]]
+  }
+}
+
 # each bit: next state, read data and its share of the interrupt
 set terms {}
 dict for {bit flop} $enable {
   set enable_low [pin_net $flop QN]
   set data_site [middle [list $flop [register u_cdc.copy_wdata\[$bit\]]]]
+  set side [side_of $flop $enable_sides]
   set next [gate next\[$bit\] oai22 $data_site [list A1 [tap [pin_net [register u_cdc.copy_wdata\[$bit\]] QN] $data_site] \
-    A2 $load_off B1 $enable_low B2 $hold_off]]
+    A2 [dict get $drives load $side] B1 $enable_low B2 [dict get $drives hold $side]]]
   [$flop findITerm D] connect $next
 
   set read_flop [register u_regs.read_data\[$bit\]]
   set value [gate value\[$bit\] inv [middle [list $flop $read_flop]] [list A $enable_low]]
   set old [cut $read_flop]
-  set new [gate read\[$bit\] ao21 [between $old $read_flop] [list A1 $reading A2 $value B $old]]
+  set new [gate read\[$bit\] ao21 [between $old $read_flop] [list A1 [dict get $drives read [side_of $read_flop $read_sides]] \
+    A2 $value B $old]]
   [$read_flop findITerm D] connect $new
 
   set missing [register u_regs.next_missing\[$bit\]]
