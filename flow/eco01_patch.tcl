@@ -4,6 +4,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(ECO_START_DEF)
 
+# sign-off's timing of the start, so that a tap avoids nets on paths that recovery left near their floor
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+set ::clock_tree_built 1
+restore_constraints $::env(ECO_SDC)
+read_parasitics $::env(ECO_START_SPEF)
+sta::worst_slack_cmd max
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -50,7 +60,8 @@ proc middle {insts} {
 # tapped, so a tap takes the copy whose pins lie closest to the new gate and closest together: a long net
 # would be routed anew over other bands and couple into paths held at their floor. A flop's own output is
 # weak, so a new load there slows every path from the flop and counts as 30 um; a copy of the other polarity
-# comes through a spare inverter of its own, which counts as 40 um.
+# comes through a spare inverter of its own, which counts as 40 um, and a net on a path near its floor costs
+# more (below).
 proc pins_box {net} {
   set box {}
   foreach iterm [$net getITerms] {
@@ -66,6 +77,9 @@ proc pins_box {net} {
 }
 
 set inverted_count 0
+# a net whose worst path keeps less than this (ps, SS) costs 3 um for each ps short, since the new load and
+# wire slow it by 10 to 20 ps
+set tap_slack 60.0
 proc tap {net point} {
   lassign $point x y
   set best {}
@@ -83,12 +97,21 @@ proc tap {net point} {
       set near [expr {min($near, abs($cx - $x) + abs($cy - $y))}]
     }
     set flop_driven 0
+    set slack 1e9
     foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
-        set flop_driven 1
+      if {[$iterm isOutputSignal]} {
+        if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+          set flop_driven 1
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne ""} {
+          set value [get_property $pin slack_max]
+          if {[string is double -strict $value]} { set slack [expr {min($slack, $value)}] }
+        }
       }
     }
-    set cost [expr {$near + ($right - $left) + ($top - $bottom) + ($polarity ? 40.0 : 0.0) + ($flop_driven ? 30.0 : 0.0)}]
+    set cost [expr {$near + ($right - $left) + ($top - $bottom) + ($polarity ? 40.0 : 0.0) + ($flop_driven ? 30.0 : 0.0)
+      + 3.0 * max(0.0, $::tap_slack - $slack) + ($bottom < $::band_floor ? 1000.0 : 0.0)}]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $current $polarity]
     }
@@ -147,6 +170,12 @@ foreach inst [$block getInsts] {
 }
 
 # spares that an earlier attempt could not reach without a rule violation against held wiring
+# taps stay on nets that lie within band A and 5 um below its lowest spare, so no other band is rerouted
+set band_floor 1e9
+foreach inst [concat {*}[dict values $spares]] {
+  set band_floor [expr {min($band_floor, [lindex [centre $inst] 1] - 5.0)}]
+}
+
 set used {}
 foreach name [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : {}}] {
   dict set used $name avoided
@@ -195,6 +224,16 @@ proc release {inst} {
 
 # a used gate: its inputs leave the tie net, and its output drives a net of its own
 proc gate {name kind point inputs} {
+  # a gate of the decode chain goes beside the gates that drive it, so that the chain stays in few islands
+  if {$point eq "inputs"} {
+    set drivers {}
+    foreach {pin net} $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+      }
+    }
+    set point [middle $drivers]
+  }
   set inst [take $name $kind $point]
   release $inst
   foreach {pin net} $inputs {
@@ -258,16 +297,16 @@ proc qn {inst} {
   tap [pin_net $inst QN] $::decode_site
 }
 set state_one [gate state_one inv $decode_site [list A [qn [lindex $state 1]]]]
-set execute [gate execute and3 $decode_site [list A [qn [lindex $state 0]] B $state_one C [qn [lindex $state 2]]]]
+set execute [gate execute and3 inputs [list A [qn [lindex $state 0]] B $state_one C [qn [lindex $state 2]]]]
 set high_a [gate address_15_12 and4 $decode_site [list A [qn [dict get $address 15]] B [qn [dict get $address 14]] \
   C [qn [dict get $address 13]] D [qn [dict get $address 12]]]]
 set high_b [gate address_11_8 and4 $decode_site [list A [qn [dict get $address 11]] B [qn [dict get $address 10]] \
   C [qn [dict get $address 9]] D [qn [dict get $address 8]]]]
-set high_c [gate address_7_5 and4 $decode_site [list A [qn [dict get $address 7]] B [qn [dict get $address 6]] \
+set high_c [gate address_7_5 and4 inputs [list A [qn [dict get $address 7]] B [qn [dict get $address 6]] \
   C [qn [dict get $address 5]] D $execute]]
 set low [gate address_4_2 nor3 $decode_site [list A [qn [dict get $address 4]] B [qn [dict get $address 3]] \
   C [qn [dict get $address 2]]]]
-set selected [gate selected and4 $decode_site [list A $high_a B $high_b C $high_c D $low]]
+set selected [gate selected and4 inputs [list A $high_a B $high_b C $high_c D $low]]
 
 # write and hold terms, each low-active and held off in reset
 # the write and reset terms arrive early, so they are combined first and the load term is one gate behind
@@ -275,14 +314,14 @@ set selected [gate selected and4 $decode_site [list A $high_a B $high_b C $high_
 set write_site [middle $enable_sites]
 set written [gate written inv $write_site [list A [tap [pin_net $write QN] $write_site]]]
 set regs_running [tap [pin_net $regs_reset QN] $write_site]
-set written_running [gate written_running and2 $write_site [list A $written B $regs_running]]
-set load_off [gate load_off nand2 $write_site [list A $selected B $written_running]]
-set load_low [gate load_low nand2 $write_site [list A $selected B $written]]
-set hold_off [gate hold_off nand2 $write_site [list A $load_low B $regs_running]]
+set written_running [gate written_running and2 inputs [list A $written B $regs_running]]
+set load_off [gate load_off nand2 inputs [list A $selected B $written_running]]
+set load_low [gate load_low nand2 inputs [list A $selected B $written]]
+set hold_off [gate hold_off nand2 inputs [list A $load_low B $regs_running]]
 
 # read term: selected in a read
 set read_site [middle $read_sites]
-set reading [gate reading and2 $read_site [list A $selected B [tap [pin_net $write QN] $read_site]]]
+set reading [gate reading and2 inputs [list A $selected B [tap [pin_net $write QN] [centre [dict get $driver_of [$selected getName]]]]]]
 
 # the load, hold and read terms each reach sixteen gates across band A, which one x1 gate drives with a slew
 # far over the limit, so a spare buffer drives each half of the band

@@ -17,7 +17,8 @@ ECO01_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(
 # end-of-line spacing violation on M2 between the two nets on them (two attempts, run record ECO 01)
 ECO01_AVOID ?= spare.A_04.ao21_0
 
-eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).def ECO_PATCHED_DEF=$(ECO01_RESULTS)/patched.def \
+eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).def \
+	ECO_START_SPEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).spef ECO_SDC=$(abspath constraints/func.sdc) ECO_PATCHED_DEF=$(ECO01_RESULTS)/patched.def \
 	ECO_ROUTED_DEF=$(ECO01_RESULTS)/routed.def ECO_NETS=$(ECO01_RESULTS)/nets.txt ECO_REPORT=$(ECO01_REPORTS)/spares_used.txt \
 	ECO_DRC_REPORT=$(ECO01_REPORTS)/route_drc.rpt ECO_FINAL_DEF=$(ECO01_RESULTS)/spliced.def \
 	$(ECO01_MAKE) run RUN_SCRIPT=$(abspath flow/eco01_$(1).tcl) RUN_LOG_NAME_STEM=eco01_$(1) > $(ECO01_REPORTS)/$(1).log 2>&1 \
