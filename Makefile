@@ -33,8 +33,10 @@ else ifeq ($(VARIANT)$(GRADE),spares1172)
 CORE_PERIOD_PS := 853.333
 BUILD ?= build/spares
 SIGNOFF_NAME := kasai_msg-spares
-# the layout's constraints add the ECO reserve (constraints/eco_reserve.sdc) to sign-off's
+# the layout's constraints add the ECO reserve (constraints/eco_reserve.sdc) to sign-off's, and the recovered GDS,
+# the start of every ECO, carries no dates
 FLOW_SDC_RESERVE := constraints/eco_reserve.sdc
+RECOVER_GDS_UNDATED := yes
 SIGNOFF_DESIGN := $(BUILD)/design.json
 DESIGN_DEFINES := KASAI_GATED_MACROS
 DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv

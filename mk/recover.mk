@@ -12,10 +12,12 @@ RECOVER_REPORTS = $(RECOVER_WORK)/reports/asap7/$(BACKEND_TOP)/recover
 RECOVER_MAKE = $(BACKEND_MAKE) WORK_HOME=$(RECOVER_WORK) FLOW_VARIANT=recover
 RECOVER_CLOSED_DEF = $(RECOVER_INPUT:.odb=.def)
 recover_vt_mix = $(PYTHON) scripts/vt_mix.py $(1) --lib-dir $(FLOW_PLATFORM)/lib/NLDM --macro-lib $(MACRO_LIB_FILES)
+# a release whose recovered GDS starts an ECO writes it without dates, so that its recorded SHA-256 holds for every
+# rebuild (Makefile)
 RECOVER_INPUTS = $(RECOVER_INPUT) $(RECOVER_CLOSED_DEF) $(RECOVER_WORK)/recover.settings flow/recover.tcl \
 	flow/parasitics.tcl flow/extract.tcl flow/via_resistance.tcl flow/config.mk flow/backend.mk constraints/func.sdc constraints/shift.sdc $(FLOW_SDC_RESERVE) \
 	$(wildcard flow/variant_$(VARIANT).mk) \
-	scripts/vt_mix.py mk/recover.mk
+	scripts/vt_mix.py scripts/gds_dates.py mk/recover.mk
 
 # the final stage writes the closed database beside its own outputs
 $(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.def: $(FINAL_DIR)/$(BACKEND_TOP).def ;
@@ -44,6 +46,7 @@ $(RECOVER_DIR)/$(BACKEND_TOP).def: $(RECOVER_WORK)/recover.sha
 		RUN_LOG_NAME_STEM=7_recover_$$step > /dev/null || { tail -20 $(RECOVER_WORK)/logs/asap7/$(BACKEND_TOP)/recover/7_recover_$$step.log; exit 1; }; \
 	done
 	$(RECOVER_MAKE) do-gds > $(RECOVER_REPORTS)/gds.log 2>&1 || { tail -20 $(RECOVER_REPORTS)/gds.log; exit 1; }
+	$(if $(RECOVER_GDS_UNDATED),$(PYTHON) scripts/gds_dates.py $(RECOVER_RESULTS)/6_final.gds)
 	grep -v '^#' $(RECOVER_CLOSED_DEF) | sed -E 's/_ASAP7_75t_(R|L|SL) /_ASAP7_75t_ /' > $(RECOVER_RESULTS)/closed_masked.def
 	grep -v '^#' $(RECOVER_RESULTS)/6_final.def | sed -E 's/_ASAP7_75t_(R|L|SL) /_ASAP7_75t_ /' > $(RECOVER_RESULTS)/recovered_masked.def
 	cmp $(RECOVER_RESULTS)/closed_masked.def $(RECOVER_RESULTS)/recovered_masked.def > $(RECOVER_REPORTS)/def_compare.txt \
