@@ -7,6 +7,9 @@ EQUIVALENCE ?= eqcheck
 SYNTH_THREADS ?= 8
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S ?= 1200
+# spare flops of a layout with spare cells have no partner in the RTL, so registers are compared free from a reset
+EQUIVALENCE_MODE ?= $(if $(filter spares,$(VARIANT)),reset,replace)
+EQUIVALENCE_RESET = 'reset: {core_rst_n: 0, fabric_rst_n: 0}' 'reset_cycles: 8'
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 
@@ -87,7 +90,9 @@ equivalence: $$(DESIGN_FILES) tools/eqcheck.yaml
 	test ! -d $(SYNTH_DIR)/stages || cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
 		-e 's|@WALL_S@|$(EQUIVALENCE_WALL_S)|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
-		-e 's|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/stages),in/stages)|' tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+		-e 's|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/stages),in/stages)|' -e 's|^mode: replace$$|mode: $(EQUIVALENCE_MODE)|' \
+		tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	$(if $(filter reset,$(EQUIVALENCE_MODE)),printf '%s\n' $(EQUIVALENCE_RESET) >> $(EQUIVALENCE_DIR)/job.yaml)
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
 
