@@ -777,8 +777,8 @@ Bands
      - control
      - 342
      - 36 (4 on ``fabric_clk``)
-     - register block, crossing and reset logic; sized to take ECO 01's
-       change twice
+     - register block, crossing and reset logic; sized for ECO 01's change
+       with half of every kind but the inverters left
    * - B
      - 10
      - control
@@ -863,7 +863,7 @@ reach further, so these figures hold for the open logic area of each band.
 
 A change that needs more spares of one kind than the nearest island holds
 reaches further, to the n-th nearest island; ECO 01 took its sixteen flops
-and sixteen gates of each kind from up to 27 um away in band A.
+and sixteen gates of each kind from up to 28 um away in band A.
 
 Slack kept for ECOs
 ~~~~~~~~~~~~~~~~~~~
@@ -897,8 +897,10 @@ Cost
 The 876 spare gates, 72 spare flops and 54 tie cells take 121.9 um2, 1.2% of
 the placed cell area and 0.7% of the core less its macros. Utilization on the
 placed database is 57.8% against release 1.2's 57.6%, because placement
-repair added less elsewhere. Their leakage and their share of the workload's
-power stand in run record Sign-off 13 and in the README.
+repair added less elsewhere. The spares leak 0.13 uW at TT, since all but
+the tie cells are RVT, and draw 0.098 mW at the workload, 0.2% of the block's
+48.75 mW, all of it in the 72 spare flops' clock pins (``make
+power-breakdown`` on sign-off 13's tables).
 
 ``make signoff VARIANT=spares`` builds release 1.3 in ``build/spares/``, with
 the sign-off name ``kasai_msg-spares``; its settings stand in

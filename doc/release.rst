@@ -383,3 +383,72 @@ Known limitations
   data (run record Power 02).
 * The first output beat is 40 cycles, exactly the specification's bound, as
   in 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's block with spare cells in its base layers for
+metal-only ECOs, built from commit 5faf55e. It runs the ``KASAI_GATED_MACROS``
+RTL at 1.171875 GHz on release 1.2's constraints, outline, bands, pins and
+supply straps, and adds 876 spare gates, 72 spare scan flops and 54 tie
+cells in 54 islands over the five bands (the specification's spare plan). The
+variant's settings are in ``flow/variant_spares.mk`` (the spare plan's script,
+the recovery floor of the ECO-prone ends), ``constraints/eco_reserve.sdc``
+(100 ps kept at the register read data and the interrupt's first crossing
+flop, in the layout's constraints alone) and ``signoff/goals_spares.toml``
+(power at most 55.0 mW, leakage no more than its closed database's
+0.815117 mW).
+
+The final database is the closed block of route 08 after leakage recovery:
+70,860 logic cells, 96.9% of them RVT. ``make spare-list VARIANT=spares``
+lists every spare for the chip's ECO work.
+
+Building
+~~~~~~~~
+
+From a clean checkout::
+
+    make signoff VARIANT=spares
+
+builds release 1.3 in ``build/spares``: synthesis, the closed and the
+recovered database, the whole sign-off as ``kasai_msg-spares`` and the
+project's own scripts; then ECO 01 on the recovered database in
+``build/eco01`` (the patched sources, the patched RTL synthesized again, the
+metal-only layout and its wiring check), its whole sign-off as
+``kasai_msg-eco01`` with release 1.3's goals, and the project's own scripts
+on its layout. ``make views views-check VARIANT=spares`` writes and reads back
+its hand-off views.
+
+Sign-off
+~~~~~~~~
+
+The leakage goal was taken from sign-off's power check on route 08's closed
+database and committed (f82dabb) before the clean checkout ran. The results
+of ``make signoff VARIANT=spares`` on a clean checkout of 5faf55e are in run
+records Sign-off 13 (release 1.3) and Sign-off 14 (ECO 01), and the README's
+targets table names each figure's run.
+
+Not checked
+~~~~~~~~~~~
+
+* As for releases 1.0 to 1.2: typical-only SRAM views, so power, IR drop and
+  timing through the memories are estimates; no antenna rules or LVS deck in
+  the kit; no chip-level routing to the pins; the cut-down Murphi models and
+  mutant 105.
+* The spare gates are never simulated or timed while free: their inputs are
+  tied and their outputs open. ECO 01 exercises 95 of them and 16 flops.
+* The spare flops' function in the chain is checked by the scan shift on the
+  routed netlist; their capture of a tied D is not tested.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The setup margin after recovery is 4.8 ps by sign-off at SS, at the frame
+  builder's cipher kind into the GHASH digit.
+* The core port registers' mean clock arrival is 8.6 ps earlier than release
+  1.0's at SS (within the 10 ps of a drop-in, 1.4 ps to spare), 3.2 ps at TT
+  and 0.6 ps at FF.
+* The ECO reserve raised the closed database's cell leakage at TT from 39.4 to
+  54.7 uW; recovery leaves 16.6 uW (1.2: 14.1 uW).
+* After ECO 01 band A keeps 12 of its 36 spare inverters, fewer than a second
+  change of ECO 01's size would use.

@@ -311,6 +311,42 @@ without taps and fill.
      - 0 tracks
      - as sign-off 11
      - 10,852
+   * - :doc:`place-10-spares`
+     - release 1.2 RTL with spare cells (release 1.3)
+     - placement and placement check, three runs (spare mix, tie net names)
+     - +43.6 (placement repair)
+     - 0.0
+     - not judged
+     - 0 tracks (run 1: 1 track)
+     - not run
+     - 10,966
+   * - :doc:`route-08-spares`
+     - release 1.3
+     - merged GDS and leakage recovery, without and then with the ECO reserve
+     - +39.0 under the reserve; +5.0 recovered
+     - 0.0
+     - +11.5 ps
+     - 0 tracks
+     - 0 router markers
+     - 10,966
+   * - :doc:`signoff-13-spares-release`
+     - release 1.3
+     - make signoff VARIANT=spares on a clean checkout of 5faf55e; release 1.3
+     - +4.8
+     - 0.0
+     - +11.4 ps
+     - 0 tracks
+     - DRC, LVS and frozen pass; worst slew 0.304 ns; 48.8 mW
+     - 10,966
+   * - :doc:`eco-01`
+     - release 1.3 with ECO 01's patch (not a release)
+     - metal-only ECO on route 08's recovered database; whole sign-off (sign-off 14)
+     - see sign-off 14
+     - 0.0
+     - see sign-off 14
+     - not run (changed nets routed alone)
+     - 0 violations on changed nets; frozen passes
+     - 10,966
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -332,4 +368,8 @@ byte on release 1.2's commit. :doc:`power-01-release10` and
 :doc:`power-02-gated` break the power at the workload down by unit and kind
 before and after the memory clock gates, and :doc:`gating-01-unit` shows each
 gate's assertion failing on an enable held high or low. :doc:`views-05-gated`
-wrote and read back the hand-off views of release 1.2.
+wrote and read back the hand-off views of release 1.2, and
+:doc:`views-06-spares` those of release 1.3. :doc:`signoff-14-eco01` is the
+sign-off of ECO 01 within release 1.3's ``make signoff``, and
+:doc:`rebuild-02-references` rebuilt releases 1.0 to 1.2 on release 1.3's
+commit.
