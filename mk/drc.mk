@@ -14,6 +14,9 @@ DRC_WINDOWS_DIR ?= $(BUILD)/drc-windows
 DRC_MACRO_LEFS ?= $(foreach macro,$(MACRO_MASTERS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 # --cut-only JSON files of screened seeds; when given, drc-windows also picks seeds for the wired windows never checked
 DRC_SCREENS ?=
+# other writes of DRC_GDS (a clean build's GDS of the same database differs in its dates alone), whose runs and
+# screens count once the script has compared the two record by record
+DRC_SAME_LAYOUT ?=
 
 drc_windows = $(PYTHON) scripts/drc_windows.py --gds $(DRC_GDS) --top $(DRC_TOP)
 
@@ -23,7 +26,7 @@ drc-windows:
 	@test -n "$(strip $(DRC_RUNS))" || { echo "drc-windows: no runs; set DRC_RUNS"; exit 2; }
 	mkdir -p $(DRC_WINDOWS_DIR)
 	$(drc_windows) $(if $(wildcard $(DRC_DEF)),--def $(DRC_DEF) --lef $(DRC_MACRO_LEFS)) \
-		$(if $(strip $(DRC_SCREENS)),--choose $(DRC_SCREENS)) --json $(DRC_WINDOWS_DIR)/coverage.json \
+		$(if $(strip $(DRC_SCREENS)),--choose $(DRC_SCREENS)) $(foreach gds,$(DRC_SAME_LAYOUT),--same-layout $(gds)) --json $(DRC_WINDOWS_DIR)/coverage.json \
 		-o $(DRC_WINDOWS_DIR)/coverage.txt $(DRC_RUNS)
 
 # each bad input must stop the script with exit 2 and its message: a run with no drc results, an unreadable report,
@@ -32,6 +35,8 @@ drc-windows:
 # that failed a rule must give exit 1 and name the rule. The macro share must follow a turned block, and a block
 # with no size, a block off the die, a screen of another GDS or a counted run given as a screen must stop it too;
 # of three screens, the two that cover the wired windows must be chosen, also where the greedy pick takes three.
+# A run of the die counts on the die written again with other dates only when named by --same-layout, and a die
+# with one shape on another layer must not pass as the same layout.
 # The fixtures are made here, on a 20 x 20 um die of 2 x 2 windows
 DRC_SELFTEST_DIR = $(DRC_WINDOWS_DIR)/selftest
 drc_expect_failure = { $(3); } > $(DRC_SELFTEST_DIR)/out.txt 2>&1; status=$$?; \
@@ -43,14 +48,22 @@ define DRC_SELFTEST_FIXTURES
 import hashlib, json, pathlib, sys
 import klayout.db as db
 here = pathlib.Path(sys.argv[1])
-def gds(path, boxes):
+def gds(path, boxes, number=20):
     layout = db.Layout(); layout.dbu = 0.00025
-    cell, layer = layout.create_cell("$(DRC_TOP)"), layout.layer(20, 0)
+    cell, layer = layout.create_cell("$(DRC_TOP)"), layout.layer(number, 0)
     for box in boxes:
         cell.shapes(layer).insert(db.DBox(*box))
     layout.write(str(path))
 gds(here / "die.gds", [(0, 0, 20, 20)])
 sha = hashlib.sha256((here / "die.gds").read_bytes()).hexdigest()
+gds(here / "relayered.gds", [(0, 0, 20, 20)], 21)
+stream, at = bytearray((here / "die.gds").read_bytes()), 0
+while at + 4 <= len(stream) and int.from_bytes(stream[at:at + 2], "big") >= 4:
+    size = int.from_bytes(stream[at:at + 2], "big")
+    if stream[at + 2] in (0x01, 0x05):
+        stream[at + 4:at + size] = b"".join(value.to_bytes(2, "big") for value in (2001, 2, 3, 4, 5, 6) * 2)
+    at += size
+(here / "redated.gds").write_bytes(stream)
 items = [{"name": "deck", "status": "pass", "text": "ran 258 rules"}]
 good = {"top": "$(DRC_TOP)", "inputs": {"die.gds": sha}, "checks": {"drc": {"status": "pass", "seconds": 1, "items": items, "notes": []}}}
 broken = {"top": "$(DRC_TOP)", "inputs": {"die.gds": sha}, "checks": {"drc": {"status": "error", "seconds": 1, "notes": [],
@@ -109,6 +122,10 @@ drc-windows-selftest:
 	@$(call drc_expect_failure,2,no seed in its name,$(drc_selftest) $(DRC_SELFTEST_DIR)/astray)
 	$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 > $(DRC_SELFTEST_DIR)/good.txt
 	grep -q "covered: 4 of 4 windows; never checked: 0" $(DRC_SELFTEST_DIR)/good.txt
+	@$(call drc_expect_failure,2,a run of another layout,$(drc_selftest:die.gds=redated.gds) $(DRC_SELFTEST_DIR)/seed-7)
+	@$(call drc_expect_failure,2,not the same layout,$(drc_selftest:die.gds=relayered.gds) --same-layout $(DRC_SELFTEST_DIR)/die.gds $(DRC_SELFTEST_DIR)/seed-7)
+	$(drc_selftest:die.gds=redated.gds) --same-layout $(DRC_SELFTEST_DIR)/die.gds $(DRC_SELFTEST_DIR)/seed-7 > $(DRC_SELFTEST_DIR)/redated.txt
+	grep -q "covered: 4 of 4 windows; never checked: 0" $(DRC_SELFTEST_DIR)/redated.txt
 	@$(call drc_expect_failure,1,MISS seed 8: rule/M2.W.1,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 $(DRC_SELFTEST_DIR)/seed-8)
 	@$(call drc_expect_failure,2,has no SIZE,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/nosize.lef)
 	@$(call drc_expect_failure,2,reaches outside the die,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-7 --def $(DRC_SELFTEST_DIR)/offdie.def --lef $(DRC_SELFTEST_DIR)/blocks.lef)
@@ -124,4 +141,4 @@ drc-windows-selftest:
 	$(drc_selftest) --def $(DRC_SELFTEST_DIR)/strip.def --lef $(DRC_SELFTEST_DIR)/blocks.lef \
 		--choose $(DRC_SELFTEST_DIR)/cover.json > $(DRC_SELFTEST_DIR)/cover.txt
 	grep -q "choose: seeds 12 13; in no screen: none" $(DRC_SELFTEST_DIR)/cover.txt
-	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, a failed rule was named, the macro share followed a turned block and the fewest screens were chosen"
+	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, a failed rule was named, a run counted on the die written again with other dates and on no other layout, the macro share followed a turned block and the fewest screens were chosen"

@@ -49,11 +49,18 @@ holds. The search starts from the greedy pick (the seed that adds the most,
 then the next) and branches on the window that the fewest screens hold; should
 it run too long, the greedy pick stands and the table says so. The wired
 windows that no screen holds are listed.
+
+A GDS written again from the same database differs from the first in its
+write dates alone. --same-layout names such files: runs and screens of them
+count as runs of --gds once every record of the two streams is shown to be the
+same but the dates of BGNLIB and BGNSTR; a file that differs in any other
+record stops the script.
 """
 
 import argparse
 import datetime
 import hashlib
+import itertools
 import json
 import math
 import re
@@ -73,11 +80,39 @@ WINDOW_FILE = re.compile(r"^window(\d+)\.gds$")
 GOOD_STATUS = ("pass", "fail")
 WIRED_OUTSIDE = 0.5  # a window with at least this share of its area outside the macros is a wired one
 SEARCH_NODES = 2_000_000  # past this many steps the search for the fewest seeds stops and the greedy pick stands
+DATED_RECORDS = {0x01: "BGNLIB", 0x05: "BGNSTR"}  # GDSII records whose body is twelve date fields and nothing else
 BLOCK_ORIENTS = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
 
 class BadInput(Exception):
     pass
+
+
+def gds_records(data):
+    at = 0
+    while at + 4 <= len(data):
+        size = int.from_bytes(data[at:at + 2], "big")
+        if size < 4:
+            return
+        yield at, data[at + 2], data[at:at + size]
+        at += size
+
+
+def same_but_dates(path, other):
+    """None when the two GDS streams hold the same records but the dates of BGNLIB and BGNSTR, else the first difference."""
+    try:
+        first, second = Path(path).read_bytes(), Path(other).read_bytes()
+    except OSError as error:
+        return f"unreadable ({error})"
+    for count, (one, two) in enumerate(itertools.zip_longest(gds_records(first), gds_records(second)), 1):
+        if one is None or two is None:
+            return f"one stream ends at record {count}, the other goes on"
+        (at, kind, record), (_, other_kind, other_record) = one, two
+        if kind != other_kind or len(record) != len(other_record):
+            return f"record {count} at byte {at} is of type {kind:#04x} against {other_kind:#04x}, length {len(record)} against {len(other_record)}"
+        if record != other_record and (kind not in DATED_RECORDS or len(record) != 28):
+            return f"record {count} at byte {at} (type {kind:#04x}) differs"
+    return None
 
 
 def sha256(path):
@@ -106,6 +141,19 @@ class Grid:
         self.xs = np.linspace(box.left, box.right, self.columns + 1)
         self.ys = np.linspace(box.bottom, box.top, self.rows + 1)
         self.sha = sha256(gds)
+        self.gds = gds
+        self.same_layout = {}
+
+    def accept(self, others):
+        """Takes other writes of the same layout, whose runs and screens then count."""
+        for other in others:
+            if problem := same_but_dates(self.gds, other):
+                raise BadInput(f"{other}: not the same layout as {self.gds} apart from its dates: {problem}")
+            self.same_layout[sha256(other)] = str(other)
+
+    @property
+    def shas(self):
+        return {self.sha} | set(self.same_layout)
 
     @property
     def total(self):
@@ -250,7 +298,7 @@ def read_run(spec, grid, top, cut_only):
         drc = report["checks"]["drc"]
         status, missed, noted = judge_drc(folder, drc)
         gds = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")}
-        if grid.sha not in gds.values():
+        if not grid.shas & set(gds.values()):
             raise BadInput(f"{folder}: its report names no input GDS with the given GDS's content "
                            f"({', '.join(gds) or 'no GDS at all'}); a run of another layout")
         files = windows_cut(folder)
@@ -390,7 +438,7 @@ def read_screens(paths, grid):
             sha, runs = data["grid"]["gds_sha256"], data["runs"]
         except (OSError, ValueError, KeyError, TypeError) as error:
             raise BadInput(f"{path}: unreadable screen ({type(error).__name__}: {error})") from None
-        if sha != grid.sha:
+        if sha not in grid.shas:
             raise BadInput(f"{path}: a screen of another GDS (SHA-256 {str(sha)[:12]}..., not {grid.sha[:12]}...)")
         for run in runs:
             if run.get("counted", True):
@@ -450,6 +498,8 @@ def table(runs, grid, wires, share=None):
     lines.append(f"die {grid.outline[2] - grid.outline[0]:.2f} x {grid.outline[3] - grid.outline[1]:.2f} um: "
                  f"{grid.columns} columns x {grid.rows} rows = {grid.total} windows of "
                  f"{grid.xs[1] - grid.xs[0]:.3f} x {grid.ys[1] - grid.ys[0]:.3f} um; cN rM is column N from the left, row M from the bottom")
+    for sha, other in grid.same_layout.items():
+        lines.append(f"the same layout, with other dates: {other} (SHA-256 {sha[:12]}...); its runs and screens count")
     lines.append("")
     lines.append(f"{'seed':>6}  {'date':<20} {'drc':<9} {'s':>7} {'checked':>7} {'new':>4} {'total':>5}  items not passed")
     for run in runs:
@@ -509,6 +559,8 @@ def main(argv=None):
     parser.add_argument("--lef", nargs="+", default=[], help="the macros' LEFs, with --def: adds each window's macro share")
     parser.add_argument("--choose", nargs="+", metavar="JSON", help="--cut-only JSON files of screened seeds: picks seeds "
                         "that cover the wired windows not yet checked (needs --def and --lef)")
+    parser.add_argument("--same-layout", action="append", default=[], metavar="GDS", help="another write of --gds, the same "
+                        "but for its dates, whose runs and screens count too (may be given more than once)")
     parser.add_argument("--cut-only", action="store_true", help="only place the windows that each folder cut; counts nothing (a preview for choosing seeds)")
     parser.add_argument("--json", help="also write the runs and coverage to this file")
     parser.add_argument("-o", "--output", help="write the table here as well as to standard output")
@@ -529,6 +581,7 @@ def main(argv=None):
                 judge_drc(folder, report["checks"]["drc"])
             windows_cut(folder)
         grid = Grid(args.gds, args.top)
+        grid.accept(args.same_layout)
         runs = [read_run(spec, grid, args.top, args.cut_only) for spec in args.folders]
         wires = signal_wires(args.def_path, grid) if args.def_path else None
         share = macro_share(args.def_path, args.lef, grid) if args.lef else None
@@ -550,7 +603,8 @@ def main(argv=None):
         Path(args.output).write_text(text)
     if args.json:
         Path(args.json).write_text(json.dumps({
-            "grid": {"outline_um": grid.outline, "columns": grid.columns, "rows": grid.rows, "gds_sha256": grid.sha},
+            "grid": {"outline_um": grid.outline, "columns": grid.columns, "rows": grid.rows, "gds_sha256": grid.sha,
+                     "same_layout_sha256": sorted(grid.same_layout)},
             "runs": [{key: run[key] for key in ("folder", "seed", "date", "status", "seconds", "counted")}
                      | {"missed": [item.get("name") for item in run["missed"]], "windows": [name(w) for w in run["windows"]],
                         "new": [name(w) for w in run["new"]]} for run in runs],
