@@ -423,9 +423,16 @@ Sign-off
 ~~~~~~~~
 
 The leakage goal was taken from sign-off's power check on route 08's closed
-database and committed (f82dabb) before the clean checkout ran. The results
-of ``make signoff VARIANT=spares`` on a clean checkout of 5faf55e are in run
-records Sign-off 13 (release 1.3) and Sign-off 14 (ECO 01), and the README's
+database and committed (f82dabb) before the clean checkout ran. ``make
+signoff VARIANT=spares`` on a clean checkout of 5faf55e built that closed DEF
+byte for byte and gave **SIGNOFF PASS** on the final database, with 29
+checks passed and none open (run record Sign-off 13). The project's own
+scripts passed on the same database: the clock report with release 1.0's
+means, the Vt mix, the scan shift through all eight chains and the check for
+unknown outputs after reset. The same target then built ECO 01 and signed it
+off (run record Sign-off 14). ``signoff run signoff/kasai_msg.toml --release``
+with the variant's variables, on the same build and commit, gave **SIGNOFF
+PASS** with 30 checks passed and nothing open (record 17 of 17). The README's
 targets table names each figure's run.
 
 Not checked

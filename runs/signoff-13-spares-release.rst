@@ -73,6 +73,33 @@ Sign-off
      - pass
      - pass; control mutants 19 of 20, survivor 105 as before
 
+The run ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS kasai_msg-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   goals power_mw 48.754 (at most 55)
+   goals leakage_power_mw 0.78681 (at most 0.815117)
+
+``signoff run signoff/kasai_msg.toml -D goals=spares -D suffix=-spares -D
+build=build/spares -D design=build/spares/design.json -D
+core_period_ps=853.333 --release`` on the same build and commit, after the
+ordinary run had written its figures to ``runs/signoff.csv``, took 46 minutes
+beside the ECO stage:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kasai_msg-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The project's own scripts passed on the same database:
 
 .. code-block:: text

@@ -44,3 +44,18 @@ kasai_msg-gated,setup_slack_ns,0.004613
 kasai_msg-gated,synth_cells,55671
 kasai_msg-gated,timed_endpoints,57714
 kasai_msg-gated,wire_length_um,637376
+kasai_msg-spares,bench_first_beat_cycles,40
+kasai_msg-spares,bench_throughput_gbps,30.48
+kasai_msg-spares,cell_area_um2,10966
+kasai_msg-spares,core_area_um2,24074.9
+kasai_msg-spares,die_area_um2,25892.1
+kasai_msg-spares,excepted_endpoints,344
+kasai_msg-spares,exceptions,13
+kasai_msg-spares,hold_slack_ns,0.011448
+kasai_msg-spares,max_delays_ns,10.8533
+kasai_msg-spares,period_ns,0.853333
+kasai_msg-spares,power_mw,48.754
+kasai_msg-spares,setup_slack_ns,0.004848
+kasai_msg-spares,synth_cells,55671
+kasai_msg-spares,timed_endpoints,57858
+kasai_msg-spares,wire_length_um,637796
