@@ -349,3 +349,13 @@ What was not done
 * No window was checked outside ``signoff``. The release trees
   (``git status``) were the same before and after the runs
   (``runs/signoff.csv`` modified, as found).
+
+Release 1.3's seeds 4 and 21, still running when the table above was made,
+finished and passed (6,215 s and 6,256 s, no ``rule/NAME`` item). Counted
+with the four earlier runs on the same layout (``--same-layout`` with the
+release's undated GDS, ``c2109ccac3fa...480e``), release 1.3 stands at 164 of
+288 windows, with 52 wired windows and 72 windows mostly under a macro never
+checked. Seed 19 on 1.3 was stopped at 23 of its 58 windows to free a core
+for the release runs and is not counted. ECO 01's GDS had only its own
+sign-off's draw of 58 windows; the windows whose wiring ECO 01 changed (band
+A) were not drawn on purpose.
