@@ -369,7 +369,8 @@ byte on release 1.2's commit. :doc:`power-01-release10` and
 before and after the memory clock gates, and :doc:`gating-01-unit` shows each
 gate's assertion failing on an enable held high or low. :doc:`views-05-gated`
 wrote and read back the hand-off views of release 1.2, and
-:doc:`views-06-spares` those of release 1.3. :doc:`signoff-14-eco01` is the
+:doc:`views-06-spares` those of release 1.3. :doc:`correlation-04-spares`
+checked the ECO margins on release 1.3. :doc:`signoff-14-eco01` is the
 sign-off of ECO 01 within release 1.3's ``make signoff``, and
 :doc:`rebuild-02-references` rebuilt releases 1.0 to 1.2 on release 1.3's
 commit.
