@@ -13,6 +13,21 @@ configuration was run whole on the work build's ECO layout, whose start DEF is
 the release's byte for byte; every check passed there but ``record``, which
 needs ``--record`` once.
 
+In the clean checkout the ECO's layout came out byte for byte as in the work
+build (DEF SHA-256 ``2c9155e2...2f3a``), its start check passed against the
+recorded SHA-256, and the wiring check and the ``[frozen]`` table listed the
+same 194 nets. The sign-off ended:
+
+.. code-block:: text
+
+   PASS  frozen       22 of 22 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS kasai_msg-eco01: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Sign-off
 --------
 
