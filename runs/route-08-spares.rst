@@ -90,49 +90,73 @@ reserve of the layout's constraints holds 100 ps more.
 Risk classes (ps, SS, sign-off's constraints, ``make risk-report``)
 -------------------------------------------------------------------
 
+From the clean checkout's build of sign-off 13 (placed, closed and recovered
+databases of route 08 with the reserve).
+
 .. list-table::
    :header-rows: 1
 
    * - class
      - placed
+     - closed
      - recovered
-   * - S-box, state loop
+   * - S-box
      - +47.5
+     - +59.9
+     - +5.1
+   * - state loop
+     - +47.5
+     - +70.1
      - +5.1
    * - MixColumns
      - +196.5
+     - +116.8
      - +68.0
    * - round-key read
      - +352.1
      - +328.5
+     - +328.5
    * - H into GHASH
      - +107.6
+     - +111.4
      - +9.8
    * - PN loop
      - +50.6
+     - +49.0
      - +5.2
-   * - input ports, output ports
-     - +178.8, +120.0
-     - +30.7, -4.4 (see below)
-   * - PN write gate, memory gates
-     - +243.0, +166.4
-     - +70.0, +6.4
+   * - input ports
+     - +178.8
+     - +61.3
+     - +30.7
+   * - output ports
+     - +120.0
+     - +90.7
+     - -4.4 (see below)
+   * - PN write gate
+     - +243.0
+     - +216.9
+     - +70.0
+   * - memory gate enables
+     - +166.4
+     - +91.5
+     - +6.4
    * - register read data (ECO-prone)
      - +93.4
+     - +165.4
      - +160.1
    * - interrupt request into ``u_cdc.irq_core`` (ECO-prone)
      - +351.0
+     - +326.3
      - +307.9
    * - register decode, address registers to ``u_regs`` (ECO-prone)
      - +146.6
+     - +122.1
      - +63.1
 
-The placed column is a placement of the same netlist under sign-off's
-constraints alone: an early version of the risk report set the flow's
-constraints, which made the flow place again (the report now reads sign-off's
-constraints through ``RISK_SDC``). The closed database of the route was
-removed by that placement in the work build, so its classes come from the
-clean checkout's build (Sign-off 13).
+The first run of the report in the work build set the flow's constraints on
+its command line, which made the flow place again (the report now reads
+sign-off's constraints through ``RISK_SDC``); the figures above are the clean
+build's.
 
 The output-port class of the project's risk report reads -4.4 ps at
 ``tx_tdata[6]``: the report times the port against a register near the
