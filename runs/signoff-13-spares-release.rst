@@ -6,7 +6,9 @@ HOME: ``make signoff VARIANT=spares FLOW_THREADS=8 SIGNOFF_CORES=8
 SIGNOFF_ARGS=--record``. The target synthesized the RTL, built route 08 with
 its spares and the ECO reserve, recovered its leakage, ran the whole sign-off
 of the recovered database as ``kasai_msg-spares`` and the project's own
-scripts, and then built and signed off ECO 01 (run record Sign-off 14).
+scripts, and then built and signed off ECO 01 (run record Sign-off 14). The
+whole target ended with exit 0 after 137 minutes, beside other runs on the
+machine.
 
 Two earlier clean checkouts were stopped: the first (0015b14) carried an ECO
 stage that was changed after it started, and the second (b190ecd) rebuilt the

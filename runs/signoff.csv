@@ -29,6 +29,21 @@ kasai_msg-1250,setup_slack_ns,0.004916
 kasai_msg-1250,synth_cells,56556
 kasai_msg-1250,timed_endpoints,57700
 kasai_msg-1250,wire_length_um,647956
+kasai_msg-eco01,bench_first_beat_cycles,40
+kasai_msg-eco01,bench_throughput_gbps,30.48
+kasai_msg-eco01,cell_area_um2,10966
+kasai_msg-eco01,core_area_um2,24074.9
+kasai_msg-eco01,die_area_um2,25892.1
+kasai_msg-eco01,excepted_endpoints,344
+kasai_msg-eco01,exceptions,13
+kasai_msg-eco01,hold_slack_ns,0.011448
+kasai_msg-eco01,max_delays_ns,10.8533
+kasai_msg-eco01,period_ns,0.853333
+kasai_msg-eco01,power_mw,48.7551
+kasai_msg-eco01,setup_slack_ns,0.004848
+kasai_msg-eco01,synth_cells,55834
+kasai_msg-eco01,timed_endpoints,57890
+kasai_msg-eco01,wire_length_um,640024
 kasai_msg-gated,bench_first_beat_cycles,40
 kasai_msg-gated,bench_throughput_gbps,30.48
 kasai_msg-gated,cell_area_um2,10851.9
