@@ -5,7 +5,8 @@ PYTHON ?= python3
 # GRADE names the core clock in MHz: 1172 is release 1.0 in build/, 1250 the 1.25 GHz grade in a folder of its own
 # VARIANT names the RTL: base is releases 1.0 and 1.1, gated is release 1.2 at 1172, whose memories' clocks are
 # gated to their accesses (the define KASAI_GATED_MACROS), in a folder of its own; spares is release 1.3, release
-# 1.2's RTL with spare cells for metal-only ECOs in its base layers
+# 1.2's RTL with spare cells for metal-only ECOs in its base layers; compact is release 2.0, release 1.3 on an outline
+# derived for a die of at most 23,300 um2
 GRADE ?= 1172
 VARIANT ?= base
 ifeq ($(VARIANT)$(GRADE),base1172)
@@ -42,8 +43,30 @@ DESIGN_DEFINES := KASAI_GATED_MACROS
 DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
 CLOCK_REFERENCE_MEANS := SS/core_clk=465.86 SS/fabric_clk=85.92 TT/core_clk=336.63 TT/fabric_clk=60.13 \
 	FF/core_clk=263.25 FF/fabric_clk=46.31
+else ifeq ($(VARIANT)$(GRADE),compact1172)
+CORE_PERIOD_PS := 853.333
+BUILD ?= build/compact
+SIGNOFF_NAME := kasai_msg-compact
+FLOW_SDC_RESERVE := constraints/eco_reserve.sdc
+RECOVER_GDS_UNDATED := yes
+SIGNOFF_DESIGN := $(BUILD)/design.json
+DESIGN_DEFINES := KASAI_GATED_MACROS
+DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
+# the outline and the bands are derived for the die area of release 2.0 (the plan's section "Release 2.0 outline"),
+# and the placement check takes its starting utilization from that section; its clock report holds the port
+# registers to no earlier release's means
+FLOORPLAN_ARGS := --die-area-max 23300
+CHECK_PLACEMENT_ARGS := --plan doc/plan.rst
+# ECO 01 replayed on release 2.0's recovered database (mk/eco01.mk), whose clock report holds the port registers
+# within 10 ps of release 2.0's own means (own clock report on the work tree's build of the recovered database
+# recorded in eco/eco01/start_compact.sha256)
+ECO01_DIR := $(BUILD)/eco01
+COMPACT_CLOCK_MEANS := SS/core_clk=456.34 SS/fabric_clk=87.13 TT/core_clk=332.73 TT/fabric_clk=61.01 \
+	FF/core_clk=262.53 FF/fabric_clk=46.62
+# the layout picture at release 1.3's scale (120 pixels over its 73.71 um)
+SPARE_PICTURE_WIDTH := 114
 else
-$(error GRADE is 1172 or 1250, VARIANT base, gated or spares, and gated and spares are built at 1172 alone)
+$(error GRADE is 1172 or 1250, VARIANT base, gated, spares or compact, and the last three are built at 1172 alone)
 endif
 export GRADE VARIANT CORE_PERIOD_PS
 # the name of a build other than release 1.0: the grade, or the variant

@@ -221,6 +221,8 @@ def read_settings(path, settings=None):
 
 
 class Checker:
+    target_utilization = TARGET_UTILIZATION
+
     def __init__(self, placed, floorplan, settings, cells):
         self.placed = placed
         self.floorplan = floorplan
@@ -301,8 +303,8 @@ class Checker:
         utilization = 100.0 * cell_area / (core_area - macro_area)
         print(f"utilization at the floorplan: {utilization:.1f}% (cells and taps {cell_area:.1f} um2, "
               f"core {core_area:.1f} um2, macros {macro_area:.1f} um2)")
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fail(f"utilization {utilization:.1f}% is outside {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        if abs(utilization - self.target_utilization) > UTILIZATION_TOLERANCE:
+            self.fail(f"utilization {utilization:.1f}% is outside {self.target_utilization} +- {UTILIZATION_TOLERANCE}")
 
         # the placed database, with the repair buffers and any spare cells
         placed_area = 0.0
@@ -543,6 +545,21 @@ class Checker:
             self.fail(f"core chains are unbalanced: {min(core)} to {max(core)} flops")
 
 
+PLAN_UTILIZATION = re.compile(r"starting utilization of release 2\.0\D*?(\d+(?:\.\d+)?)\s*%", re.I)
+
+
+def plan_utilization(path):
+    """Release 2.0's starting utilization, as the plan states it: one statement, or no check."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise InputError(f"plan {path}: {error.strerror}")
+    found = PLAN_UTILIZATION.findall(" ".join(text.split()))
+    if len(found) != 1:
+        raise InputError(f"plan {path}: {len(found)} statements of release 2.0's starting utilization, one expected")
+    return float(found[0])
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -553,6 +570,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--plan", help="take the starting utilization from the plan's statement for release 2.0 "
+                                       "instead of the specification's 54%%")
     args = parser.parse_args()
     try:
         lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
@@ -563,6 +582,9 @@ def main():
         placed = read_def(args.placed)
         floorplan = read_def(args.floorplan_def)
         checker = Checker(placed, floorplan, settings, cells)
+        if args.plan:
+            checker.target_utilization = plan_utilization(args.plan)
+            print(f"starting utilization from the plan: {checker.target_utilization}%")
         for check in (checker.check_utilization, checker.check_placed, checker.check_macros,
                       checker.check_pins, checker.check_layers, checker.check_chains):
             check()

@@ -168,6 +168,45 @@ def snap(value, step):
     return round(round(value / step) * step, 4)
 
 
+def derive_bands(core_width, core_height, band_cells, band_macro, least, channel_rows):
+    """Band edges for a derived outline. The cipher ring's band is as tall as its memories with their halos (and
+    channel_rows of full-width rows above and below them); the other bands share the rest of the height at one
+    utilization, each at least as tall as its own memories."""
+    ring = "C"
+    ring_height = snap(least[ring] + 2 * channel_rows, ROW_HEIGHT)
+    if ring_height < least[ring]:
+        ring_height = round(ring_height + ROW_HEIGHT, 4)
+    others = [b for b, _ in BANDS if b != ring]
+    free_height = core_height - ring_height
+    fixed = {}
+    while True:
+        rest = [b for b in others if b not in fixed]
+        area = core_width * (free_height - sum(fixed.values())) - sum(band_macro[b] for b in rest)
+        utilization = sum(band_cells[b] for b in rest) / area
+        height = {b: (band_cells[b] / utilization + band_macro[b]) / core_width for b in rest}
+        short = [b for b in rest if height[b] < least[b]]
+        if not short:
+            break
+        for b in short:
+            fixed[b] = least[b]
+    height.update(fixed)
+    height[ring] = ring_height
+    print(f"bands derived for this outline: {ring} {ring_height:.2f} um, the others at "
+          f"{100 * utilization:.1f}% of their area less their macros (cells with scan, before taps and spares)")
+    edges = {}
+    top = core_height
+    for band, _ in BANDS:
+        bottom = snap(top - height[band], ROW_HEIGHT)
+        if band == BANDS[-1][0]:
+            bottom = 0.0
+        edges[band] = (bottom, round(top, 4))
+        top = bottom
+    for band, _ in BANDS:
+        if edges[band][1] - edges[band][0] < least[band] - 1e-6:
+            fail(f"band {band} is {edges[band][1] - edges[band][0]:.2f} um, its memories need {least[band]:.2f}")
+    return edges
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -175,6 +214,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out-mk", required=True)
     parser.add_argument("--out-tcl", required=True)
+    parser.add_argument("--die-area-max", type=float,
+                        help="derive the outline and the bands for a die of at most this area (um2) instead of "
+                             "taking the outline and bands frozen at RTL freeze (release 2.0)")
+    parser.add_argument("--channel-rows", type=float, default=0.0,
+                        help="full-width rows (um) that the cipher ring's band takes above and below its memories, "
+                             "from the bands beside it, with --die-area-max")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -222,9 +267,19 @@ def main():
     core_area = macro_area + scan_cell_area / TARGET_UTILIZATION
     core_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     core_height = snap(core_width * ASPECT, ROW_HEIGHT)
-    print(f"derived from this netlist: {core_width:.3f} x {core_height:.3f} um; "
-          f"frozen outline {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um is used")
-    core_width, core_height = FROZEN_CORE
+    if args.die_area_max:
+        # the largest core of 5:1 on the site and row grid whose die, with the pin margin, stays within the area
+        core_width = snap(math.sqrt(args.die_area_max / ASPECT), SITE_WIDTH)
+        while True:
+            core_height = snap(core_width * ASPECT, ROW_HEIGHT)
+            if (core_width + 2 * PIN_MARGIN) * (core_height + 2 * PIN_MARGIN) <= args.die_area_max + 1e-6:
+                break
+            core_width = round(core_width - SITE_WIDTH, 4)
+        print(f"derived for a die of at most {args.die_area_max:.1f} um2: core {core_width:.3f} x {core_height:.3f} um")
+    else:
+        print(f"derived from this netlist: {core_width:.3f} x {core_height:.3f} um; "
+              f"frozen outline {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um is used")
+        core_width, core_height = FROZEN_CORE
     core_area = core_width * core_height
     die_width = round(core_width + 2 * PIN_MARGIN, 3)
     die_height = round(core_height + 2 * PIN_MARGIN, 3)
@@ -273,8 +328,11 @@ def main():
         edges[band] = (bottom, top)
         top = bottom
     derived = ", ".join(f"{band} {edges[band][0]:.2f} to {edges[band][1]:.2f}" for band, _ in BANDS)
-    print(f"bands derived from this netlist: {derived}; the frozen bands are used")
-    edges = dict(FROZEN_BAND_EDGES)
+    if args.die_area_max:
+        edges = derive_bands(core_width, core_height, band_cells, band_macro, least, args.channel_rows)
+    else:
+        print(f"bands derived from this netlist: {derived}; the frozen bands are used")
+        edges = dict(FROZEN_BAND_EDGES)
 
     # macro slots inside the core, as lower-left corners
     for slot in slots:
@@ -306,15 +364,21 @@ def main():
     print(f"cells {len(cells)}, of them {flops} flops to swap for scan")
     print(f"standard-cell area {cell_area:.1f} um2, with scan {scan_cell_area:.1f} um2 (+{scan_growth:.1f})")
     print(f"macro area {macro_area:.1f} um2 in {len(macros)} macros")
-    print(f"core = {macro_area:.1f} + {scan_cell_area:.1f} / {TARGET_UTILIZATION} "
-          f"-> {core_width:.3f} x {core_height:.3f} um ({core_area:.1f} um2)")
+    if args.die_area_max:
+        print(f"core {core_width:.3f} x {core_height:.3f} um ({core_area:.1f} um2), "
+              f"{core_area - macro_area:.1f} um2 beside the macros")
+    else:
+        print(f"core = {macro_area:.1f} + {scan_cell_area:.1f} / {TARGET_UTILIZATION} "
+              f"-> {core_width:.3f} x {core_height:.3f} um ({core_area:.1f} um2)")
     print(f"die {die_width:.3f} x {die_height:.3f} um, pin margin {PIN_MARGIN} um")
     print(f"taps about {tap_estimate:.1f} um2, utilization with taps {100 * utilization:.1f}%")
     for band, units in BANDS:
         bottom, top = edges[band]
+        free = core_width * (top - bottom) - band_macro[band]
         print(f"band {band}: y {bottom:7.2f} to {top:7.2f} ({top - bottom:6.2f} um), "
-              f"cells {band_cells[band]:7.1f} um2, macros {band_macro[band]:7.1f} um2"
-              + (" (raised to fit its macros)" if band in clamped else ""))
+              f"cells {band_cells[band]:7.1f} um2, macros {band_macro[band]:7.1f} um2, "
+              f"cells with scan over the band less its macros {100 * band_cells[band] / free:.1f}%"
+              + (" (raised to fit its macros)" if band in clamped and not args.die_area_max else ""))
     print(f"cells without a unit prefix, spread over the bands: {other:.1f} um2")
     for slot in slots:
         print(f"{slot['role']:9s} {slot['master']:18s} {slot['orient']:2s} at ({slot['x']:.3f}, {slot['y']:.3f}) "
@@ -330,6 +394,8 @@ def main():
     with open(args.out_tcl, "w") as tcl:
         tcl.write("# written by flow/floorplan.py\n")
         tcl.write(f"set ::floorplan(target_utilization) {TARGET_UTILIZATION}\n")
+        if args.die_area_max:
+            tcl.write(f"set ::floorplan(die_area_max) {args.die_area_max}\n")
         tcl.write(f"set ::floorplan(utilization_estimate) {utilization:.4f}\n")
         tcl.write(f"set ::floorplan(core) {{{PIN_MARGIN} {PIN_MARGIN} {PIN_MARGIN + core_width:.3f} {PIN_MARGIN + core_height:.3f}}}\n")
         tcl.write(f"set ::floorplan(halo) {{{MACRO_HALO_X} {MACRO_HALO_Y}}}\n")

@@ -40,6 +40,11 @@ set band_islands {A 18 B 10 C 6 D1 6 D2 14}
 set band_mix {A control B control C datapath D1 datapath D2 control}
 set band_flops {A 2 B 1 C 1 D1 1 D2 1}
 
+# a release's own mix and counts, where it revises this plan
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+  source $::env(SPARE_MIX)
+}
+
 # the flops of band A's two islands nearest the fabric registers take fabric_clk
 set fabric_islands 2
 

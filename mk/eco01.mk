@@ -1,21 +1,42 @@
-# ECO 01, metal only, on release 1.3's recovered database: the change of eco/eco01 on band A's spares, the changed
-# nets routed around every other net's wiring, and the sign-off of its own configuration
+# ECO 01, metal only, on a recovered database with spare cells: the change of eco/eco01 on band A's spares, the
+# changed nets routed around every other net's wiring, and the sign-off of its own configuration. Release 1.3
+# (VARIANT=spares) is the layout that it was written on; release 2.0 (VARIANT=compact) replays it with its own start,
+# [frozen] table and clock means
+ifeq ($(VARIANT),compact)
+ECO01_START ?= build/compact/flow/recovered
+ECO01_DATABASE := eco01_compact
+ECO01_START_RECORD := eco/eco01/start_compact.sha256
+ECO01_SUFFIX := -eco01-compact
+# release 2.0's own means at its port registers, from its clock report on the recovered database of the work tree's
+# build, which the replay must keep within 10 ps
+ECO01_CLOCK_MEANS := $(COMPACT_CLOCK_MEANS)
+else
 ECO01_START ?= build/spares/flow/recovered
+ECO01_DATABASE := eco01
+ECO01_START_RECORD := eco/eco01/start.sha256
+ECO01_SUFFIX := -eco01
+ECO01_CLOCK_MEANS := $(CLOCK_REFERENCE_MEANS)
+endif
+ECO01_FROZEN := signoff/database_$(ECO01_DATABASE).toml
 ECO01_FLOW = $(abspath $(ECO01_DIR)/flow)
 ECO01_RESULTS = $(ECO01_FLOW)/results/asap7/$(BACKEND_TOP)/eco01
 ECO01_REPORTS = $(ECO01_FLOW)/reports/asap7/$(BACKEND_TOP)/eco01
 ECO01_LOGS = $(ECO01_FLOW)/logs/asap7/$(BACKEND_TOP)/eco01
-ECO01_LAYOUT = $(ECO01_FLOW)/eco01
+ECO01_LAYOUT = $(ECO01_FLOW)/$(ECO01_DATABASE)
 ECO01_MAKE = $(BACKEND_MAKE) WORK_HOME=$(ECO01_FLOW) FLOW_VARIANT=eco01
-ECO01_SIGNOFF = $(ECO01_DIR)/signoff/$(BACKEND_TOP)-eco01
-ECO01_SIGNOFF_VARIANT = -D goals=spares -D suffix=-eco01 -D build=$(ECO01_DIR) -D design=$(ECO01_DESIGN) \
-	-D core_period_ps=$(CORE_PERIOD_PS) -D database=eco01
+ECO01_SIGNOFF = $(ECO01_DIR)/signoff/$(BACKEND_TOP)$(ECO01_SUFFIX)
+ECO01_SIGNOFF_VARIANT = -D goals=$(BUILD_SUFFIX) -D suffix=$(ECO01_SUFFIX) -D build=$(ECO01_DIR) -D design=$(ECO01_DESIGN) \
+	-D core_period_ps=$(CORE_PERIOD_PS) -D database=$(ECO01_DATABASE)
 ECO01_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO01_DESIGN)'))['files']))" 2>/dev/null)
 
 # spares left out of the choice, each for a reason of its own
-# spare.A_04.ao21_0: its A2 and B pins could not both be reached among the held M2 wires; every route left an
-# end-of-line spacing violation on M2 between the two nets on them (two attempts, run record ECO 01)
+# release 1.3, spare.A_04.ao21_0: its A2 and B pins could not both be reached among the held M2 wires; every route
+# left an end-of-line spacing violation on M2 between the two nets on them (two attempts, run record ECO 01)
+ifeq ($(VARIANT),compact)
+ECO01_AVOID ?=
+else
 ECO01_AVOID ?= spare.A_04.ao21_0
+endif
 
 eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).def \
 	ECO_START_SPEF=$(abspath $(ECO01_START))/$(BACKEND_TOP).spef ECO_SDC=$(abspath constraints/func.sdc) ECO_PATCHED_DEF=$(ECO01_RESULTS)/patched.def \
@@ -27,17 +48,17 @@ eco01_session = ECO_AVOID="$(ECO01_AVOID)" ECO_START_DEF=$(abspath $(ECO01_START
 .PHONY: eco01 eco01-start eco01-start-record eco01-layout eco01-synth eco01-wiring eco01-frozen-table eco01-scripts eco01-signoff \
 	eco01-wiring-selftest
 
-# the start is release 1.3's recovered DEF and GDS, as recorded
+# the start is the release's recovered DEF and GDS, as recorded
 eco01-start:
-	cd $(ECO01_START) && sha256sum --strict -c $(CURDIR)/eco/eco01/start.sha256
+	cd $(ECO01_START) && sha256sum --strict -c $(CURDIR)/$(ECO01_START_RECORD)
 
-# the record itself, written once from the release build and committed
+# the record itself, written once from the release build of a work tree and committed
 eco01-start-record:
-	cd $(ECO01_START) && sha256sum $(BACKEND_TOP).def $(BACKEND_TOP).gds > $(CURDIR)/eco/eco01/start.sha256
+	cd $(ECO01_START) && sha256sum $(BACKEND_TOP).def $(BACKEND_TOP).gds > $(CURDIR)/$(ECO01_START_RECORD)
 
 # patch, route of the changed nets, splice, and the written layout with its GDS and extraction
 eco01-layout: eco01-start
-	test "$(VARIANT)" = spares || { echo "eco01: run it with VARIANT=spares"; exit 1; }
+	case "$(VARIANT)" in spares|compact) ;; *) echo "eco01: run it with VARIANT=spares or VARIANT=compact"; exit 1;; esac
 	rm -rf $(ECO01_FLOW) && mkdir -p $(ECO01_RESULTS) $(ECO01_REPORTS) $(ECO01_LOGS) $(ECO01_LAYOUT)
 	$(call eco01_session,patch)
 	cat $(ECO01_REPORTS)/spares_used.txt
@@ -54,12 +75,12 @@ eco01-layout: eco01-start
 eco01-wiring:
 	$(PYTHON) scripts/eco_wiring.py --start $(ECO01_START)/$(BACKEND_TOP).def --final $(ECO01_LAYOUT)/$(BACKEND_TOP).def \
 		--nets $(ECO01_RESULTS)/nets.txt --report $(ECO01_REPORTS)/wiring.txt
-	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml signoff/database_eco01.toml \
+	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml $(ECO01_FROZEN) \
 		--start-path $(ECO01_START)/$(BACKEND_TOP).def
 
 # the [frozen] table of the ECO's sign-off, with the changed nets as its exceptions
 eco01-frozen-table:
-	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml signoff/database_eco01.toml \
+	$(PYTHON) scripts/eco_wiring.py --nets $(ECO01_RESULTS)/nets.txt --frozen-toml $(ECO01_FROZEN) \
 		--start-path $(ECO01_START)/$(BACKEND_TOP).def --write
 
 eco01-wiring-selftest:
@@ -73,14 +94,14 @@ eco01-synth:
 # the project's own scripts on the ECO's layout, as for the releases
 eco01-scripts:
 	$(MAKE) --no-print-directory clock-report vt-mix scan-shift reset-outputs SIGNED_DIR=$(ECO01_LAYOUT) \
-		BACKEND_BUILD=$(abspath $(ECO01_DIR)/backend)
+		BACKEND_BUILD=$(abspath $(ECO01_DIR)/backend) CLOCK_REFERENCE_MEANS="$(ECO01_CLOCK_MEANS)"
 
 eco01-signoff:
 	status=0; signoff run signoff/$(BACKEND_TOP).toml $(ECO01_SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(ECO01_SIGNOFF) \
 		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco01-scripts || status=1; exit $$status
 
-# the whole ECO from release 1.3's recovered database
+# the whole ECO from the release's recovered database
 eco01:
 	$(MAKE) --no-print-directory eco01-source
 	$(MAKE) --no-print-directory eco01-synth

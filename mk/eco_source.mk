@@ -21,7 +21,7 @@ eco01-source:
 	done
 	test -z "$$(find $(ECO01_SOURCE) -name '*.rej' -o -name '*.orig')"
 
-	$(MAKE) --no-print-directory VARIANT=gated eco01-design
+	$(MAKE) --no-print-directory VARIANT=gated ECO01_DIR=$(ECO01_DIR) eco01-design
 
 # release 1.2's design file, made as the top Makefile makes it for VARIANT=gated but from the
 # copy's design.json, with every source, bench file and bench data path pointing into the copy

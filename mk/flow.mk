@@ -18,9 +18,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	MACRO_MASTERS="fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64"
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/grade_$(GRADE).mk flow/variant_$(VARIANT).mk) flow/pins_release10.tcl flow/floorplan.py \
-	flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl
+	flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/scan_swap.tcl flow/save_floorplan.tcl \
+	$(FLOW_BUILD)/floorplan.settings $(if $(filter compact,$(VARIANT)),flow/pins_ordered.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
-	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl $(if $(filter spares,$(VARIANT)),flow/spares.tcl)
+	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl $(if $(filter spares compact,$(VARIANT)),flow/spares.tcl) \
+	$(if $(filter compact,$(VARIANT)),flow/spares_mix_compact.tcl)
 
 # a stamp is rewritten only when the hash of its inputs changes, so make
 # reruns a stage for changed content and never for a new date alone
@@ -38,6 +40,12 @@ $(abspath $(BUILD)/constraints/func.sdc): constraints/func.sdc $(FLOW_SDC_RESERV
 	cat $^ > $@
 endif
 
+# the outline's own arguments, which a change must rerun the floorplan for
+$(FLOW_BUILD)/floorplan.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "FLOORPLAN_ARGS = $(FLOORPLAN_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): settings changed"; fi
+
 $(FLOW_BUILD)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 
@@ -50,7 +58,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) \
 		--lef $(addprefix $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeregfile_64x64.lef) \
-		--out-mk $(FLOW_BUILD)/floorplan/floorplan.mk --out-tcl $(FLOW_BUILD)/floorplan/floorplan.tcl \
+		--out-mk $(FLOW_BUILD)/floorplan/floorplan.mk --out-tcl $(FLOW_BUILD)/floorplan/floorplan.tcl $(FLOORPLAN_ARGS) \
 		> $(FLOW_BUILD)/floorplan/floorplan.log || { cat $(FLOW_BUILD)/floorplan/floorplan.log; exit 1; }
 	cat $(FLOW_BUILD)/floorplan/floorplan.log
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -84,7 +92,7 @@ routed-image: $(BUILD)/flow/final/kasai_msg.def
 
 check-placement: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) flow/check_placement.py --def $< --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
-		--config flow/config.mk --lef-dir $(FLOW_PLATFORM)/lef
+		--config flow/config.mk --lef-dir $(FLOW_PLATFORM)/lef $(CHECK_PLACEMENT_ARGS)
 
 check-placement-selftest:
 	$(PYTHON) tests/flow/run_selftest.py

@@ -126,8 +126,11 @@ export MAX_ROUTING_LAYER = M7
 """
 
 
+GOOD_PLAN = "The starting utilization of release 2.0 is 54.0%, taps included."
+
+
 def read_case(path):
-    case = dict(edits=[], expect=None, delete=None, lef_dir=None)
+    case = dict(edits=[], expect=None, delete=None, lef_dir=None, plan=None)
     target = None
     for line in open(path):
         line = line.rstrip("\n")
@@ -146,6 +149,8 @@ def read_case(path):
             case["delete"] = value
         elif key == "lef-dir":
             case["lef_dir"] = value
+        elif key == "plan":
+            case["plan"] = value
         else:
             sys.exit(f"{path}: unparsed line: {line}")
     if case["expect"] is None or any(edit[2] is None for edit in case["edits"]):
@@ -153,10 +158,14 @@ def read_case(path):
     return case
 
 
-def run(folder, lef_dir):
+def run(folder, lef_dir, plan=None):
     command = [sys.executable, CHECKER, "--def", os.path.join(folder, "placed.def"),
                "--floorplan-def", os.path.join(folder, "floorplan.def"),
                "--config", os.path.join(folder, "config.mk"), "--lef-dir", lef_dir]
+    if plan is not None:
+        with open(os.path.join(folder, "plan.rst"), "w") as handle:
+            handle.write(plan + "\n")
+        command += ["--plan", os.path.join(folder, "plan.rst")]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -188,6 +197,16 @@ def main():
             failed += 1
             print("good layout: REJECTED\n" + output)
 
+        # a plan that states the good layout's own starting utilization
+        lay_out(os.path.join(scratch, "good_plan"))
+        status, output = run(os.path.join(scratch, "good_plan"), LEF_DIR, GOOD_PLAN)
+        if status == 0 and "starting utilization from the plan: 54.0%" in output:
+            passed += 1
+            print("good layout against a plan of 54%: accepted")
+        else:
+            failed += 1
+            print("good layout against a plan of 54%: REJECTED\n" + output)
+
         for name in sorted(os.listdir(os.path.join(HERE, "cases"))):
             case = read_case(os.path.join(HERE, "cases", name))
             folder = os.path.join(scratch, name)
@@ -196,7 +215,7 @@ def main():
                 failed += 1
                 print(f"{name}: broken case, {problem}")
                 continue
-            status, output = run(folder, case["lef_dir"] or LEF_DIR)
+            status, output = run(folder, case["lef_dir"] or LEF_DIR, case["plan"])
             if status != 0 and case["expect"] in output:
                 passed += 1
                 print(f"{name}: rejected as expected")
