@@ -1,3 +1,11 @@
+proc worst_path {from to options} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack {*}$options]
+  if {$paths eq {}} {
+    error "risk class: no timed path from {$from} to {$to}"
+  }
+  return [lindex $paths 0]
+}
+
 proc class_slack {from to} {
   set options {}
   if {$from ne ""} {
@@ -6,12 +14,45 @@ proc class_slack {from to} {
   if {$to ne ""} {
     lappend options -to $to
   }
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack {*}$options]
-  if {$paths eq {}} {
-    error "risk class: no timed path from {$from} to {$to}"
+  set ends [expr {$to eq "" ? $from : $to}]
+  if {![info exists ::port_reference] || [lsearch -exact -not [lmap end $ends {sta::object_type $end}] Port] >= 0} {
+    set path [worst_path $from $to $options]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+  # ports on a built tree count from the late arrivals of the port reference (risk_report.tcl); the timer takes an
+  # output's reference register at its early arrival and credits the tree that it shares with the launching register,
+  # so the search goes without that credit, and the arrival of each port's own reference register is replaced
+  set crpr $::sta_crpr_enabled
+  set ::sta_crpr_enabled 0
+  set path [worst_path $from $to $options]
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set missing {}
+  if {[$path is_output_delay]} {
+    if {[get_property $path endpoint_clock_pin] in {NULL {}}} {
+      set missing [get_full_name $end]
+    } else {
+      set early [sta::time_sta_ui [$path target_clk_delay]]
+      set late [lindex [port_late [get_name [get_property $path endpoint_clock]]] 0]
+      set slack [expr {$slack - $early + $late}]
+    }
+  }
+  if {[get_property $start is_port]} {
+    if {![dict exists $::port_reference [get_full_name $start]]} {
+      set missing [get_full_name $start]
+    } else {
+      set late [lindex [port_late [get_name [get_property $path startpoint_clock]]] 1]
+      set slack [expr {$slack + [get_property [dict get $::port_reference [get_full_name $start]] arrival_max_rise] - $late}]
+    }
+  }
+  set result [list $slack [get_full_name $start] [get_full_name $end]]
+  set ::sta_crpr_enabled $crpr
+  if {$missing ne ""} {
+    error "risk class: the constraints give $missing no reference register"
+  }
+  return $result
 }
 
 # risk classes of the core clock, each by the registers, macros or ports at its ends
