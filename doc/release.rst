@@ -50,6 +50,12 @@ outputs after reset). The release run took 54 minutes on 8 threads and
 12 sign-off jobs. The closed database of this run is byte for byte that of
 route 04.
 
+``make correlate`` sets the ECO stages' timing beside sign-off's, pin by pin.
+``make model`` runs the Murphi models of the context unit (outside CI).
+``make unit-picture`` draws the final DEF with each standard cell coloured by
+its unit (``scripts/unit_picture.py``). Release 1.0's picture is
+``runs/kasai_msg_units.png``.
+
 The hand-off views are built from the final database, and read back, with::
 
     make views views-check
@@ -85,33 +91,84 @@ ordinary run it judged the record check, comparing the 15 figures that the
 ordinary run had written to ``runs/signoff.csv`` (17 of 17 items passed),
 and every other check judged the same items with the same results.
 
+Targets
+~~~~~~~
+
+Each figure is from sign-off 06 on commit 1ecdf7f unless the row names
+another run. The final database is the closed block of route 04 after leakage
+recovery (run record Recover 02).
+
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - final database
-   * - setup, func, SS / TT / FF
-     - +5.1 / +160.0 / +241.3 ps
-   * - setup, shift, SS
-     - +5.34 ns
-   * - hold, both modes, FF / TT / SS
-     - +10.1 / +18.5 / +33.3 ps
-   * - TNS
-     - 0 in every mode, clock and corner
-   * - worst slew, capacitance at SS
-     - 0.2969 ns of 0.32, 5.41 fF of 23.04
-   * - IR drop, VDD / VSS
-     - 1.25% / 1.13% (estimate)
-   * - power at the workload, leakage
-     - 64.7 mW, 0.785 mW (SRAM figures are estimates)
-   * - Vt mix, logic cells
-     - SLVT 0.10%, LVT 2.36%, RVT 97.54%
-   * - leakage of the logic cells at TT, closed and final
-     - 46.1 uW, 14.5 uW
-   * - first output beat, throughput
-     - 40 cycles (bound 40), 30.48 Gb/s
-   * - die
-     - 73.71 x 351.27 um, 25,892 um2
+   * - target
+     - bound
+     - measured
+     - commit, run
+   * - size
+     - 50,000 cells planned (100,000 limit)
+     - 55,630 cells, 13,873 flops, 11% over the plan, at two round units (80,433 at five)
+     - 1ecdf7f, sign-off 06; ``runs/synthesis.rst``
+   * - setup, SS, TT and FF, both modes
+     - no negative slack
+     - func +5.1 / +160.0 / +241.3 ps at SS / TT / FF, shift +5.34 ns at SS; TNS 0 in every mode, clock and corner
+     - 1ecdf7f, sign-off 06
+   * - hold, SS, TT and FF, both modes
+     - no negative slack
+     - func +35.7 / +19.0 / +10.1 ps at SS / TT / FF, shift +33.3 / +18.5 / +10.1 ps
+     - 1ecdf7f, sign-off 06
+   * - port budgets (340 ps, 380 ps, 1.25 ns; 4 ns in shift)
+     - as the constraints state them
+     - sdc and slack checks pass
+     - 1ecdf7f, sign-off 06
+   * - port registers about their mean clock arrival
+     - 30 ps
+     - core_clk port registers within 9.9 ps of their mean at SS, 8.7 ps at TT and 7.9 ps at FF; insertion 456 to 485 ps at SS
+     - 1ecdf7f, ``make clock-report`` in sign-off 06's build
+   * - slew, capacitance
+     - Liberty's limits (0.32 ns, 23.04 fF)
+     - worst slew 0.2969 ns, worst capacitance 5.41 fF at SS; none over
+     - 1ecdf7f, sign-off 06
+   * - starting utilization
+     - 54%
+     - 55.0% with taps; core 69.39 x 346.95 um, die 73.71 x 351.27 um
+     - 92b38b4, floorplan
+   * - die area (outline frozen at RTL freeze)
+     - at most 25,893 um2
+     - 25,892 um2
+     - 1ecdf7f, sign-off 06
+   * - static IR drop
+     - 2% per rail, with each SRAM at 3 mW
+     - VDD 1.25%, VSS 1.13% (estimate; each SRAM at its Liberty power plus 3 mW, which bounds the case of 3 mW alone)
+     - 1ecdf7f, sign-off 06
+   * - power at the workload
+     - none
+     - 64.7 mW, of which 41.0 mW in the macros (estimate)
+     - 1ecdf7f, sign-off 06
+   * - leakage
+     - no more than the closed database's 0.809 mW (sign-off 04)
+     - 0.785 mW (0.809 mW closed); logic cells 14.5 uW at TT after recovery, 46.1 uW before
+     - 1ecdf7f, sign-off 06; closed figure from sign-off 04
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 30%, timing met
+     - SLVT 0.10%, LVT 2.36%, RVT 97.54% (closed: 3.23%, 5.42%, 91.35%)
+     - 1ecdf7f, ``make vt-mix`` in sign-off 06's build; before recovery from ``runs/recover-02-route04.rst``
+   * - first output beat
+     - 40 cycles
+     - 40 cycles, worst over the bench's runs, with no margin
+     - 1ecdf7f, sign-off 06
+   * - throughput on the workload
+     - 25 Gb/s
+     - 30.48 Gb/s
+     - 1ecdf7f, sign-off 06
+   * - DRC, LVS, routing, grid, placement, frozen layout
+     - nothing beyond a stock block's; recovery changes Vt flavours alone
+     - pass; the frozen check counts 5,198 cells resized, none moved, added or removed, no net rerouted
+     - 1ecdf7f, sign-off 06
+   * - function: bench, coverage, mutants, gate simulation, equivalence, crossings
+     - pass
+     - pass; one mutant survivor that no port shows (``tb/README.rst``)
+     - 1ecdf7f, sign-off 06
 
 Not checked
 ~~~~~~~~~~~
@@ -119,10 +176,13 @@ Not checked
 * The SRAMs have typical timing and power views only, so slack at their pins,
   power and IR drop are estimates, and their layouts are black boxes in LVS and
   the GDS.
-* The sign-off DRC deck ran on 58 of the die's 288 windows in sign-off 06.
+* The sign-off DRC deck checks a draw of the die's 288 windows of about
+  10 um. It ran on 58 of them in sign-off 06.
   Ten further seeds on the released GDS brought the windows checked to 222,
   with no rule failed, and 66 windows, 64 of them mostly under a macro, were
-  never drawn (run record DRC windows 10).
+  never drawn (run record DRC windows 10). Further seeds brought them to 226,
+  every window with half or more of its area outside the macros among them
+  (DRC windows 11). The rest lie mostly under the macros.
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal to
   the cells' pins.
 * No chip-level router reached the block's pins, and no chip grid was built
@@ -131,6 +191,8 @@ Not checked
   pipeline model, a small PN width, no threshold writes or PN reads).
 * Mutant 105 survives: the reset value of ``issue_kind`` in the plaintext
   former, which no port shows.
+* The block is one flat level, so flat timing across a hierarchy does not
+  apply.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -170,6 +232,9 @@ database (``build/grade1250/flow/final``), leakage recovery
 (``build/grade1250/flow/recovered``), the whole sign-off of the recovered
 database as ``kasai_msg-1250``, and the project's own scripts. The run of
 sign-off 10 took 70 minutes on 8 threads and 8 sign-off jobs.
+``make risk-report GRADE=1250`` times the specification's risk classes on the
+placed database (``RISK_STAGE=final`` or ``recovered`` on the routed ones).
+Release 1.1's picture is ``runs/kasai_msg_1250_units.png``.
 ``make views views-check GRADE=1250`` writes the grade's hand-off views into
 ``build/grade1250/flow/views`` and reads each one back, and
 
@@ -196,40 +261,90 @@ commit c067b52, whose only change to what is judged is the leakage goal,
 set to route 06's closed figure (0.817126 mW, from sign-off's power check on
 the closed layout in the same build). The recovered block leaks 0.788 mW.
 
+Targets
+~~~~~~~
+
+Each figure is from sign-off 10 on commit 6297fee (``make signoff GRADE=1250``
+on a clean checkout) unless the row names another run. The final database is
+the closed block of route 06 after leakage recovery (run record Recover 04).
+Every bound is the specification's, with the core period at 0.8 ns.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - final database
+   * - target
+     - bound
+     - measured
+     - commit, run
    * - core period
-     - 0.8 ns (``core_clk``), 2.5 ns (``fabric_clk``)
-   * - setup, func, SS / TT / FF
-     - +4.9 / +131.5 / +198.0 ps
-   * - setup, shift, SS
-     - +5.25 ns
-   * - hold, both modes, FF / TT / SS
-     - +10.9 / +17.7 / +31.7 ps
-   * - TNS
-     - 0 in every mode, clock and corner
-   * - worst slew, capacitance at SS
-     - 0.2997 ns of 0.32, 27.39 fF of 46.08
-   * - core_clk insertion, skew at SS
-     - 444 to 464 ps, 19.7 ps (``make clock-report``)
-   * - IR drop, VDD / VSS
-     - 1.30% / 1.18% (estimate)
-   * - power at the workload, leakage
-     - 68.7 mW, 0.788 mW (SRAM figures are estimates)
-   * - Vt mix, logic cells
-     - SLVT 0.26%, LVT 4.51%, RVT 95.22%
-   * - leakage of the logic cells at TT, closed and final
-     - 57.5 uW, 18.4 uW
-   * - first output beat, throughput
-     - 40 cycles (bound 40), 30.36 Gb/s by the bench's figure (32.4 Gb/s at 0.8 ns)
-   * - die
-     - 73.71 x 351.27 um, 25,892 um2, release 1.0's abstract
+     - 0.8 ns (``core_clk`` 1.25 GHz), fabric 2.5 ns
+     - 0.8 ns in the functional constraints, held to the grade's target
+     - 6297fee, sign-off 10
+   * - size
+     - 50,000 cells planned (100,000 limit)
+     - 56,556 cells, 13,873 flops, synthesized at 0.8 ns
+     - 6297fee, sign-off 10
+   * - setup, SS, TT and FF, both modes
+     - no negative slack
+     - func +4.9 / +131.5 / +198.0 ps at SS / TT / FF, shift +5.25 ns at SS; TNS 0 in every mode, clock and corner
+     - 6297fee, sign-off 10
+   * - hold, SS, TT and FF, both modes
+     - no negative slack
+     - func +31.7 / +18.8 / +10.9 ps at SS / TT / FF, shift +31.7 / +17.7 / +10.9 ps
+     - 6297fee, sign-off 10
+   * - port budgets (340 ps, 380 ps, 1.25 ns; 4 ns in shift)
+     - as the constraints state them
+     - sdc and slack checks pass
+     - 6297fee, sign-off 10
+   * - port registers about their mean clock arrival
+     - 30 ps
+     - core_clk port registers within 8.1 ps of their mean at SS; insertion 444 to 464 ps at SS, skew 19.7 ps
+     - 6297fee, ``make clock-report`` in sign-off 10's build
+   * - slew, capacitance
+     - Liberty's limits
+     - worst slew 0.2997 ns of 0.32; worst capacitance 27.39 fF of 46.08 on the H memory's wrapper; none over
+     - 6297fee, sign-off 10
+   * - outline, pins and supply straps of release 1.0
+     - the same abstract
+     - die 73.71 x 351.27 um (25,892 um2); the LEF abstract equals 1.0's in size, pins, pin shapes and M8/M9 supply straps
+     - 6297fee, sign-off 10; ``make views-compare`` in its build
+   * - static IR drop
+     - 2% per rail, with each SRAM at 3 mW
+     - VDD 1.30%, VSS 1.18% (estimate; each SRAM at its Liberty power plus 3 mW)
+     - 6297fee, sign-off 10
+   * - power at the workload
+     - none
+     - 68.7 mW at 1.25 GHz, of which 42.5 mW in the macros (estimate); 1.0: 64.7 mW
+     - 6297fee, sign-off 10
+   * - leakage
+     - no more than the closed database's 0.817 mW
+     - 0.788 mW; logic cells 18.4 uW at TT after recovery, 57.5 uW before
+     - 6297fee, sign-off 10; closed figure from sign-off 10's run on the closed layout
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 30%, timing met
+     - SLVT 0.26%, LVT 4.51%, RVT 95.22% (closed: 4.25%, 8.12%, 87.63%)
+     - 6297fee, ``make vt-mix`` in sign-off 10's build; Recover 04
+   * - first output beat
+     - 40 cycles
+     - 40 cycles, worst over the bench's runs, with no margin
+     - 6297fee, sign-off 10
+   * - throughput on the workload
+     - 25 Gb/s
+     - 30.36 Gb/s by the bench's figure, which counts cycles at 1.0's period (32.4 Gb/s at 0.8 ns)
+     - 6297fee, sign-off 10
+   * - DRC, LVS, routing, grid, placement, frozen layout
+     - nothing beyond a stock block's; recovery changes Vt flavours alone
+     - pass; the frozen check counts 6,934 cells resized, none moved, added or removed, no net rerouted
+     - 6297fee, sign-off 10
+   * - function: bench, coverage, mutants, gate simulation, equivalence, crossings
+     - pass
+     - pass; the same mutant survivor as 1.0
+     - 6297fee, sign-off 10
 
 The hand-off views of the grade were written from this database and read
-back, and its LEF abstract equals 1.0's (run record Views 03).
+back, and its LEF abstract equals 1.0's (run record Views 03). After the
+changes for release 1.1, ``make final`` still builds release 1.0's closed DEF
+byte for byte as route 04 (checked on commit 6297fee).
 
 Not checked
 ~~~~~~~~~~~
@@ -240,8 +355,10 @@ Not checked
 * The sign-off DRC deck ran on 58 of the die's 288 windows of the grade's
   GDS in sign-off 10, and four further seeds brought the windows checked to
   170, with no rule failed (run record DRC windows 10). Seeds 10 and 13 later
-  brought them to 199 (DRC windows 11). 89 windows of the grade were not
+  brought them to 199 (DRC windows 11), when 89 windows of the grade were not
   checked, 19 of them with half or more of their area outside the macros.
+  Further seeds brought them to 222, every such window among them (DRC
+  windows 12). The 66 left, of the 74 mostly under a macro, were never drawn.
 * The core clock tree was not rebuilt for the grade. Its insertion (444 to
   464 ps at SS) is about 1.0's, and the 5% OCV on its unshared part is paid
   out of the period.
@@ -293,7 +410,17 @@ arrival to release 1.0's within 10 ps. The run of sign-off 11 took 61 minutes
 on 8 threads and 8 sign-off jobs. ``make views views-check VARIANT=gated``
 writes its hand-off views into ``build/gated/flow/views``, and ``make
 views-compare VARIANT=gated VIEWS_REFERENCE_LEF=build/flow/views/kasai_msg.lef``
-holds its LEF abstract to release 1.0's.
+holds its LEF abstract to release 1.0's. ``make power-breakdown
+POWER_TABLE=...`` splits a sign-off run's power by unit and kind.
+
+``make unit-picture VARIANT=gated`` draws release 1.2's final DEF
+(``runs/kasai_msg_gated_units.png``, north at the top), each standard cell
+coloured by its unit and the six SRAMs dark. AHB, the crossing and the
+registers (yellow and amber) and the context unit (light blue) lie in bands A
+and B with the PN memory, the injector (green) beside the key memory, the
+cipher ring (blue) between its two round-key memories in band C, GHASH (pink)
+beside the H memory, and the frame builder (vermilion) beside the template
+memory in band D.
 
 Sign-off
 ~~~~~~~~
@@ -313,43 +440,114 @@ check for unknown outputs after reset. ``signoff run signoff/kasai_msg.toml
 --release`` with the variant's variables, on the same build and commit, gave
 **SIGNOFF PASS** with 30 checks passed and nothing open.
 
+Targets
+~~~~~~~
+
+Each figure is from sign-off 12 on commit fe4d567 (``make signoff
+VARIANT=gated`` on a clean checkout) unless the row names another run. The
+final database is the closed block of route 07 after leakage recovery (run
+record Recover 05). Every bound is the specification's, as for release 1.0.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - final database
-   * - power at the workload, leakage
-     - 48.7 mW (goal 55.0 mW; 1.0: 64.7 mW), 0.785 mW (SRAM figures are
-       estimates)
-   * - setup, func, SS / TT / FF
-     - +4.6 / +163.5 / +246.3 ps
-   * - setup, shift, SS
-     - +5.30 ns
-   * - hold, func, SS / TT / FF
-     - +37.3 / +19.8 / +10.9 ps; every memory input +16.7 ps or more at FF
-   * - TNS
-     - 0 in every mode, clock and corner
-   * - worst slew, capacitance at SS
-     - 0.298 ns of 0.32, 3.87 fF of 23.04
-   * - core_clk insertion, skew at SS
-     - 453 to 475 ps, 22.6 ps (``make clock-report``); memory clock pins 453
-       to 472 ps
-   * - port registers' mean arrival against release 1.0's, SS / TT / FF
+   * - target
+     - bound
+     - measured
+     - commit, run
+   * - power at the workload
+     - at most 55.0 mW, 15% below 1.0's 64.7 mW, with 3 mW for each SRAM
+     - 48.7 mW (48.656), of which 18.0 mW is the SRAMs' 3 mW, 5.7 mW the
+       round-key memories' clocks, 9.9 mW flops, 9.2 mW logic and 5.0 mW the
+       clock tree (estimate)
+     - fe4d567, sign-off 12; Power 02
+   * - size
+     - 50,000 cells planned (100,000 limit)
+     - 55,671 cells, 13,873 flops (1.0: 55,630)
+     - fe4d567, sign-off 12
+   * - setup, SS, TT and FF, both modes
+     - no negative slack
+     - func +4.6 / +163.5 / +246.3 ps at SS / TT / FF, shift +5.30 ns at SS;
+       TNS 0 in every mode, clock and corner
+     - fe4d567, sign-off 12
+   * - hold, SS, TT and FF, both modes
+     - no negative slack
+     - func +37.3 / +19.8 / +10.9 ps at SS / TT / FF, shift +31.7 / +17.5 /
+       +10.9 ps; every memory input +16.7 ps or more at FF
+     - fe4d567, sign-off 12; ``make clock-report`` in its build
+   * - memory clock gate enables
+     - no negative slack, with propagated clocks
+     - PN write gate +140.5 ps closed, +141.1 recovered; every gate +83.0 ps
+       closed, +6.5 ps recovered
+     - Route 07 (``make risk-report``), the same layout
+   * - port budgets (340 ps, 380 ps, 1.25 ns; 4 ns in shift)
+     - as the constraints state them
+     - sdc and slack checks pass
+     - fe4d567, sign-off 12
+   * - port registers about their mean clock arrival
+     - 30 ps
+     - core_clk port registers within 4.3 ps of their mean at SS, 5.9 ps at TT
+       and 7.7 ps at FF; insertion 453 to 475 ps at SS, skew 22.6 ps; memory
+       clock pins 453 to 472 ps
+     - fe4d567, ``make clock-report`` in sign-off 12's build
+   * - port registers' mean arrival against release 1.0's (drop-in)
+     - within 10 ps at SS, TT and FF
      - core_clk -1.7 / -1.1 / -0.7 ps, fabric_clk +6.8 / +5.0 / +4.2 ps
-   * - IR drop, VDD / VSS
-     - 0.73% / 0.38% (estimate)
-   * - Vt mix, logic cells
-     - SLVT 0.05%, LVT 2.25%, RVT 97.70%
-   * - leakage of the logic cells at TT, closed and final
-     - 35.8 uW, 14.1 uW
-   * - first output beat, throughput
-     - 40 cycles (bound 40), 30.48 Gb/s
-   * - die
-     - 73.71 x 351.27 um, 25,892 um2, release 1.0's abstract
+     - fe4d567, ``make clock-report`` in sign-off 12's build
+   * - slew, capacitance
+     - Liberty's limits (0.32 ns, 23.04 fF)
+     - worst slew 0.298 ns, worst capacitance 3.87 fF at SS; none over
+     - fe4d567, sign-off 12
+   * - outline, pins and supply straps of release 1.0
+     - the same abstract
+     - die 73.71 x 351.27 um (25,892 um2); the LEF abstract equals 1.0's
+       (run record Views 05)
+     - fe4d567, sign-off 12
+   * - static IR drop
+     - 2% per rail, with each SRAM at 3 mW
+     - VDD 0.73%, VSS 0.38% (estimate; each SRAM at its Liberty power plus 3
+       mW)
+     - fe4d567, sign-off 12
+   * - leakage
+     - no more than the closed database's 0.800 mW
+     - 0.785 mW; logic cells 14.1 uW at TT after recovery, 35.8 uW before
+     - fe4d567, sign-off 12; closed figure from Route 07
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 30%, timing met
+     - SLVT 0.05%, LVT 2.25%, RVT 97.70% (closed: 2.17%, 4.93%, 92.90%)
+     - fe4d567, ``make vt-mix`` in sign-off 12's build; Recover 05
+   * - first output beat
+     - 40 cycles
+     - 40 cycles, worst over the bench's runs, with no margin
+     - fe4d567, sign-off 12
+   * - throughput on the workload
+     - 25 Gb/s
+     - 30.48 Gb/s
+     - fe4d567, sign-off 12
+   * - scan shift at 100 MHz
+     - every chain
+     - 8 chains flushed on the routed netlist, every memory gate's scan enable
+       on ``scan_en``
+     - fe4d567, ``make scan-shift`` in sign-off 12's build
+   * - DRC, LVS, routing, grid, placement, frozen layout
+     - nothing beyond a stock block's; recovery changes Vt flavours alone
+     - pass; the frozen check counts 4,066 cells resized, none moved, added or
+       removed, no net rerouted
+     - fe4d567, sign-off 12
+   * - function: bench, coverage, mutants, gate simulation, equivalence,
+       crossings
+     - pass
+     - pass; the gate assertions seen failing on each enable held high and
+       held low (``make unit-gating``, run record Gating 01)
+     - fe4d567, sign-off 12
+   * - releases 1.0 and 1.1 unchanged
+     - netlist and closed DEF byte for byte
+     - both equal their references
+     - fe4d567, Rebuild 01
 
-The port registers' mean arrival stays within 10 ps of release 1.0's at every
-corner, so release 1.2 is a drop-in for 1.0, and the chip's tree needs no
-change. The integration notes give each SRAM's power beside 1.0's and the
+The port registers' mean arrival stays within 6.8 ps of release 1.0's at
+every corner, inside the 10 ps of a drop-in, so release 1.2 is a drop-in for
+1.0, and the chip's tree needs no change. The integration notes give each SRAM's power beside 1.0's and the
 fabric clock's shift.
 
 Not checked
@@ -367,9 +565,11 @@ Not checked
   since no layout at hand misses hold there.
 * The sign-off DRC deck ran on 58 of the die's 288 windows in sign-off 12,
   and further seeds brought the windows checked on release 1.2's GDS to 137,
-  with no rule failed (run record DRC windows 11). 78 windows with half or
-  more of their area outside the macros, and 73 mostly under them, were not
-  checked.
+  with no rule failed (run record DRC windows 11), when 78 windows with half
+  or more of their area outside the macros, and 73 mostly under them, were
+  not checked. Further seeds brought them to 219, every such window among
+  them (DRC windows 12). The 69 left, of the 74 mostly under a macro, were
+  never drawn.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -392,7 +592,8 @@ metal-only ECOs, built from commit 5faf55e. It runs the ``KASAI_GATED_MACROS``
 RTL at 1.171875 GHz on release 1.2's constraints, outline, bands, pins and
 supply straps, and adds 876 spare gates, 72 spare scan flops and 54 tie
 cells in 54 islands over the five bands (the specification's spare plan). The
-variant's settings are in ``flow/variant_spares.mk`` (the spare plan's script,
+spares are placed after global placement, and the flops are clocked from the
+tree and stitched into the scan chains. The variant's settings are in ``flow/variant_spares.mk`` (the spare plan's script,
 the recovery floor of the ECO-prone ends), ``constraints/eco_reserve.sdc``
 (100 ps kept at the register read data and the interrupt's first crossing
 flop, in the layout's constraints alone) and ``signoff/goals_spares.toml``
@@ -417,7 +618,12 @@ project's own scripts; then ECO 01 on the recovered database in
 metal-only layout and its wiring check), its whole sign-off as
 ``kasai_msg-eco01`` with release 1.3's goals, and the project's own scripts
 on its layout. ``make views views-check VARIANT=spares`` writes and reads back
-its hand-off views.
+its hand-off views. ``make spare-list VARIANT=spares`` writes every spare
+cell with its master, island, band, place, clock and state, and a summary,
+to ``build/spares/backend/spares`` (``SPARE_START`` names an ECO's start
+database, against which the spares used are listed).
+``make spare-picture VARIANT=spares`` draws the layout with the spares marked
+(``runs/kasai_msg_spares.png``).
 
 Sign-off
 ~~~~~~~~
@@ -432,8 +638,127 @@ means, the Vt mix, the scan shift through all eight chains and the check for
 unknown outputs after reset. The same target then built ECO 01 and signed it
 off (run record Sign-off 14). ``signoff run signoff/kasai_msg.toml --release``
 with the variant's variables, on the same build and commit, gave **SIGNOFF
-PASS** with 30 checks passed and nothing open (record 17 of 17). The README's
-targets table names each figure's run.
+PASS** with 30 checks passed and nothing open (record 17 of 17). Its abstract
+equals 1.0's and its port registers' mean arrival lies within 8.6 ps of 1.0's,
+so it is a drop-in for 1.0. On commit 5faf55e the netlists and closed DEFs of
+releases 1.0, 1.1 and 1.2 rebuild byte for byte (run record Rebuild 02).
+
+Targets
+~~~~~~~
+
+Each figure is from sign-off 13 on commit 5faf55e (``make signoff
+VARIANT=spares`` on a clean checkout) unless the row names another run. The
+final database is the closed block of route 08 after leakage recovery. Every
+bound is the specification's; release 1.2's column is sign-off 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - 1.2
+     - 1.3
+     - commit, run
+   * - spare cells
+     - the specification's spare plan
+     - none
+     - 876 gates, 72 flops (4 on ``fabric_clk``) and 54 tie cells in 54
+       islands, 121.9 um2; every flop on a scan chain
+     - 5faf55e, Place 10; ``make spare-list``
+   * - utilization, placed database
+     - stated
+     - 57.6%
+     - 57.8%, of which spares 0.69% of the core less macros
+     - 5faf55e, ``make check-placement``
+   * - power at the workload
+     - at most 55.0 mW, with 3 mW for each SRAM
+     - 48.7 mW
+     - 48.8 mW (48.754); the spares are tied and draw leakage alone
+     - 5faf55e, sign-off 13
+   * - leakage
+     - no more than the closed database's (1.3: 0.815 mW)
+     - 0.785 mW
+     - 0.787 mW; logic cells 16.6 uW at TT after recovery, 54.7 uW before
+     - 5faf55e, sign-off 13; closed figure from route 08
+   * - size
+     - 50,000 cells planned (100,000 limit)
+     - 55,671 cells
+     - 55,671 cells synthesized; 70,860 logic cells placed
+     - 5faf55e, sign-off 13
+   * - setup, func, SS / TT / FF
+     - no negative slack
+     - +4.6 / +163.5 / +246.3 ps
+     - +4.8 / +163.6 / +241.0 ps; shift +5.39 ns at SS; TNS 0 everywhere
+     - 5faf55e, sign-off 13
+   * - hold, func, SS / TT / FF
+     - no negative slack
+     - +37.3 / +19.8 / +10.9 ps
+     - +34.2 / +19.4 / +11.4 ps; every memory input +25.5 ps or more at FF
+     - 5faf55e, sign-off 13; ``make clock-report``
+   * - ECO-prone paths after recovery (SS)
+     - one spare gate and its wire (plan: 100 ps reserve at read data and
+       ``irq_core``, 60 ps floor in ``u_regs``)
+     - not kept
+     - read data +160.1 ps, ``irq_core`` +307.9 ps, decode +63.1 ps
+     - 5faf55e, ``make risk-report RISK_STAGE=recovered`` (Route 08)
+   * - slew, capacitance
+     - 0.32 ns, 23.04 fF
+     - 0.298 ns, 3.87 fF
+     - 0.304 ns, 11.9 fF at worst; none over
+     - 5faf55e, sign-off 13
+   * - static IR drop
+     - 2% per rail, each SRAM at 3 mW
+     - VDD 0.73%, VSS 0.38%
+     - VDD 0.42%, VSS 0.64% (estimate)
+     - 5faf55e, sign-off 13
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 30%
+     - SLVT 0.05%, RVT 97.70%
+     - SLVT 0.24%, LVT 2.87%, RVT 96.89% (closed 3.86%, 6.35%, 89.79%)
+     - 5faf55e, ``make vt-mix``; Route 08
+   * - core_clk insertion and skew at SS
+     - stated
+     - 453 to 475 ps, 22.6 ps
+     - 449 to 468 ps, 18.2 ps
+     - 5faf55e, ``make clock-report``
+   * - port registers' mean arrival against release 1.0's (drop-in)
+     - within 10 ps at SS, TT and FF, 30 ps window
+     - core -1.7 / -1.1 / -0.7, fabric +6.8 / +5.0 / +4.2 ps
+     - core -8.6 / -3.2 / -0.6, fabric +4.1 / +3.1 / +2.1 ps; window 5.7 /
+       5.4 / 6.0 ps
+     - 5faf55e, ``make clock-report``
+   * - first output beat, throughput
+     - 40 cycles, 25 Gb/s
+     - 40, 30.48 Gb/s
+     - 40 cycles, 30.48 Gb/s
+     - 5faf55e, sign-off 13
+   * - scan shift at 100 MHz
+     - every chain, spare flops included
+     - 8 chains
+     - 8 chains of 1,975 or 1,976 flops (7 on ``core_clk``) and 118 on
+       ``fabric_clk``, flushed on the routed netlist
+     - 5faf55e, ``make scan-shift``
+   * - LEF abstract against release 1.0's
+     - equal
+     - equal
+     - equal (run record Views 06)
+     - 5faf55e, ``make views-compare``
+   * - DRC, LVS, routing, grid, placement, frozen layout
+     - nothing beyond a stock block's
+     - pass
+     - pass; recovery resized 6,246 cells, moved, added and removed none
+     - 5faf55e, sign-off 13
+   * - function: bench, coverage, mutants, gate simulation, equivalence,
+       crossings
+     - pass, as for 1.2
+     - pass
+     - pass; equivalence proves every register, the spare flops included
+     - 5faf55e, sign-off 13
+   * - releases 1.0, 1.1 and 1.2 unchanged
+     - netlist and closed DEF byte for byte
+     - 1.0 and 1.1 equal
+     - all three equal their references
+     - 5faf55e, Rebuild 02
 
 Not checked
 ~~~~~~~~~~~
@@ -446,6 +771,10 @@ Not checked
   tied and their outputs open. ECO 01 exercises 95 of them and 16 flops.
 * The spare flops' function in the chain is checked by the scan shift on the
   routed netlist; their capture of a tied D is not tested.
+* The sign-off DRC deck has checked 164 of the 288 windows of release 1.3's
+  GDS over its seeds, with no rule failed. 52 windows with half or more of
+  their area outside the macros, and 72 mostly under them, were never drawn
+  (run record DRC windows 12).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -459,3 +788,178 @@ Known limitations
   54.7 uW; recovery leaves 16.6 uW (1.2: 14.1 uW).
 * After ECO 01 band A keeps 12 of its 36 spare inverters, fewer than a second
   change of ECO 01's size would use.
+
+ECO 01
+------
+
+ECO 01 rehearses a metal-only change on release 1.3: the register
+``NEXT_MISSING_ENABLE`` at 0x001C, which selects the ``NEXT_MISSING`` bits
+that drive ``irq``. It is not a release. ``make signoff VARIANT=spares`` builds
+it after release 1.3's sign-off from release 1.3's recovered database (run
+record ECO 01, ``mk/eco01.mk``) and signs it off with release 1.3's goals
+(sign-off 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 01
+     - commit, run
+   * - start
+     - release 1.3's recovered DEF and GDS, SHA-256 as in
+       ``eco/eco01/start.sha256``
+     - 5faf55e, ``make eco01-start``
+   * - spares used
+     - 111 in band A (16 flops, 95 gates); 249 of band A's 360 left
+     - 5faf55e, ECO 01
+   * - cells added, removed, resized, moved; flavours changed
+     - 0, 0, 0, 0; none
+     - 5faf55e, sign-off 14 (frozen)
+   * - nets changed
+     - 194, all in band A, routed on M2 to M7; every other net's wiring,
+       the supply grid, pins and base layers unchanged
+     - 5faf55e, ``make eco01-wiring``; sign-off 14 (frozen)
+   * - sign-off with release 1.3's limits and goals, patched bench and RTL
+     - **SIGNOFF PASS** kasai_msg-eco01, 29 checks; setup +4.8 / +163.6 /
+       +241.1 ps and hold +34.2 / +19.4 / +11.4 ps at SS / TT / FF; 48.755 mW,
+       leakage 0.787 mW; 12 bench runs; equivalence with the patched RTL
+       synthesized again, 13,945 registers
+     - 5faf55e, sign-off 14
+   * - paths the change lengthens (SS)
+     - register read data +160.1 to +37.6 ps, ``irq_core`` +307.9 to +192.5
+       ps; every other risk class within 0.2 ps
+     - 5faf55e, ``make risk-report`` on the ECO's layout
+   * - own scripts on the ECO's layout
+     - clock report (port registers' mean within 0.1 ps of 1.3's, -8.5 ps
+       from 1.0's at SS), Vt mix unchanged, scan shift of 8 chains, no
+       control output unknown after reset: all pass
+     - 5faf55e, ``make eco01-scripts``
+
+Building
+~~~~~~~~
+
+On a release 1.3 build that exists, ``make eco01 VARIANT=spares`` builds
+the ECO alone in ``build/eco01`` (``make eco01-source`` for the patched
+sources, ``make eco01-synth`` for their synthesis, and ``make eco01-layout``,
+which checks the start with ``make eco01-start`` and ends with ``make
+eco01-wiring``). ``make eco01-signoff VARIANT=spares`` then runs the whole
+sign-off of its layout as ``kasai_msg-eco01`` and the project's own scripts
+on it (``make eco01-scripts``). ``make spare-list VARIANT=spares
+SPARE_DEF=... SPARE_START=...``, given the ECO's DEF and release 1.3's
+recovered DEF, lists the spares that it used.
+
+Not checked
+~~~~~~~~~~~
+
+* ECO 01's GDS was checked only in its own sign-off's draw of 58 windows.
+  The windows whose wiring ECO 01 changed were not drawn on purpose.
+* The project's own equivalence job (``make equivalence`` with the ECO's
+  netlist, the patched RTL and its synthesis) ran out of its 1,200 s budget
+  without an answer. The ECO's equivalence rests on sign-off's ``equiv`` and
+  ``rtl`` checks, which proved every register (run record Sign-off 14).
+* Everything listed for release 1.3 holds here too.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's netlist, spare cells and ECO reserve on an
+outline derived for a die of at most 23,300 um2, with ECO 01 replayed on it.
+``VARIANT=compact`` selects it. It builds in ``build/compact`` and signs off
+as ``kasai_msg-compact``. Its outline is not release 1.0's, so it is not a
+drop-in for releases 1.0 to 1.3, and its clock report holds the port
+registers to no earlier release's means.
+
+Release 2.0 is being built. Its commit, its sign-off run and verdict, and
+every figure below are pending.
+
+Building
+~~~~~~~~
+
+From a clean checkout::
+
+    make signoff VARIANT=compact
+
+builds release 2.0 in ``build/compact``: synthesis, the closed and the
+recovered database, the whole sign-off as ``kasai_msg-compact`` and the
+project's own scripts. It then replays ECO 01 on the recovered database and
+signs the replay off, as for release 1.3 (``mk/eco01.mk``).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - 2.0
+     - commit, run
+   * - die area
+     - at most 23,300 um2
+     - pending
+     - pending
+   * - starting utilization
+     - 54%
+     - pending
+     - pending
+   * - setup and hold, SS, TT and FF, both modes
+     - no negative slack
+     - pending
+     - pending
+   * - port budgets (340 ps, 380 ps, 1.25 ns; 4 ns in shift)
+     - as the constraints state them
+     - pending
+     - pending
+   * - port registers about their mean clock arrival
+     - 30 ps
+     - pending
+     - pending
+   * - slew, capacitance
+     - Liberty's limits (0.32 ns, 23.04 fF)
+     - pending
+     - pending
+   * - static IR drop
+     - 2% per rail, with each SRAM at 3 mW
+     - pending
+     - pending
+   * - power at the workload
+     - pending
+     - pending
+     - pending
+   * - leakage
+     - pending
+     - pending
+     - pending
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 30%, timing met
+     - pending
+     - pending
+   * - first output beat, throughput
+     - 40 cycles, 25 Gb/s
+     - pending
+     - pending
+   * - scan shift at 100 MHz
+     - every chain, spare flops included
+     - pending
+     - pending
+   * - spare cells
+     - the specification's spare plan
+     - pending
+     - pending
+   * - DRC, LVS, routing, grid, placement, frozen layout
+     - nothing beyond a stock block's
+     - pending
+     - pending
+   * - function: bench, coverage, mutants, gate simulation, equivalence,
+       crossings
+     - pass
+     - pending
+     - pending
+   * - ECO 01 replayed, sign-off
+     - release 2.0's limits and goals
+     - pending
+     - pending
+   * - commit, sign-off verdict
+     - SIGNOFF PASS
+     - pending
+     - pending
