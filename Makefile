@@ -53,9 +53,10 @@ SIGNOFF_DESIGN := $(BUILD)/design.json
 DESIGN_DEFINES := KASAI_GATED_MACROS
 DESIGN_VARIANT_FILES := rtl/macro_clock_gate.sv
 # the outline and the bands are derived for the die area of release 2.0 (the plan's section "Release 2.0 outline"),
-# and the placement check takes its starting utilization from that section; its clock report holds the port
-# registers to no earlier release's means
-FLOORPLAN_ARGS := --die-area-max 23300
+# each band's cells grown by what placement, spares and repair added to that band on release 1.3 (its placed
+# utilization over its floorplan's, Place 10), and the placement check takes its starting utilization from that
+# section; its clock report holds the port registers to no earlier release's means
+FLOORPLAN_ARGS := --die-area-max 23300 --band-growth A=1.136 B=1.079 C=1.074 D1=1.057 D2=1.055
 CHECK_PLACEMENT_ARGS := --plan doc/plan.rst
 # ECO 01 replayed on release 2.0's recovered database (mk/eco01.mk), whose clock report holds the port registers
 # within 10 ps of release 2.0's own means (own clock report on the work tree's build of the recovered database
@@ -63,8 +64,9 @@ CHECK_PLACEMENT_ARGS := --plan doc/plan.rst
 ECO01_DIR := $(BUILD)/eco01
 COMPACT_CLOCK_MEANS := SS/core_clk=456.34 SS/fabric_clk=87.13 TT/core_clk=332.73 TT/fabric_clk=61.01 \
 	FF/core_clk=262.53 FF/fabric_clk=46.62
-# the layout picture at release 1.3's scale (120 pixels over its 73.71 um)
+# the layout picture at release 1.3's scale (120 pixels over its 73.71 um), and the spare list on 2.0's own bands
 SPARE_PICTURE_WIDTH := 114
+SPARE_FLOORPLAN := $(BUILD)/flow/floorplan/floorplan.tcl
 else
 $(error GRADE is 1172 or 1250, VARIANT base, gated, spares or compact, and the last three are built at 1172 alone)
 endif

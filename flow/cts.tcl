@@ -1,3 +1,16 @@
+# spares of a dense layout stay where placement left them: on bands placed at 71% the re-placement inside the
+# tree's repair carried whole islands up to 44 um from their sites
+if {[info exists ::env(SPARE_HOLD)] && $::env(SPARE_HOLD)} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare.* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "spares: $held spare cells held where placement left them"
+}
+
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 # tree below the trunk

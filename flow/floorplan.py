@@ -192,7 +192,7 @@ def derive_bands(core_width, core_height, band_cells, band_macro, least, channel
     height.update(fixed)
     height[ring] = ring_height
     print(f"bands derived for this outline: {ring} {ring_height:.2f} um, the others at "
-          f"{100 * utilization:.1f}% of their area less their macros (cells with scan, before taps and spares)")
+          f"{100 * utilization:.1f}% of their area less their macros (cells with scan and any growth given)")
     edges = {}
     top = core_height
     for band, _ in BANDS:
@@ -217,6 +217,9 @@ def main():
     parser.add_argument("--die-area-max", type=float,
                         help="derive the outline and the bands for a die of at most this area (um2) instead of "
                              "taking the outline and bands frozen at RTL freeze (release 2.0)")
+    parser.add_argument("--band-growth", nargs="+", default=[], metavar="BAND=FACTOR",
+                        help="with --die-area-max, each band's cell area grown by the factor that placement, spares "
+                             "and repair added to it on an earlier layout, so that the bands place at one utilization")
     parser.add_argument("--channel-rows", type=float, default=0.0,
                         help="full-width rows (um) that the cipher ring's band takes above and below its memories, "
                              "from the bands beside it, with --die-area-max")
@@ -329,7 +332,14 @@ def main():
         top = bottom
     derived = ", ".join(f"{band} {edges[band][0]:.2f} to {edges[band][1]:.2f}" for band, _ in BANDS)
     if args.die_area_max:
-        edges = derive_bands(core_width, core_height, band_cells, band_macro, least, args.channel_rows)
+        growth = {}
+        for item in args.band_growth:
+            band, _, factor = item.partition("=")
+            if band not in band_cells or not factor:
+                fail(f"band growth {item}: BAND=FACTOR with a band of {', '.join(band_cells)}")
+            growth[band] = float(factor)
+        grown = {band: area * growth.get(band, 1.0) for band, area in band_cells.items()}
+        edges = derive_bands(core_width, core_height, grown, band_macro, least, args.channel_rows)
     else:
         print(f"bands derived from this netlist: {derived}; the frozen bands are used")
         edges = dict(FROZEN_BAND_EDGES)

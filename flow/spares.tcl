@@ -136,6 +136,11 @@ proc island_sites {left bottom right top count keepouts} {
   return [lsort -real -index 0 [lsort -real -decreasing -index 1 $chosen]]
 }
 
+# a release's own choice of sites, where it replaces the lattice
+if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
+  source $::env(SPARE_SITES)
+}
+
 # cells of an island in two rows from its site, legalized with the rest by detailed placement
 proc place_cell {inst x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/gr
 	$(FLOW_BUILD)/floorplan.settings $(if $(filter compact,$(VARIANT)),flow/pins_ordered.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/scan_enable.tcl flow/place_report.tcl flow/place_repair.tcl $(if $(filter spares compact,$(VARIANT)),flow/spares.tcl) \
-	$(if $(filter compact,$(VARIANT)),flow/spares_mix_compact.tcl)
+	$(if $(filter compact,$(VARIANT)),flow/spares_mix_compact.tcl flow/spare_sites.tcl)
 
 # a stamp is rewritten only when the hash of its inputs changes, so make
 # reruns a stage for changed content and never for a new date alone
