@@ -4,6 +4,8 @@ SPARE_OUT ?= $(BUILD)/backend/spares
 # the start database of an ECO, against which the spares used by it are listed
 SPARE_START ?=
 SPARE_PICTURE_WIDTH ?= 120
+# the flow's floorplan data of a release whose bands are not release 1.3's; with it the list also gives each band's reach
+SPARE_FLOORPLAN ?=
 SPARE_PICTURE ?= runs/kasai_msg$(if $(filter-out spares,$(BUILD_SUFFIX)),_$(BUILD_SUFFIX))_spares.png
 spare_cells = $(PYTHON) scripts/spare_cells.py $(1) --lef $(EXTRACT_LEFS) --clock-ports core_clk fabric_clk
 
@@ -13,7 +15,7 @@ spare_cells = $(PYTHON) scripts/spare_cells.py $(1) --lef $(EXTRACT_LEFS) --cloc
 spare-list:
 	mkdir -p $(SPARE_OUT)
 	$(call spare_cells,$(SPARE_DEF)) --csv $(SPARE_OUT)/spares.csv --summary $(SPARE_OUT)/summary.rst \
-		$(if $(SPARE_START),--start $(SPARE_START))
+		$(if $(SPARE_START),--start $(SPARE_START)) $(if $(SPARE_FLOORPLAN),--floorplan $(SPARE_FLOORPLAN))
 
 spare-picture:
 	mkdir -p $(dir $(SPARE_PICTURE))
@@ -43,6 +45,16 @@ spare-list-selftest:
 	grep -q '^all  *all  *14  *5  *2.624$$' $(SPARE_SELFTEST_DIR)/summary.rst
 	$(PYTHON) scripts/unit_picture.py $(SPARE_ECO_CASE) --lef $(EXTRACT_LEFS) --width 120 --spares \
 		--out $(SPARE_SELFTEST_DIR)/spares.png | grep '14 free and 5 used spare cells marked'
+
+# the reach of each band on release 1.3's bands, and floorplan data without a band
+	printf 'set ::floorplan(core) {2.16 2.16 71.55 349.11}\nset ::floorplan(halo) {2.16 1.08}\n' > $(SPARE_SELFTEST_DIR)/floorplan.tcl
+	printf 'set ::floorplan(band,%s) {%s %s}\n' A 326.70 349.11 B 247.59 326.70 C 161.46 247.59 D1 112.59 161.46 \
+		D2 2.16 112.59 >> $(SPARE_SELFTEST_DIR)/floorplan.tcl
+	$(call spare_cells,$(SPARE_START_CASE)) --csv $(SPARE_SELFTEST_DIR)/reach.csv --floorplan $(SPARE_SELFTEST_DIR)/floorplan.tcl \
+		| grep -q '^band  islands  reach (um)$$'
+	grep -v 'band,D2' $(SPARE_SELFTEST_DIR)/floorplan.tcl > $(SPARE_SELFTEST_DIR)/no_band.tcl
+	@$(call expect_spare_failure,2,core or halo missing,\
+		$(call spare_cells,$(SPARE_START_CASE)) --csv $(SPARE_SELFTEST_DIR)/out.csv --floorplan $(SPARE_SELFTEST_DIR)/no_band.tcl)
 
 # unreadable DEF and names off the convention
 	head -n 30 $(SPARE_START_CASE) > $(SPARE_SELFTEST_DIR)/truncated.def

@@ -5,7 +5,8 @@ import csv
 import os
 import re
 import sys
-from collections import Counter
+import math
+from collections import Counter, defaultdict
 
 # kinds of the spare names in the order of the tables, and the flop's master
 # a kind of any other lower-case name is accepted where the master is named after it (oai22 on an OAI22x1)
@@ -20,6 +21,10 @@ BANDS = {"A": (324.54, 346.95), "B": (245.43, 324.54), "C": (159.30, 245.43), "D
          "D2": (0.0, 110.43)}
 DIE_MARGIN = 2.16
 BAND_ORDER = list(BANDS)
+# band edges in die coordinates; a floorplan of the flow's (--floorplan) replaces them
+band_edges = {band: tuple(edge + DIE_MARGIN for edge in edges) for band, edges in BANDS.items()}
+REACH_STEP = 0.5
+ROW_HEIGHT = 0.27
 
 SPARE_NAME = re.compile(r"^spare\.(?P<island>(?P<band>A|B|C|D1|D2)_\d\d)\."
                         r"(?:(?P<tie>tie_lo)|(?P<kind>[a-z][a-z0-9]*)_(?P<index>\d))$")
@@ -199,7 +204,7 @@ def read_spares(def_path, masters, clock_ports=None):
         x = location[0] - x0 + width / 2
         y = location[1] - y0 + height / 2
         band = match.group("band")
-        bottom, top = [edge + DIE_MARGIN for edge in BANDS[band]]
+        bottom, top = band_edges[band]
         if not bottom <= y <= top:
             raise SpareError(f"spare {name} lies at y = {y:.3f} um, outside its band {band} "
                              f"({bottom:.2f} to {top:.2f} um in die coordinates)")
@@ -237,6 +242,59 @@ def read_spares(def_path, masters, clock_ports=None):
     return spares, ties
 
 
+def read_floorplan(path):
+    """Band edges, core and macro halo from the flow's floorplan data (die coordinates, um)."""
+    text = open(path).read()
+    edges = {band: (float(bottom), float(top)) for band, bottom, top in
+             re.findall(r"^set ::floorplan\(band,(\w+)\) \{([\d.]+) ([\d.]+)\}$", text, re.M)}
+    core = re.search(r"^set ::floorplan\(core\) \{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}$", text, re.M)
+    halo = re.search(r"^set ::floorplan\(halo\) \{([\d.]+) ([\d.]+)\}$", text, re.M)
+    if sorted(edges) != sorted(BANDS) or not core or not halo:
+        raise SpareError(f"floorplan {path}: bands {sorted(edges)}, core or halo missing")
+    return edges, tuple(float(value) for value in core.groups()), tuple(float(value) for value in halo.groups())
+
+
+def reach(spares, design, masters, core, halo):
+    """Each band's reach: the farthest that a point of its logic area, outside the macros and their halos, lies
+    from the centre of the nearest island of that band."""
+    (x0, y0), components = design[0], design[1]
+    keepouts = []
+    for master, location in components.values():
+        if location is None or master not in masters:
+            continue
+        width, height, _ = masters[master]
+        if width > 5 and height > 5:
+            if location[2] in ROTATED:
+                width, height = height, width
+            left, bottom = location[0] - x0, location[1] - y0
+            # a row that the keep-out enters is lost to cells at that x, so the keep-out ends on row edges
+            low = core[1] + math.floor(round((bottom - halo[1] - core[1]) / ROW_HEIGHT, 6)) * ROW_HEIGHT
+            high = core[1] + math.ceil(round((bottom + height + halo[1] - core[1]) / ROW_HEIGHT, 6)) * ROW_HEIGHT
+            keepouts.append((left - halo[0], low, left + width + halo[0], high))
+    centres = defaultdict(list)
+    for cell in spares:
+        centres[cell["band"], cell["island"]].append((cell["x"], cell["y"]))
+    result = {}
+    for band in BAND_ORDER:
+        islands = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                   for (owner, _), points in centres.items() if owner == band]
+        if not islands:
+            result[band] = (0, None)
+            continue
+        bottom, top = band_edges[band]
+        farthest = 0.0
+        y = bottom + REACH_STEP / 2
+        while y < top:
+            x = core[0] + REACH_STEP / 2
+            while x < core[2]:
+                if not any(left <= x <= right and low <= y <= high for left, low, right, high in keepouts):
+                    farthest = max(farthest, min(math.hypot(x - ix, y - iy) for ix, iy in islands))
+                x += REACH_STEP
+            y += REACH_STEP
+        result[band] = (len(islands), farthest)
+    return result
+
+
 def summary_rows(spares):
     counts = Counter()
     areas = Counter()
@@ -259,9 +317,12 @@ def summary_rows(spares):
     return rows
 
 
-def table(rows):
-    header = ("band", "kind", "free", "used", "area (um2)")
-    cells = [header] + [(band, kind, str(free), str(used), f"{area:.3f}") for band, kind, free, used, area in rows]
+def table(rows, header=None):
+    if header is None:
+        header = ("band", "kind", "free", "used", "area (um2)")
+        cells = [header] + [(band, kind, str(free), str(used), f"{area:.3f}") for band, kind, free, used, area in rows]
+    else:
+        cells = [header] + list(rows)
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -297,10 +358,15 @@ def main():
     parser.add_argument("--summary", help="write the counts and areas here as a reStructuredText table")
     parser.add_argument("--start", help="DEF of the start database, before the ECO")
     parser.add_argument("--clock-ports", nargs="+", help="ports that the clock of every spare flop must reach")
+    parser.add_argument("--floorplan", help="the flow's floorplan data, whose bands replace release 1.3's; each "
+                                            "band's reach is then reported")
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef)
+        if args.floorplan:
+            edges, core, halo = read_floorplan(args.floorplan)
+            band_edges.update(edges)
         spares, ties = read_spares(args.def_file, masters, args.clock_ports)
         if args.start:
             start_spares, start_ties = read_spares(args.start, masters, args.clock_ports)
@@ -315,6 +381,15 @@ def main():
             writer.writerow([cell["instance"], cell["cell"], cell["kind"], cell["island"], cell["band"],
                              f"{cell['x']:.3f}", f"{cell['y']:.3f}", cell["clock"], cell["state"]])
     text = table(summary_rows(spares))
+    if args.floorplan:
+        try:
+            reaches = reach(spares, read_def(args.def_file), masters, core, halo)
+        except (SpareError, OSError) as error:
+            print(f"spare_cells: error: {error}", file=sys.stderr)
+            sys.exit(2)
+        text += "\n\n" + table([(band, str(count), "no island" if distance is None else f"{distance:.1f}")
+                                for band, (count, distance) in reaches.items()],
+                               ("band", "islands", "reach (um)"))
     islands = sorted({cell["island"] for cell in spares})
     print(f"spare_cells: {args.def_file}: {len(spares)} spare cells in {len(islands)} islands, "
           f"{sum(cell['state'] == 'used' for cell in spares)} used")
