@@ -134,17 +134,21 @@ integration-tables:
 	$(PYTHON) doc/integration_tables.py --views $(VIEWS_DIR) --top $(BACKEND_TOP) --run "$(VIEWS_RUN)" \
 		--pins-out doc/integration_pins.rst --arrivals-out doc/integration_arrivals.rst --slacks-out doc/integration_slacks.rst
 
-# drop-in check of the abstract against a released one (same die, pins and M8/M9 straps)
+# drop-in check of the abstract against a released one (same die, pins and M8/M9 straps), or with VIEWS_DERIVATIVE
+# (the die's width and height) the check of a derivative on its own outline
 VIEWS_REFERENCE_LEF ?=
+VIEWS_DERIVATIVE ?=
 .PHONY: views-compare views-compare-selftest
 views-compare:
 	@test -n "$(VIEWS_REFERENCE_LEF)" || { echo "views-compare: name the released abstract with VIEWS_REFERENCE_LEF"; exit 1; }
 	@test -s "$(VIEWS_REFERENCE_LEF)" || { echo "views-compare: reference $(VIEWS_REFERENCE_LEF) is missing"; exit 1; }
 	@test -s $(VIEWS_DIR)/$(BACKEND_TOP).lef || { echo "views-compare: no abstract in $(VIEWS_DIR); make views first"; exit 1; }
-	$(PYTHON) scripts/compare_abstracts.py $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(BACKEND_TOP).lef --macro $(BACKEND_TOP)
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(BACKEND_TOP).lef --macro $(BACKEND_TOP) \
+		$(if $(VIEWS_DERIVATIVE),--derivative $(VIEWS_DERIVATIVE))
 
 # a copy with tx_tvalid moved by one M4 track (48 nm) and one without irq must each fail, as must
-# a pin shape that is not understood and a missing file or macro
+# a pin shape that is not understood and a missing file or macro; as a derivative, another size, two pins out of
+# order, a pin on another edge and a narrower strap must fail too
 VIEWS_COMPARE_SAMPLE := tests/scripts/abstract_few_pins.lef
 views-compare-selftest: SELFTEST_DIR = $(BACKEND_BUILD)/views_compare_selftest
 views-compare-selftest:
@@ -164,3 +168,15 @@ views-compare-selftest:
 		$(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/absent.lef)
 	@$(call expect_failure,2,no macro kasai_msg_top,$(PYTHON) scripts/compare_abstracts.py \
 		$(VIEWS_COMPARE_SAMPLE) $(VIEWS_COMPARE_SAMPLE) --macro kasai_msg_top)
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS_COMPARE_SAMPLE) $(VIEWS_COMPARE_SAMPLE) --derivative 73.71 351.27
+	@$(call expect_failure,1,SIZE: candidate 73.71 BY 351.27,$(PYTHON) scripts/compare_abstracts.py \
+		$(VIEWS_COMPARE_SAMPLE) $(VIEWS_COMPARE_SAMPLE) --derivative 69.984 332.64)
+	sed 's/RECT  0 284.16 0.084 284.184 ;/RECT  0 270.0 0.084 270.024 ;/' $(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/reordered.lef
+	@$(call expect_failure,1,west edge: pin desc_data.0. stands where the reference has desc_valid,\
+		$(PYTHON) scripts/compare_abstracts.py $(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/reordered.lef --derivative 73.71 351.27)
+	sed 's/RECT  73.626 96.48 73.71 96.504 ;/RECT  0 96.48 0.084 96.504 ;/' $(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/other_edge.lef
+	@$(call expect_failure,1,pin tx_tready: on the west edge,\
+		$(PYTHON) scripts/compare_abstracts.py $(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/other_edge.lef --derivative 73.71 351.27)
+	sed 's/RECT  64.16 0 65.76 351.27 ;/RECT  64.36 0 65.56 351.27 ;/' $(VIEWS_COMPARE_SAMPLE) > $(SELFTEST_DIR)/thin_strap.lef
+	@$(call expect_failure,1,pin VDD: vertical straps on M9,\
+		$(PYTHON) scripts/compare_abstracts.py $(VIEWS_COMPARE_SAMPLE) $(SELFTEST_DIR)/thin_strap.lef --derivative 73.71 351.27)

@@ -314,11 +314,115 @@ def compare(reference, candidate):
     return differences
 
 
+def pin_edge(pin, size):
+    """The die edge that a signal pin's shapes touch, and its place along that edge."""
+    width, height = size
+    edges = set()
+    along = []
+    for layer, x1, y1, x2, y2 in pin.shapes:
+        touched = [edge for edge, hit in (("west", x1 == 0), ("east", x2 == width), ("south", y1 == 0),
+                                          ("north", y2 == height)) if hit]
+        if len(touched) != 1:
+            return None, None
+        edges.add(touched[0])
+        along.append((x1 + x2) / 2 if touched[0] in ("north", "south") else (y1 + y2) / 2)
+    if len(edges) != 1:
+        return None, None
+    return edges.pop(), sum(along) / len(along)
+
+
+def straps(pin, size):
+    """Width and centres of a supply pin's straps on each layer: the shapes that run the die's whole height or width."""
+    width, height = size
+    found = collections.defaultdict(lambda: (set(), []))
+    for layer, x1, y1, x2, y2 in pin.shapes:
+        if y1 == 0 and y2 == height and x2 - x1 < width:
+            widths, centres = found[layer, "vertical"]
+            widths.add(x2 - x1)
+            centres.append((x1 + x2) / 2)
+        elif x2 - x1 > width / 2 and y2 - y1 < height / 2:
+            widths, centres = found[layer, "horizontal"]
+            widths.add(y2 - y1)
+            centres.append((y1 + y2) / 2)
+    return {key: (widths, sorted(centres)) for key, (widths, centres) in found.items()}
+
+
+def pitches(centres):
+    return {centres[index + 1] - centres[index] for index in range(len(centres) - 1)}
+
+
+def derivative(reference, candidate, size):
+    """A derivative of the reference on an outline of its own: the given size, the same pins with each signal pin on
+    its edge in the reference's order, and supply straps of the reference's layers, widths and pitches. Returns the
+    failures and the differences that chip integration must know."""
+    failures = []
+    notes = []
+    if candidate.fields.get("SIZE") != size:
+        failures.append(f"SIZE: candidate {field_text(candidate.fields.get('SIZE'), ' BY ')}, "
+                        f"the plan's {size[0]} BY {size[1]}")
+    for name in sorted(reference.pins.keys() ^ candidate.pins.keys()):
+        failures.append(f"pin {name}: in one abstract only")
+    order = collections.defaultdict(list)
+    moved = []
+    for name in sorted(reference.pins.keys() & candidate.pins.keys()):
+        ours, theirs = reference.pins[name], candidate.pins[name]
+        if (ours.direction, ours.use) != (theirs.direction, theirs.use):
+            failures.append(f"pin {name}: {ours.direction} {ours.use} in the reference, {theirs.direction} {theirs.use}")
+        if ours.use in ("POWER", "GROUND"):
+            continue
+        edge, place = pin_edge(ours, reference.fields["SIZE"])
+        new_edge, new_place = pin_edge(theirs, size)
+        if edge is None or new_edge is None:
+            failures.append(f"pin {name}: not on one edge of its die")
+            continue
+        if edge != new_edge:
+            failures.append(f"pin {name}: on the {new_edge} edge, the reference's on the {edge} edge")
+            continue
+        order[edge].append((place, new_place, name))
+        moved.append(abs(new_place - place))
+    for edge, pins in sorted(order.items()):
+        by_reference = [name for _, _, name in sorted(pins)]
+        by_candidate = [name for _, _, name in sorted(pins, key=lambda pin: pin[1])]
+        if by_reference != by_candidate:
+            first = next(index for index, (a, b) in enumerate(zip(by_reference, by_candidate)) if a != b)
+            failures.append(f"{edge} edge: pin {by_candidate[first]} stands where the reference has {by_reference[first]}")
+        else:
+            notes.append(f"{edge} edge: {len(pins)} pins in the reference's order, from "
+                         f"{min(place for _, place, _ in pins)} to {max(place for _, place, _ in pins)} um in the "
+                         f"candidate, from {min(place for place, _, _ in pins)} to {max(place for place, _, _ in pins)} um "
+                         f"in the reference")
+    if moved:
+        notes.append(f"signal pins moved along their edge by {min(moved)} to {max(moved)} um")
+    for name in sorted(name for name, pin in reference.pins.items() if pin.use in ("POWER", "GROUND")):
+        if name not in candidate.pins:
+            continue
+        ours = straps(reference.pins[name], reference.fields["SIZE"])
+        theirs = straps(candidate.pins[name], size)
+        for key in sorted(ours.keys() | theirs.keys()):
+            layer, direction = key
+            if key not in ours or key not in theirs:
+                failures.append(f"pin {name}: {direction} straps on {layer} in one abstract only")
+                continue
+            (widths, centres), (new_widths, new_centres) = ours[key], theirs[key]
+            if widths != new_widths:
+                failures.append(f"pin {name}: {direction} straps on {layer} {sorted(new_widths)} wide, "
+                                f"the reference's {sorted(widths)}")
+            if len(centres) > 1 and len(new_centres) > 1 and pitches(centres) != pitches(new_centres):
+                failures.append(f"pin {name}: {direction} straps on {layer} at pitches {sorted(pitches(new_centres))}, "
+                                f"the reference's {sorted(pitches(centres))}")
+            notes.append(f"pin {name}: {len(new_centres)} {direction} straps on {layer}, the reference {len(centres)}")
+    return failures, notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("candidate")
     parser.add_argument("--macro")
+    parser.add_argument("--derivative", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the candidate is a derivative on a die of this size (um): hold its pins to their edges "
+                             "in the reference's order and its straps to the reference's layers, widths and pitches, "
+                             "and list how it differs")
     args = parser.parse_args()
 
     try:
@@ -335,6 +439,19 @@ def main():
             print(f"compare_abstracts: the {label} macro {macro.name} has no pins", file=sys.stderr)
             print("compare_abstracts: FAIL, the abstracts could not be compared", file=sys.stderr)
             return 2
+
+    if args.derivative:
+        size = tuple(decimal.Decimal(value) for value in args.derivative)
+        failures, notes = derivative(reference, candidate, size)
+        for note in notes:
+            print(f"compare_abstracts: {note}")
+        for failure in failures:
+            print(f"compare_abstracts: {failure}")
+        if failures:
+            print(f"compare_abstracts: FAIL, {len(failures)} of the derivative's rules broken")
+            return 1
+        print("compare_abstracts: PASS, the candidate is a derivative of the reference on its own outline")
+        return 0
 
     differences = compare(reference, candidate)
     for difference in differences:
