@@ -62,8 +62,8 @@ CHECK_PLACEMENT_ARGS := --plan doc/plan.rst
 # within 10 ps of release 2.0's own means (own clock report on the work tree's build of the recovered database
 # recorded in eco/eco01/start_compact.sha256)
 ECO01_DIR := $(BUILD)/eco01
-COMPACT_CLOCK_MEANS := SS/core_clk=456.34 SS/fabric_clk=87.13 TT/core_clk=332.73 TT/fabric_clk=61.01 \
-	FF/core_clk=262.53 FF/fabric_clk=46.62
+COMPACT_CLOCK_MEANS := SS/core_clk=470.99 SS/fabric_clk=84.24 TT/core_clk=340.55 TT/fabric_clk=59.30 \
+	FF/core_clk=266.83 FF/fabric_clk=45.75
 # the layout picture at release 1.3's scale (120 pixels over its 73.71 um), and the spare list on 2.0's own bands
 SPARE_PICTURE_WIDTH := 114
 SPARE_FLOORPLAN := $(BUILD)/flow/floorplan/floorplan.tcl

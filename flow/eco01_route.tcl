@@ -13,6 +13,18 @@ foreach name [split [string trim [read $list]] \n] {
 }
 close $list
 
+# held nets that an earlier round of this route left against a changed net lose their wires and are routed too
+set released {}
+if {[info exists ::env(ECO_RELEASED)] && [file exists $::env(ECO_RELEASED)]} {
+  set list [open $::env(ECO_RELEASED)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name ne ""} {
+      dict set released $name 1
+    }
+  }
+  close $list
+}
+
 # held wiring
 # every net outside the change keeps its wires as special wiring, which the router treats as fixed metal
 # and never moves; only the changed nets have no wires and are routed
@@ -24,6 +36,7 @@ set shapes 0
 set clock_layers {M3 M4 M5 M6 M7}
 set clock_halo [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
 set clock_shapes 0
+set keep_clear {}
 
 # only where new wires can run: the changed nets' pins and 10 um around them
 set reach [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -48,7 +61,10 @@ set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[dict exists $changed [$net getName]]} {
     if {[$net getWire] ne "NULL"} {
-      error "eco01: changed net [$net getName] still has wires"
+      if {![dict exists $released [$net getName]]} {
+        error "eco01: changed net [$net getName] still has wires"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
     continue
   }
@@ -62,6 +78,8 @@ foreach net [$block getNets] {
         && [$shape xMax] > $area_left && [$shape xMin] < $area_right && [$shape yMax] > $area_bottom && [$shape yMin] < $area_top} {
       odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$shape xMin] - $clock_halo}] \
         [expr {[$shape yMin] - $clock_halo}] [expr {[$shape xMax] + $clock_halo}] [expr {[$shape yMax] + $clock_halo}]
+      lappend keep_clear [list [[$shape getTechLayer] getName] [expr {[$shape xMin] - $clock_halo}] \
+        [expr {[$shape yMin] - $clock_halo}] [expr {[$shape xMax] + $clock_halo}] [expr {[$shape yMax] + $clock_halo}]]
       incr clock_shapes
     }
     if {[$shape isVia]} {
@@ -96,16 +114,39 @@ write_def $::env(ECO_ROUTED_DEF)
 set drc [open $::env(ECO_DRC_REPORT)]
 set left 0
 set entered 0
-foreach line [split [read $drc] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+set dbu [$block getDbUnitsPerMicron]
+set lines [split [read $drc] \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  if {![regexp {^\s*srcs:(.*)$} [lindex $lines $index] -> sources]} continue
   set ours 0
   set others 0
+  set unnamed 0
   foreach source $sources {
-    if {[regexp {^net:(.*)$} $source -> name]} {
+    if {$source eq "net:"} {
+      incr unnamed
+    } elseif {[regexp {^net:(.*)$} $source -> name]} {
       if {[dict exists $changed $name]} { incr ours } else { incr others }
     } elseif {![string match obstruction:* $source]} {
       incr others
     }
+  }
+
+  # an unnamed shape whose marker lies inside a keep-clear of this session is that keep-clear
+  if {$unnamed && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+      [lindex $lines [expr {$index + 1}]] -> x1 y1 x2 y2 layer]} {
+    set inside 0
+    foreach box $keep_clear {
+      lassign $box box_layer left_edge bottom_edge right_edge top_edge
+      if {$box_layer eq $layer && $x1 * $dbu >= $left_edge && $x2 * $dbu <= $right_edge
+          && $y1 * $dbu >= $bottom_edge && $y2 * $dbu <= $top_edge} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr others $unnamed
+    }
+  } elseif {$unnamed} {
+    incr others $unnamed
   }
   if {$ours && !$others && [llength $sources] > $ours} {
     incr entered

@@ -50,10 +50,15 @@ def main():
     parser.add_argument("--patched", required=True, help="the patched DEF, changed nets unrouted")
     parser.add_argument("--routed", required=True, help="the routing session's DEF")
     parser.add_argument("--nets", required=True, help="the changed nets, one a line")
+    parser.add_argument("--released", help="held nets that the route freed and routed again, one a line; their "
+                                          "wires in the patched DEF are replaced")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     changed = [line.strip() for line in open(args.nets) if line.strip()]
+    released = {line.strip() for line in open(args.released) if line.strip()} if args.released else set()
+    if released - set(changed):
+        sys.exit(f"eco_splice: released nets not in the list of changed nets: {' '.join(sorted(released - set(changed))[:5])}")
     if not changed:
         sys.exit("eco_splice: no changed nets listed")
     patched, patched_at = sections(args.patched)
@@ -73,7 +78,7 @@ def main():
             sys.exit(f"eco_splice: changed net {name} is missing from the patched or the routed DEF")
         if connections(patched_nets[name]) != connections(routed_nets[name]):
             sys.exit(f"eco_splice: net {name} has other pins in the routed DEF")
-        if any("+ ROUTED" in line for line in patched_nets[name]):
+        if name not in released and any("+ ROUTED" in line for line in patched_nets[name]):
             sys.exit(f"eco_splice: changed net {name} kept wires in the patched DEF")
         pins = connections(routed_nets[name]).count("(")
         if pins > 1 and not any("+ ROUTED" in line for line in routed_nets[name]):

@@ -1,2 +1,2 @@
-8959cef6d296348ddfcb13d470ffe78b95ed1ea1a3c3e8748ff054547a70b64c  kasai_msg.def
-ff4ec82a4798e5714643673b16015c03c43ce6d9af04dcf2292badb8d05b7175  kasai_msg.gds
+bb2b6b0366f0f6d3bbd9b9eb65dd5cccb144b2cc8f7bb1426d17753957332adb  kasai_msg.def
+690c6ae05431e739cf6f13c79c7baf196637b19c7fd01f5207264fd69aaeb882  kasai_msg.gds
