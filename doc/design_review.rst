@@ -372,3 +372,84 @@ says.
        after each reset ends.
      - ECO 01's patched bench (``test=core_reset``, ``fabric_reset``,
        ``both_resets``, ``next_missing_enable``)
+
+Release 2.0 order
+-----------------
+
+The order for release 2.0 (release 1.3's netlist, with gated memory clocks and
+spare cells, closed on a die of at most 23,300 um2 against 25,892, and ECO 01
+replayed on it) was read against the requirements, the released design and
+the macros' LEF sizes before it was issued. Each finding was shown with a
+failing case, and the order was corrected as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - The draft kept every target of the specification, while the smaller
+       outline cannot meet the starting utilization of 54%: the largest 5:1
+       core within 23,300 um2 (65.66 by 328.32 um) leaves 15,194 um2 beside
+       the macros, so release 1.3's cells and taps start at 63.6% (64.4%
+       with spares), and the placement check fails anything outside 54% by
+       more than 2 points.
+     - For release 2.0 alone, the derived outline replaces the 54% starting
+       utilization and the outline fixed at RTL freeze; the placement check
+       takes 2.0's starting utilization from the plan with the same 2-point
+       tolerance and keeps 54% for 1.0 to 1.3.
+     - ``make check-placement VARIANT=compact`` (plan's statement,
+       self-test cases ``plan_far`` and ``plan_silent``);
+       ``make check-placement VARIANT=spares`` at 54%
+   * - F2
+     - high
+     - Band C's height is set by its two round-key memories (about 86 um with
+       halos) at any outline, so the whole loss of 18.6 um of height falls
+       on bands A, B, D1 and D2, which start near 68% against about 58% on
+       1.3, while the ring's channel narrows from 31.6 to 27.9 um where
+       route 08's S-box gcells already stood at 117% of what detailed
+       routing can fill. The draft's "about 65%" hid both.
+     - The order states it and asks for each band's utilization at the
+       floorplan and after placement, band C's channel width and tightest
+       gcells beside 1.3's, and the floorplan's answer in the plan.
+     - floorplan attempts of Place 11 at placement and global route
+   * - F3
+     - medium
+     - A leakage goal taken from 2.0's own closed database cannot fail,
+       because recovery only moves cells to slower flavours, so a denser
+       layout that closes with more upsizing and SLVT would pass, and the
+       goal would again be committed after the build it judges.
+     - Leakage at most 0.815117 mW, release 1.3's goal, since the netlist is
+       1.3's; closed and recovered logic-cell leakage at TT reported beside
+       1.3's 54.7 and 16.6 uW.
+     - sign-off of release 2.0 (``signoff/goals_compact.toml``)
+   * - F4
+     - high
+     - ECO 01's start file holds 1.3's hashes and the ECO stage took only the
+       spares variant; 2.0's start hashes and the replay's ``[frozen]`` table
+       exist only after a build, so recorded inside the clean run the start
+       check proves nothing, and a GDS with dates would fail its own start.
+     - 2.0 and the replay are built in a work tree first, with the recovered
+       GDS written without dates; the recovered DEF and GDS SHA-256, the
+       port registers' means and the replay's ``[frozen]`` table are
+       committed, and the clean checkout checks its recovered DEF and GDS
+       against those hashes before the replay.
+     - start check of the replay in the clean ``make signoff
+       VARIANT=compact`` (``eco/eco01/start_compact.sha256``)
+   * - F5
+     - medium
+     - ECO 01 on 1.3 was judged by the port registers' mean arrival within
+       10 ps of 1.0's; 2.0 builds its tree on a shorter strip and is no
+       drop-in, so a copied reference would fail 2.0 itself, and none at all
+       would let the replay move the means unseen while the integration
+       notes give the chip 2.0's means from before the ECO.
+     - 2.0's clock report holds no earlier release's means, and its own go
+       into the integration notes; the replay's clock report holds the
+       means within 10 ps of 2.0's committed ones at SS, TT and FF, with the
+       30 ps window.
+     - clock report of the replay (``COMPACT_CLOCK_MEANS``)

@@ -933,3 +933,179 @@ recovered database:
 #. Equivalence proves the ECO's netlist against the patched RTL synthesized
    again, and the whole sign-off and the project's own scripts judge it
    against release 1.3's goals.
+
+Release 2.0 outline
+-------------------
+
+Release 2.0 is release 1.3 (the ``KASAI_GATED_MACROS`` RTL at 1.171875 GHz,
+with 1.3's spare plan and ECO reserve) on an outline at least 10% smaller.
+For this release alone the outline below replaces the specification's
+starting utilization of 54% and the outline fixed at RTL freeze. The netlist
+is release 1.3's, byte for byte.
+
+Outline
+~~~~~~~
+
+The die may take at most 23,300 um2, 10% under the 25,892 um2 of releases
+1.0 to 1.3. With the pin margin of 2.16 um on every side, the largest core of
+5:1 on the site and row grid within that area is 65.664 by 328.32 um (1,216
+sites by 1,216 rows), and the die is 69.984 by 332.64 um, 23,279 um2. The
+core holds 21,559 um2, of which the six macros take 6,365 um2, which leaves
+15,194 um2 for standard cells against 17,710 um2 on release 1.3.
+
+The synthesized netlist has 8,554 um2 of standard cells, 9,565 um2 once
+every flop is a scan flop. With the taps of the new rows (93 um2), the
+starting utilization of release 2.0 is 63.6%, and the spares, which are
+placed after global placement, add 120.5 um2 (64.4% with them). The
+placement check measures it on the floorplan and holds it to this figure
+within 2 points. After placement, repair and the spares, the placed
+utilization is 67.2% (1.3: 57.8%).
+
+Bands
+~~~~~
+
+The bands keep release 1.3's order and contents, and the macros keep their
+places in the data flow: each round-key memory beside its round unit on its
+own edge of band C, the packet-number memory beside the context unit and the
+descriptor pins, H beside GHASH, the template memory beside the frame
+builder, and the output slice beside the east pins. Every long bus between
+bands is registered and no loop crosses a band, as on 1.3.
+
+Band C is as tall as its two round-key memories with their halos (84 um and
+1.08 um above and below, 320 rows or 86.40 um) at any outline with both
+memories on its edges, so it loses only width. Bands A, B, D1 and D2 take the
+whole loss of height and share the rest of the core at one utilization.
+Placement, the spares and repair do not grow the bands alike: on release 1.3
+band A placed at 1.136 times its floorplan utilization, since it holds 18 of
+the 54 spare islands and the port and crossing buffers, band B at 1.079,
+band C at 1.074, band D1 at 1.057 and band D2 at 1.055 (Place 10). Each
+band's cells are grown by its factor before the heights are shared, so that
+the bands place at about one utilization (``--band-growth`` of
+``flow/floorplan.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - height (um), 1.3's
+     - set by
+     - cells with scan over the band less its macros, 1.3's
+     - placed, 1.3's
+   * - A
+     - 307.26 to 328.32
+     - 21.06, 22.41
+     - its cells and 18 spare islands
+     - 62.9%, 56.0%
+     - 70.1%, 63.6%
+   * - B
+     - 231.39 to 307.26
+     - 75.87, 78.84
+     - its cells, the packet-number and key memories
+     - 66.3%, 57.5%
+     - 71.4%, 62.1%
+   * - C
+     - 144.99 to 231.39
+     - 86.40, 86.13
+     - the round-key memories
+     - 45.5%, 41.1%
+     - 48.9%, 44.2%
+   * - D1
+     - 100.98 to 144.99
+     - 44.01, 49.14
+     - its cells and the H memory
+     - 68.0%, 57.3%
+     - 72.2%, 60.6%
+   * - D2
+     - 0 to 100.98
+     - 100.98, 110.43
+     - its cells and the template memory
+     - 68.0%, 56.8%
+     - 71.3%, 59.9%
+
+The placed figures are the placement report's, taps, spares and repair
+buffers included, on the released floorplan (Place 11, run 5).
+
+The ring's channel
+~~~~~~~~~~~~~~~~~~
+
+Between the halos of the two round-key memories the ring's channel is
+27.90 um wide, against 31.63 um on release 1.3, where route 08's S-box
+columns were already the block's tightest gcells (117% of what detailed
+routing can fill, 2.8% of the die above 100%). The floorplan does three
+things about it. Band C keeps its full height, so the ring loses 12% of its
+channel and no rows. The ring keeps its own band region, which leaves its
+cells at about 49% placed against 71% to 73% elsewhere, since the S-box
+columns are bound by their wires and not by their cells. The memories block
+M1 to M4 only, so the ring's longer wires climb to M5 to M7 over them. On
+the released floorplan (Place 11, run 5) global routing had no overflow, and
+the block's tightest area stood at 113% in band B, with 1.4% of the die above
+100%; band C's channel stayed below that. On the first floorplan, with band A
+at 75%, the tightest area was band C's channel at 118%.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid of release 1.3 is laid out again on the new core with the same
+layers, widths and pitches: rails on M1 and M2, straps on M5, M6 and M7, the
+mesh on M8 and M9 whose vertical M9 straps are the supply pins, and each
+macro's own grid. Signals route on M2 to M7. The static IR drop is at most
+2% per rail with each SRAM at 3 mW.
+
+Spares
+~~~~~~
+
+The spare plan carries to the new bands with release 1.3's island counts
+(18, 10, 6, 6 and 14). Band A's islands take a mix revised from ECO 01's use
+of release 1.3: three inverters and one AO22 an island in place of two and
+two, since ECO 01 took 24 of band A's 36 inverters and none of its 36 AO22
+(``flow/spares_mix_compact.tcl``). On the narrower bands 1.3's lattice left
+band C's upper west corner 36 um and band D2's 27 um from an island, so the
+sites are chosen for reach instead (``flow/spare_sites.tcl``): a
+farthest-point choice over a 1 um grid of each band's open area, then each
+site moved toward the farthest point that it serves, every site at least
+4 um inside its band. On bands that place at 71% the tree's repair places
+the cells again, and it carried whole islands up to 44 um away, so every
+spare cell is fixed where placement left it before the tree is built
+(``SPARE_HOLD``). The reach is the
+farthest that a point of a band's open area (outside the macros and their
+halos, on a whole row) lies from the centre of its nearest island, by ``make
+spare-list`` on each release's recovered database. Band A's reach is 0.2 um
+longer than on release 1.3 (about 0.2 ps at SS), a miss of the plan's rule
+that each band reaches as far as on 1.3 or less; Place 11 gives its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - islands
+     - reach on 1.3 (um)
+     - reach on 2.0 (um)
+   * - A
+     - 18
+     - 8.6
+     - 8.8
+   * - B
+     - 10
+     - 18.0
+     - 15.3
+   * - C
+     - 6
+     - 25.5
+     - 18.8
+   * - D1
+     - 6
+     - 20.7
+     - 17.4
+   * - D2
+     - 14
+     - 17.7
+     - 17.2
+
+The ECO reserve of 1.3 stays: 100 ps beyond sign-off at the register read
+data and ``u_cdc.irq_core`` in the layout's constraints, and 60 ps at every
+other ``u_regs`` end after recovery.
+
+``make signoff VARIANT=compact`` builds release 2.0 in ``build/compact/``,
+with the sign-off name ``kasai_msg-compact``; its settings stand in
+``flow/variant_compact.mk``, the Makefile and ``signoff/goals_compact.toml``.
