@@ -20,7 +20,7 @@ spare-list:
 spare-picture:
 	mkdir -p $(dir $(SPARE_PICTURE))
 	$(PYTHON) scripts/unit_picture.py $(SPARE_DEF) --lef $(EXTRACT_LEFS) --width $(SPARE_PICTURE_WIDTH) --spares \
-		--out $(SPARE_PICTURE)
+		$(if $(SPARE_FLOORPLAN),--floorplan $(SPARE_FLOORPLAN)) --out $(SPARE_PICTURE)
 
 # the listing on a small start database and its ECO, then each bad input with its exit code and message
 SPARE_SELFTEST_DIR ?= $(BACKEND_BUILD)/spare_selftest

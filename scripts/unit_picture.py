@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--width", type=int, default=120, help="picture width in pixels")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spares", action="store_true", help="mark the spare cells over the units, free and used apart")
+    parser.add_argument("--floorplan", help="the flow's floorplan data of a release whose bands are not release 1.3's")
     args = parser.parse_args()
     try:
         sizes = read_sizes(args.lef)
@@ -130,6 +131,8 @@ def main():
         # used spares are drawn last, so that a pixel shared with free ones shows the used one
         marked = Counter()
         if args.spares:
+            if args.floorplan:
+                spare_cells.band_edges.update(spare_cells.read_floorplan(args.floorplan)[0])
             spares, _ = spare_cells.read_spares(args.def_file, spare_cells.read_lef(args.lef))
             for cell in sorted(spares, key=lambda cell: cell["state"] == "used"):
                 column = min(args.width - 1, int(cell["x"] / step))
