@@ -863,14 +863,18 @@ Release 2.0
 -----------
 
 Release 2.0 is release 1.3's netlist, spare cells and ECO reserve on an
-outline derived for a die of at most 23,300 um2, with ECO 01 replayed on it.
-``VARIANT=compact`` selects it. It builds in ``build/compact`` and signs off
-as ``kasai_msg-compact``. Its outline is not release 1.0's, so it is not a
+outline derived for a die of at most 23,300 um2 (the plan's section
+"Release 2.0 outline"). ``VARIANT=compact`` selects it. It builds in
+``build/compact`` and signs off as ``kasai_msg-compact``. Its outline, pin
+places and supply straps are its own, so it is a derivative and not a
 drop-in for releases 1.0 to 1.3, and its clock report holds the port
-registers to no earlier release's means.
+registers to no earlier release's means; its own means are in the
+integration notes. ECO 01 is replayed on it in the same ``make signoff``
+(run records ECO 02 and Sign-off 16).
 
-Release 2.0 is being built. Its commit, its sign-off run and verdict, and
-every figure below are pending.
+Release 2.0 is commit f8ffca1. ``make signoff VARIANT=compact`` on a clean
+checkout of it gave **SIGNOFF PASS** for ``kasai_msg-compact`` (sign-off 15),
+and releases 1.0 to 1.3 rebuild byte for byte on it (Rebuild 03).
 
 Building
 ~~~~~~~~
@@ -881,11 +885,20 @@ From a clean checkout::
 
 builds release 2.0 in ``build/compact``: synthesis, the closed and the
 recovered database, the whole sign-off as ``kasai_msg-compact`` and the
-project's own scripts. It then replays ECO 01 on the recovered database and
-signs the replay off, as for release 1.3 (``mk/eco01.mk``).
+project's own scripts. It then checks the recovered DEF and GDS against
+``eco/eco01/start_compact.sha256``, replays ECO 01 on them and signs the
+replay off as ``kasai_msg-eco01-compact`` (``mk/eco01.mk``). ``make
+views views-check VARIANT=compact`` writes and reads back the hand-off views,
+``make views-compare VARIANT=compact VIEWS_REFERENCE_LEF=<1.0's LEF>
+VIEWS_DERIVATIVE="69.984 332.64"`` checks the abstract as a derivative of
+1.0's, and ``make spare-list spare-picture VARIANT=compact`` lists and draws
+the spares.
 
 Targets
 ~~~~~~~
+
+Each figure is from sign-off 15 on commit f8ffca1 and the project's own
+scripts in the same run, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -893,73 +906,73 @@ Targets
    * - target
      - bound
      - 2.0
-     - commit, run
    * - die area
      - at most 23,300 um2
-     - pending
-     - pending
+     - 23,279 um2 (69.984 by 332.64 um)
    * - starting utilization
-     - 54%
-     - pending
-     - pending
-   * - setup and hold, SS, TT and FF, both modes
+     - the plan's 63.6%, within 2 points
+     - 63.6% at the floorplan, 67.2% placed (Place 11)
+   * - setup, func, SS / TT / FF
      - no negative slack
-     - pending
-     - pending
+     - +5.2 / +156.0 / +233.9 ps, TNS 0
+   * - hold, func and shift, SS / TT / FF
+     - no negative slack
+     - +28.3 / +18.1 / +10.1 ps, TNS 0
+   * - setup, shift, SS / TT / FF
+     - no negative slack
+     - +5.43 / +5.59 / +5.69 ns
    * - port budgets (340 ps, 380 ps, 1.25 ns; 4 ns in shift)
      - as the constraints state them
-     - pending
-     - pending
-   * - port registers about their mean clock arrival
+     - pass, outputs +55.0 ps at SS
+   * - port registers about their mean clock arrival, SS / TT / FF
      - 30 ps
-     - pending
-     - pending
+     - 4.8 / 6.6 / 10.2 ps from the mean (spread 9.3 / 11.3 / 15.2 ps)
+   * - memory inputs, worst hold at SS / TT / FF
+     - no negative slack
+     - +89.6 / +45.2 / +17.9 ps (own clock report)
    * - slew, capacitance
      - Liberty's limits (0.32 ns, 23.04 fF)
-     - pending
-     - pending
-   * - static IR drop
+     - 0.3035 ns, 9.19 fF at SS (10.6 fF at FF)
+   * - static IR drop, VDD / VSS
      - 2% per rail, with each SRAM at 3 mW
-     - pending
-     - pending
+     - 1.15 / 0.47%
    * - power at the workload
-     - pending
-     - pending
-     - pending
+     - at most 55.0 mW
+     - 49.318 mW
    * - leakage
-     - pending
-     - pending
-     - pending
-   * - Vt mix after recovery
+     - at most 0.815117 mW, release 1.3's goal
+     - 0.787 mW; logic cells at TT 45.9 uW closed, 16.8 uW recovered (1.3:
+       54.7 and 16.6)
+   * - Vt mix after recovery, SLVT / LVT / RVT
      - SLVT at most 32%, RVT at least 30%, timing met
-     - pending
-     - pending
+     - 0.30 / 2.99 / 96.71% (closed 3.24 / 5.34 / 91.42%)
    * - first output beat, throughput
      - 40 cycles, 25 Gb/s
-     - pending
-     - pending
+     - 40 cycles, 30.48 Gb/s
    * - scan shift at 100 MHz
      - every chain, spare flops included
-     - pending
-     - pending
+     - 8 chains
    * - spare cells
-     - the specification's spare plan
-     - pending
-     - pending
+     - the specification's spare plan, reach as on 1.3 or shorter
+     - 948 in 54 islands; reach A 8.8, B 15.3, C 18.8, D1 17.4, D2 17.2 um
+       (1.3: 8.6, 18.0, 25.5, 20.7, 17.7), band A 0.2 um longer (Place 11)
    * - DRC, LVS, routing, grid, placement, frozen layout
      - nothing beyond a stock block's
-     - pending
-     - pending
+     - pass (the deck on 48 of 238 windows)
    * - function: bench, coverage, mutants, gate simulation, equivalence,
        crossings
      - pass
-     - pending
-     - pending
-   * - ECO 01 replayed, sign-off
-     - release 2.0's limits and goals
-     - pending
-     - pending
-   * - commit, sign-off verdict
-     - SIGNOFF PASS
-     - pending
-     - pending
+     - pass
+   * - LEF abstract
+     - the plan's size, pins on their edges in 1.0's order, straps
+     - derivative check passed (Views 07)
+
+Not checked
+~~~~~~~~~~~
+
+* DRC windows beyond sign-off's own draw: see DRC windows 14.
+* Band A's spare reach is 0.2 um longer than on release 1.3 (Place 11).
+* The project's own equivalence job (``make equivalence VARIANT=compact``)
+  ran on the work tree's placed netlist, which the clean build's equals, and
+  found it equivalent to the RTL with registers compared free from a reset,
+  as for release 1.3; it was not run inside the clean checkout.

@@ -44,7 +44,9 @@ recovered database (``make recover``).
    * - 5
      - as run 3
      - as run 4, fixed where placement left them before the tree
-     - no overflow, tightest 113% (band B), 1.4% of the die above 100%, placed +57.9 ps; every island within 3.4 um of its site after routing; the release (Route 09)
+     - no overflow, tightest 113% (band B), 1.4% of the die above 100%,
+       placed +57.9 ps; every island within 3.4 um of its site after
+       routing; the release (Route 09)
 
 Run 1 followed the plan's first derivation: band C keeps 86.40 um and the
 other four bands share the rest at one utilization. It placed with +43.8 ps

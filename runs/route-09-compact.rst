@@ -42,11 +42,11 @@ and its recovery floors (60 ps at every ``u_regs`` end and at
      - 6,246
      - 4,922
 
-The closed database leaks less than release 1.3's, since the tighter bands
-shorten the long register paths that closure sized up for the ECO reserve on
-1.3; recovery ends 0.2 uW above 1.3, within the goal's 0.815117 mW by about
-25 uW. The layout against the closed database after recovery: 0 cells moved,
-added or removed, 0 nets with other connections or wires (the recovery
+The closed database leaks less than release 1.3's (45.9 against 54.7 uW at
+TT); which paths closure sized less on this layout was not traced. Recovery
+ends 0.2 uW above 1.3, and sign-off 15 reads 0.787 mW of leakage against the
+goal's 0.815117 mW. Against the closed database, recovery moved, added or
+removed no cell and changed no net's connections or wires (the recovery
 report).
 
 Risk classes
