@@ -155,4 +155,8 @@ Not checked
   report's did. The credit can't exceed the reference's own spread between
   early and late, so these stages should read ports no higher than sign-off,
   but their gap to it was not measured.
-* Other periods, grades and variants were not run.
+* Other periods and grades were not run. On release 2.0's recovered
+  database (Route 09) the report reads the output class at +52.8 ps at
+  ``tx_tdata[126]``, against sign-off 15's ``output_setup/func/SS`` of
+  +55.0 ps at ``tx_tdata[119]``, 2.2 ps below it; its input class (+10.0 ps)
+  was not set beside sign-off's figure for the same endpoint.
