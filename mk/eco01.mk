@@ -87,6 +87,8 @@ eco01-layout: eco01-start
 	$(ECO01_MAKE) do-gds > $(ECO01_REPORTS)/gds.log 2>&1 || { tail -20 $(ECO01_REPORTS)/gds.log; exit 1; }
 	for suffix in odb v gds def; do cp $(ECO01_RESULTS)/6_final.$$suffix $(ECO01_LAYOUT)/$(BACKEND_TOP).$$suffix || exit 1; done
 	$(call extract,$(ECO01_LAYOUT)/$(BACKEND_TOP).def,$(ECO01_LAYOUT)/$(BACKEND_TOP).spef)
+	$(PYTHON) scripts/eco_wiring.py --start $(ECO01_START)/$(BACKEND_TOP).def --final $(ECO01_LAYOUT)/$(BACKEND_TOP).def \
+		--nets $(ECO01_RESULTS)/nets.txt --prune-released $(ECO01_RESULTS)/released.txt
 	$(MAKE) --no-print-directory eco01-wiring
 
 # every net outside the change keeps its wiring, and cells, pins and the supply grid stay as they were

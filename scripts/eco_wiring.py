@@ -111,6 +111,22 @@ def compare(args):
     print("eco wiring: PASS")
 
 
+def prune(args):
+    """Drop from the ECO's list every freed net that the route put back exactly as it was: the [frozen] check
+    refuses an exception that matches no change."""
+    released = {line.strip() for line in open(args.prune_released) if line.strip()}
+    listed = [line.strip() for line in open(args.nets) if line.strip()]
+    if released - set(listed):
+        fail(f"freed nets not in the ECO's list: {' '.join(sorted(released - set(listed))[:5])}")
+    first = entries(section(read(args.start), "NETS", args.start), "NETS", args.start)
+    second = entries(section(read(args.final), "NETS", args.final), "NETS", args.final)
+    unchanged = sorted(name for name in released if name in first and first.get(name) == second.get(name))
+    with open(args.nets, "w") as out:
+        out.write("".join(f"{name}\n" for name in listed if name not in unchanged))
+    print(f"eco wiring: {len(unchanged)} of {len(released)} freed nets routed as they were, left out of the list: "
+          f"{' '.join(unchanged) or 'none'}")
+
+
 def frozen(args):
     nets = sorted({line.strip() for line in open(args.nets) if line.strip()})
     if not nets:
@@ -154,12 +170,18 @@ def main():
     parser.add_argument("--write", action="store_true")
     parser.add_argument("--start-name", default="release 1.3", help="the release whose recovered layout the ECO starts from")
     parser.add_argument("--released", action="store_true", help="the list holds held nets that the route freed too")
+    parser.add_argument("--prune-released", help="the freed nets; with --start and --final, those routed as they were "
+                                                 "leave the list")
     args = parser.parse_args()
     try:
         open(args.nets).close()
     except OSError as error:
         fail(str(error))
-    if args.frozen_toml:
+    if args.prune_released:
+        if not (args.start and args.final):
+            fail("--prune-released needs --start and --final")
+        prune(args)
+    elif args.frozen_toml:
         if not args.start_path:
             fail("--frozen-toml needs --start-path")
         frozen(args)
