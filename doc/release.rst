@@ -771,10 +771,12 @@ Not checked
   tied and their outputs open. ECO 01 exercises 95 of them and 16 flops.
 * The spare flops' function in the chain is checked by the scan shift on the
   routed netlist; their capture of a tied D is not tested.
-* The sign-off DRC deck has checked 164 of the 288 windows of release 1.3's
-  GDS over its seeds, with no rule failed. 52 windows with half or more of
-  their area outside the macros, and 72 mostly under them, were never drawn
-  (run record DRC windows 12).
+* The sign-off DRC deck has checked 216 of the 288 windows of release 1.3's
+  GDS over its seeds, with no rule failed. Three windows with half or more
+  of their area outside the macros (c0r30, c1r11, c5r14), and 69 mostly
+  under them, were never counted; two seeds that hold the three were still
+  running when this was written (run record DRC windows 13). On ECO 01's GDS
+  all 20 windows whose wiring differs from 1.3's were checked.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

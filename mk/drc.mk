@@ -17,6 +17,11 @@ DRC_SCREENS ?=
 # other writes of DRC_GDS (a clean build's GDS of the same database differs in its dates alone), whose runs and
 # screens count once the script has compared the two record by record
 DRC_SAME_LAYOUT ?=
+# windows that must be checked on DRC_GDS (cNrM, or files listing them), such as those whose wiring an ECO changed.
+# One never checked fails the target, and DRC_SCREENS are chosen for them too
+DRC_REQUIRE ?=
+# set to count runs whose report names no GDS (given an absolute -D build=) by the content of their windows
+DRC_MATCH_CONTENT ?=
 
 drc_windows = $(PYTHON) scripts/drc_windows.py --gds $(DRC_GDS) --top $(DRC_TOP)
 
@@ -26,7 +31,8 @@ drc-windows:
 	@test -n "$(strip $(DRC_RUNS))" || { echo "drc-windows: no runs; set DRC_RUNS"; exit 2; }
 	mkdir -p $(DRC_WINDOWS_DIR)
 	$(drc_windows) $(if $(wildcard $(DRC_DEF)),--def $(DRC_DEF) --lef $(DRC_MACRO_LEFS)) \
-		$(if $(strip $(DRC_SCREENS)),--choose $(DRC_SCREENS)) $(foreach gds,$(DRC_SAME_LAYOUT),--same-layout $(gds)) --json $(DRC_WINDOWS_DIR)/coverage.json \
+		$(if $(strip $(DRC_SCREENS)),--choose $(DRC_SCREENS)) $(foreach gds,$(DRC_SAME_LAYOUT),--same-layout $(gds)) \
+		$(if $(strip $(DRC_MATCH_CONTENT)),--match-content) $(if $(strip $(DRC_REQUIRE)),--require $(DRC_REQUIRE)) --json $(DRC_WINDOWS_DIR)/coverage.json \
 		-o $(DRC_WINDOWS_DIR)/coverage.txt $(DRC_RUNS)
 
 # each bad input must stop the script with exit 2 and its message: a run with no drc results, an unreadable report,
@@ -37,6 +43,11 @@ drc-windows:
 # of three screens, the two that cover the wired windows must be chosen, also where the greedy pick takes three.
 # A run of the die counts on the die written again with other dates only when named by --same-layout, and a die
 # with one shape on another layer must not pass as the same layout.
+# A run whose report names no GDS must stop the script, and with --match-content it must count on a die whose
+# shapes its windows hold, a pin shape drawn on its metal included, and stop it on a die that differs.
+# A required window that no run checked must give exit 1 and be named, a required name off the grid must stop the
+# script, a list of required windows that a run checked must pass, and seeds must be chosen for a required window
+# under a macro.
 # The fixtures are made here, on a 20 x 20 um die of 2 x 2 windows
 DRC_SELFTEST_DIR = $(DRC_WINDOWS_DIR)/selftest
 drc_expect_failure = { $(3); } > $(DRC_SELFTEST_DIR)/out.txt 2>&1; status=$$?; \
@@ -73,6 +84,36 @@ failed = {"top": "$(DRC_TOP)", "inputs": {"die.gds": sha}, "checks": {"drc": {"s
 for name, report in (("nodrc", good), ("error", broken), ("stopped", good), ("astray", good), ("offside", good), ("seed-7", good), ("seed-8", failed)):
     (here / name / "drc").mkdir(parents=True)
     (here / name / "report.json").write_text(json.dumps(report))
+# seed 9 checks c1r0 and c0r1 only
+partial = {"top": "$(DRC_TOP)", "inputs": {"die.gds": sha}, "checks": {"drc": {"status": "pass", "seconds": 1, "items": items,
+           "notes": ["the deck ran on 2 of the die's 4 windows; --seed draws others"]}}}
+(here / "seed-9" / "drc").mkdir(parents=True)
+(here / "seed-9" / "report.json").write_text(json.dumps(partial))
+(here / "seed-9" / "drc" / "violations.txt").write_text("M1.S.2 11.0 1.0 11.1 1.1\n")
+for number, (x, y) in enumerate(((11, 1), (1, 11))):
+    gds(here / "seed-9" / "drc" / f"window{number}.gds", [(x, y, x + 1, y + 1)])
+    (here / "seed-9" / "drc" / f"window{number}.log").write_text("DECK FINISHED\n")
+    (here / "seed-9" / "drc" / f"window{number}.lyrdb").write_text("<report-database><top-cell>$(DRC_TOP)</top-cell><items/></report-database>")
+(here / "required.txt").write_text("# the two windows of seed 9\nc1r0\nc0r1\n")
+
+# a run given its build by an absolute path, whose report names no GDS; die2 holds its windows' shapes, a pin shape on
+# 20/251 that the cut draws on 20/0, and an outline on 235/0 that the cut leaves out
+unnamed = {"top": "$(DRC_TOP)", "checks": good["checks"]}
+(here / "unnamed" / "drc").mkdir(parents=True)
+(here / "unnamed" / "report.json").write_text(json.dumps(unnamed))
+(here / "unnamed" / "drc" / "violations.txt").write_text("M1.S.2 11.0 11.0 11.1 11.1\n")
+corners = [(1, 1), (11, 1), (1, 11), (11, 11)]
+for number, (x, y) in enumerate(corners):
+    gds(here / "unnamed" / "drc" / f"window{number}.gds", [(x, y, x + 1, y + 1)] + [(15, 15, 15.5, 15.5)] * (number == 3))
+    (here / "unnamed" / "drc" / f"window{number}.log").write_text("DECK FINISHED\n")
+    (here / "unnamed" / "drc" / f"window{number}.lyrdb").write_text("<report-database><top-cell>$(DRC_TOP)</top-cell><items/></report-database>")
+layout = db.Layout(); layout.dbu = 0.00025
+cell = layout.create_cell("$(DRC_TOP)")
+for x, y in corners:
+    cell.shapes(layout.layer(20, 0)).insert(db.DBox(x, y, x + 1, y + 1))
+cell.shapes(layout.layer(20, 251)).insert(db.DBox(15, 15, 15.5, 15.5))
+cell.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 20, 20))
+layout.write(str(here / "die2.gds"))
 for name in ("error", "stopped", "astray", "offside", "seed-7", "seed-8"):
     (here / name / "drc" / "violations.txt").write_text("M1.S.2 1.0 1.0 1.1 1.1\n" + "M2.W.1 25.0 25.0 25.1 25.1\n" * (name == "offside"))
     for number in range(4):
@@ -141,4 +182,22 @@ drc-windows-selftest:
 	$(drc_selftest) --def $(DRC_SELFTEST_DIR)/strip.def --lef $(DRC_SELFTEST_DIR)/blocks.lef \
 		--choose $(DRC_SELFTEST_DIR)/cover.json > $(DRC_SELFTEST_DIR)/cover.txt
 	grep -q "choose: seeds 12 13; in no screen: none" $(DRC_SELFTEST_DIR)/cover.txt
-	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, a failed rule was named, a run counted on the die written again with other dates and on no other layout, the macro share followed a turned block and the fewest screens were chosen"
+	@$(call drc_expect_failure,2,c2r0 is no window,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-9 --require c0r1 c2r0)
+	@$(call drc_expect_failure,1,MISS required window c0r0: never checked,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-9 --require c0r1 c0r0)
+	$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-9 --require $(DRC_SELFTEST_DIR)/required.txt > $(DRC_SELFTEST_DIR)/required.out
+	grep -q "required windows: 2; checked: 2; never checked: 0: none" $(DRC_SELFTEST_DIR)/required.out
+	@$(call drc_expect_failure,1,MISS required window c0r0: never checked,$(drc_selftest) $(DRC_SELFTEST_DIR)/seed-9 \
+		--def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef --choose $(DRC_SELFTEST_DIR)/cover.json --require c0r0)
+	grep -q "choose: seeds 12 13; in no screen: none" $(DRC_SELFTEST_DIR)/out.txt
+	grep -q "choose for the required windows alone: seeds 12; in no screen: none" $(DRC_SELFTEST_DIR)/out.txt
+	@$(call drc_expect_failure,2,no GDS at all,$(drc_selftest:die.gds=die2.gds) $(DRC_SELFTEST_DIR)/unnamed@5)
+	@$(call drc_expect_failure,2,match-content needs --def and --lef,$(drc_selftest:die.gds=die2.gds) --match-content $(DRC_SELFTEST_DIR)/unnamed@5)
+	@$(call drc_expect_failure,2,window1.gds does not match the GDS in c1r0,$(drc_selftest) $(DRC_SELFTEST_DIR)/unnamed@5 \
+		--match-content --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef)
+	@$(call drc_expect_failure,2,a run of another layout,$(drc_selftest:die.gds=die2.gds) $(DRC_SELFTEST_DIR)/seed-7 \
+		--match-content --def $(DRC_SELFTEST_DIR)/die.def --lef $(DRC_SELFTEST_DIR)/blocks.lef)
+	$(drc_selftest:die.gds=die2.gds) $(DRC_SELFTEST_DIR)/unnamed@5 --match-content --def $(DRC_SELFTEST_DIR)/die.def \
+		--lef $(DRC_SELFTEST_DIR)/blocks.lef > $(DRC_SELFTEST_DIR)/matched.txt
+	grep -q "covered: 4 of 4 windows; never checked: 0" $(DRC_SELFTEST_DIR)/matched.txt
+	grep -q "its windows match the GDS; layers left out of the cut: 20/251 235/0" $(DRC_SELFTEST_DIR)/matched.txt
+	@echo "drc-windows-selftest: every bad input stopped the script, a good run of the whole die counted 4 of 4, a failed rule was named, a run counted on the die written again with other dates and on no other layout, the macro share followed a turned block, the fewest screens were chosen, a required window never checked was a miss and seeds were chosen for it, and a run whose report names no GDS counted only where its windows matched the GDS"

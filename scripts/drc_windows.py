@@ -30,9 +30,10 @@ naming the folder. With --cut-only, a folder whose deck has not
 run yet (or was stopped) is read for the windows it cut alone, as a preview:
 those are never counted as covered.
 
-Exit status: 0 when every run's drc check passed; 1 when the table was written
-but a run failed a rule (each failing item is printed as a MISS line); 2 on a bad
-input, as above.
+Exit status: 0 when every run's drc check passed and every required window was
+checked; 1 when the table was written but a run failed a rule or a required
+window was never checked (each is printed as a MISS line); 2 on a bad input, as
+above.
 
 A run's seed is read from FOLDER@SEED, or from a folder named seed-N; the
 release sign-off's own folder, run without --seed, is seed 0
@@ -55,6 +56,22 @@ write dates alone. --same-layout names such files: runs and screens of them
 count as runs of --gds once every record of the two streams is shown to be the
 same but the dates of BGNLIB and BGNSTR; a file that differs in any other
 record stops the script.
+
+A run given its build folder by an absolute path (-D build=/...) has a report
+that names no input GDS, since sign-off records only the files under the
+project's root. With --match-content such a run counts when every window file
+holds the shapes of --gds inside its window, on every layer that the file
+holds and outside the macros' outlines (--def and --lef), where the cut adds
+the blocks' LEF pins. The cut also draws the design's pins on their metal, so
+a file may add to a metal the GDS's pin shapes of it (datatype 251) and
+nothing else. The layers of --gds that a window file lacks are listed with the
+run. A window that differs stops the script.
+
+--require names windows that must be checked on this GDS, such as those whose
+wiring an ECO changed, as cNrM or as files that list such names. The table
+gives the run that first checked each of them, and every one left unchecked is
+a MISS. --choose picks seeds for them, whatever their macro share, together
+with the wired windows and also for them alone.
 """
 
 import argparse
@@ -81,6 +98,7 @@ GOOD_STATUS = ("pass", "fail")
 WIRED_OUTSIDE = 0.5  # a window with at least this share of its area outside the macros is a wired one
 SEARCH_NODES = 2_000_000  # past this many steps the search for the fewest seeds stops and the greedy pick stands
 DATED_RECORDS = {0x01: "BGNLIB", 0x05: "BGNSTR"}  # GDSII records whose body is twelve date fields and nothing else
+PIN_DATATYPE = 251  # the kit's GDS layer map puts a metal's pin shapes on this datatype
 BLOCK_ORIENTS = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
 
@@ -142,6 +160,7 @@ class Grid:
         self.ys = np.linspace(box.bottom, box.top, self.rows + 1)
         self.sha = sha256(gds)
         self.gds = gds
+        self.layout, self.cell = layout, layout.cell(top)
         self.same_layout = {}
 
     def accept(self, others):
@@ -283,7 +302,36 @@ def run_date(folder):
     return datetime.datetime.fromtimestamp(stamp, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 
 
-def read_run(spec, grid, top, cut_only):
+def content_differs(path, window, grid, blocks):
+    """(the first difference or None, the layers of the GDS with shapes in the window that the file lacks) between a
+    window file and the GDS, inside the window and outside the blocks. Every drawn shape of the GDS must be in the
+    file, and the file may add to a metal only the GDS's pin shapes of that metal, since the cut draws the DEF's pins."""
+    layout = db.Layout()
+    layout.read(str(path))
+    if abs(layout.dbu - grid.layout.dbu) > 1e-12:
+        return f"its database unit is {layout.dbu}, the GDS's {grid.layout.dbu}", []
+    box = db.DBox(*grid.box(window)).to_itype(layout.dbu)
+    area = db.Region(box) - db.Region([db.DBox(*block).to_itype(layout.dbu) for block in blocks])
+
+    def gds_shapes(number, datatype):
+        index = grid.layout.find_layer(number, datatype)
+        return db.Region() if index is None else db.Region(grid.cell.begin_shapes_rec_overlapping(index, box)) & area
+
+    held = {(info.layer, info.datatype) for info in layout.layer_infos()}
+    lacking = [f"{info.layer}/{info.datatype}" for info in grid.layout.layer_infos()
+               if (info.layer, info.datatype) not in held and not gds_shapes(info.layer, info.datatype).is_empty()]
+    top = layout.top_cells()[0]
+    for info in layout.layer_infos():
+        theirs = gds_shapes(info.layer, info.datatype)
+        mine = db.Region(top.begin_shapes_rec_overlapping(layout.find_layer(info), box)) & area
+        difference = (theirs - mine) + (mine - theirs - gds_shapes(info.layer, PIN_DATATYPE))
+        if not difference.is_empty():
+            return (f"layer {info.layer}/{info.datatype} differs over {difference.area() * layout.dbu ** 2:.4f} um2 "
+                    f"within {difference.bbox().to_dtype(layout.dbu)}"), lacking
+    return None, lacking
+
+
+def read_run(spec, grid, top, cut_only, blocks=None):
     folder, seed = seed_of(spec)
     if not folder.is_dir():
         raise BadInput(f"{folder}: no such folder")
@@ -298,7 +346,9 @@ def read_run(spec, grid, top, cut_only):
         drc = report["checks"]["drc"]
         status, missed, noted = judge_drc(folder, drc)
         gds = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")}
-        if not grid.shas & set(gds.values()):
+        if not gds and blocks is not None:
+            run["lacking"] = set()
+        elif not grid.shas & set(gds.values()):
             raise BadInput(f"{folder}: its report names no input GDS with the given GDS's content "
                            f"({', '.join(gds) or 'no GDS at all'}); a run of another layout")
         files = windows_cut(folder)
@@ -315,6 +365,13 @@ def read_run(spec, grid, top, cut_only):
         twice = sorted({name(w) for w in windows if windows.count(w) > 1})
         raise BadInput(f"{folder}: two window files place on the same window ({', '.join(twice)})")
     run["windows"] = windows
+    if "lacking" in run:
+        for path, window in zip(files, windows):
+            problem, lacking = content_differs(path, window, grid, blocks)
+            if problem:
+                raise BadInput(f"{folder}: its report names no GDS, and {path.name} does not match the GDS in {name(window)}: {problem}")
+            run["lacking"].update(lacking)
+        run["lacking"] = sorted(run["lacking"], key=lambda layer: tuple(map(int, layer.split("/"))))
     if not cut_only:
         outside = markers_outside(folder, grid, windows)
         if outside:
@@ -389,8 +446,8 @@ def block_sizes(lefs):
     return sizes
 
 
-def macro_share(def_path, lefs, grid):
-    """Share of each window's area under a placed block, from the DEF's COMPONENTS and the blocks' LEF sizes."""
+def macro_boxes(def_path, lefs, grid):
+    """Outlines (x0, y0, x1, y1 in um) of the placed blocks, from the DEF's COMPONENTS and the blocks' LEF sizes."""
     sizes, scale, inside, entry, boxes = block_sizes(lefs), 1000.0, False, "", []
     with open(def_path) as stream:
         for line in stream:
@@ -420,6 +477,11 @@ def macro_share(def_path, lefs, grid):
                 boxes.append((x, y, x + width, y + height))
     if not boxes:
         raise BadInput(f"{def_path}: places none of the blocks {', '.join(sorted(sizes))}; the DEF and the LEFs disagree")
+    return boxes
+
+
+def macro_share(boxes, grid):
+    """Share of each window's area under the blocks."""
     share = np.zeros((grid.columns, grid.rows))
     area = (grid.xs[1] - grid.xs[0]) * (grid.ys[1] - grid.ys[0])
     for x0, y0, x1, y1 in boxes:
@@ -427,6 +489,36 @@ def macro_share(def_path, lefs, grid):
         up = np.clip(np.minimum(grid.ys[1:], y1) - np.maximum(grid.ys[:-1], y0), 0, None)
         share += np.outer(across, up) / area
     return np.clip(share, 0.0, 1.0)
+
+
+def window_of(label, grid):
+    """The (column, row) of a name cNrM on the grid, or None."""
+    found = re.fullmatch(r"c(\d+)r(\d+)", label)
+    if not found or int(found.group(1)) >= grid.columns or int(found.group(2)) >= grid.rows:
+        return None
+    return int(found.group(1)), int(found.group(2))
+
+
+def read_required(items, grid):
+    """The windows that --require names, given as cNrM or as files of such names (# starts a comment)."""
+    required = set()
+    for item in items:
+        if re.fullmatch(r"c\d+r\d+", item):
+            labels, source = [item], "--require"
+        else:
+            try:
+                labels = " ".join(line.split("#")[0] for line in Path(item).read_text().splitlines()).split()
+            except OSError as error:
+                raise BadInput(f"{item}: neither a window (cNrM) nor a readable list of windows ({error})") from None
+            if not labels:
+                raise BadInput(f"{item}: a list of required windows that names none")
+            source = item
+        for label in labels:
+            window = window_of(label, grid)
+            if window is None:
+                raise BadInput(f"{source}: {label} is no window of the {grid.columns} x {grid.rows} grid")
+            required.add(window)
+    return sorted(required)
 
 
 def read_screens(paths, grid):
@@ -443,12 +535,10 @@ def read_screens(paths, grid):
         for run in runs:
             if run.get("counted", True):
                 raise BadInput(f"{path}: seed {run.get('seed')} is a counted run, not a screen; give it as a folder")
-            windows = []
-            for label in run["windows"]:
-                found = re.fullmatch(r"c(\d+)r(\d+)", label)
-                if not found or int(found.group(1)) >= grid.columns or int(found.group(2)) >= grid.rows:
-                    raise BadInput(f"{path}: seed {run.get('seed')} names {label}, no window of the grid")
-                windows.append((int(found.group(1)), int(found.group(2))))
+            windows = [window_of(label, grid) for label in run["windows"]]
+            if None in windows:
+                label = run["windows"][windows.index(None)]
+                raise BadInput(f"{path}: seed {run.get('seed')} names {label}, no window of the grid")
             screens[int(run["seed"])] = set(windows)
     return screens
 
@@ -509,6 +599,8 @@ def table(runs, grid, wires, share=None):
         items = "; ".join(item.get("name", "?") for item in run["missed"]) or "-"
         seconds = f"{run['seconds']:.0f}" if run["seconds"] is not None else "-"
         counted = "" if run["counted"] else "  (cut only, not counted)"
+        if "lacking" in run:
+            counted += f"  (no GDS in its report; its windows match the GDS; layers left out of the cut: {' '.join(run['lacking']) or 'none'})"
         lines.append(f"{run['seed']:>6}  {run['date']:<20} {run['status']:<9} {seconds:>7} {len(run['windows']):>7} "
                      f"{len(new):>4} {len(seen):>5}  {items}{counted}")
         run["new"] = new
@@ -561,6 +653,10 @@ def main(argv=None):
                         "that cover the wired windows not yet checked (needs --def and --lef)")
     parser.add_argument("--same-layout", action="append", default=[], metavar="GDS", help="another write of --gds, the same "
                         "but for its dates, whose runs and screens count too (may be given more than once)")
+    parser.add_argument("--match-content", action="store_true", help="count a run whose report names no GDS when its "
+                        "window files hold the GDS's shapes outside the macros (needs --def and --lef)")
+    parser.add_argument("--require", nargs="+", default=[], metavar="WINDOW", help="windows that must be checked, as cNrM "
+                        "or files listing them: each is reported, one never checked is a MISS, and --choose picks seeds for them too")
     parser.add_argument("--cut-only", action="store_true", help="only place the windows that each folder cut; counts nothing (a preview for choosing seeds)")
     parser.add_argument("--json", help="also write the runs and coverage to this file")
     parser.add_argument("-o", "--output", help="write the table here as well as to standard output")
@@ -570,6 +666,8 @@ def main(argv=None):
             raise BadInput("no folders of runs, and nothing to choose from")
         if args.lef and not args.def_path:
             raise BadInput("--lef needs --def, which places the macros")
+        if args.match_content and not args.lef:
+            raise BadInput("--match-content needs --def and --lef, since the cut adds the macros' LEF pins")
         if args.choose and not args.lef:
             raise BadInput("--choose needs --def and --lef, which tell the wired windows")
         for spec in args.folders:  # the cheap checks first, so that a bad folder fails before the GDS is read
@@ -582,22 +680,36 @@ def main(argv=None):
             windows_cut(folder)
         grid = Grid(args.gds, args.top)
         grid.accept(args.same_layout)
-        runs = [read_run(spec, grid, args.top, args.cut_only) for spec in args.folders]
+        blocks = macro_boxes(args.def_path, args.lef, grid) if args.lef else None
+        runs = [read_run(spec, grid, args.top, args.cut_only, blocks if args.match_content else None) for spec in args.folders]
         wires = signal_wires(args.def_path, grid) if args.def_path else None
-        share = macro_share(args.def_path, args.lef, grid) if args.lef else None
+        share = macro_share(blocks, grid) if args.lef else None
         screens = read_screens(args.choose, grid) if args.choose else None
+        required = read_required(args.require, grid)
     except BadInput as error:
         print(f"drc_windows: error: {error}", file=sys.stderr)
         return 2
     text, seen, never = table(runs, grid, wires, share)
+    unmet = [w for w in required if w not in seen]
+    if required:
+        text += f"\nrequired windows: {len(required)}; checked: {len(required) - len(unmet)}; "
+        text += f"never checked: {len(unmet)}: {' '.join(name(w) for w in unmet) or 'none'}\n"
+        for window in required:
+            extra = f"  macro {100 * share[window]:.0f}%" if share is not None else ""
+            text += f"  required {name(window):<7} {f'seed {seen[window]}' if window in seen else 'never checked'}{extra}\n"
     if screens is not None:
         target = [w for w in never if 1 - share[w] >= WIRED_OUTSIDE - 1e-9]
+        target += [w for w in unmet if w not in target]
         picks, left, fewest = choose(screens, target, runs)
-        text += f"\nchoose from {len(screens)} screened seeds for the {len(target)} wired windows never checked "
+        text += f"\nchoose from {len(screens)} screened seeds for the {len(target)} wired or required windows never checked "
         text += "(the fewest seeds):\n" if fewest else f"(the search stopped after {SEARCH_NODES} steps, so the greedy pick):\n"
         for seed, windows in picks:
             text += f"  seed {seed} adds {len(windows)}: {' '.join(name(w) for w in windows)}\n"
         text += f"choose: seeds {' '.join(str(seed) for seed, _ in picks) or 'none'}; in no screen: {' '.join(name(w) for w in left) or 'none'}\n"
+        if required:
+            picks, left, fewest = choose(screens, unmet, runs)
+            text += f"choose for the required windows alone: seeds {' '.join(str(seed) for seed, _ in picks) or 'none'}"
+            text += f"; in no screen: {' '.join(name(w) for w in left) or 'none'}{'' if fewest else ' (the greedy pick)'}\n"
     sys.stdout.write(text)
     if args.output:
         Path(args.output).write_text(text)
@@ -606,17 +718,21 @@ def main(argv=None):
             "grid": {"outline_um": grid.outline, "columns": grid.columns, "rows": grid.rows, "gds_sha256": grid.sha,
                      "same_layout_sha256": sorted(grid.same_layout)},
             "runs": [{key: run[key] for key in ("folder", "seed", "date", "status", "seconds", "counted")}
+                     | ({"matched_by_content": True, "layers_not_compared": run["lacking"]} if "lacking" in run else {})
                      | {"missed": [item.get("name") for item in run["missed"]], "windows": [name(w) for w in run["windows"]],
                         "new": [name(w) for w in run["new"]]} for run in runs],
-            "covered": sorted(name(w) for w in seen), "never": [name(w) for w in never]}
+            "covered": sorted(name(w) for w in seen), "never": [name(w) for w in never],
+            "required": [name(w) for w in required], "required_never": [name(w) for w in unmet]}
             | ({"macro_share": {name((c, r)): round(float(share[c, r]), 4) for c in range(grid.columns) for r in range(grid.rows)}}
                if share is not None else {}), indent=1) + "\n")
     misses = [(run, item) for run in runs for item in run["missed"]]
     for run, item in misses:
         print(f"drc_windows: MISS seed {run['seed']}: {item.get('name')}: {item.get('text')}")
+    for window in unmet:
+        print(f"drc_windows: MISS required window {name(window)}: never checked")
     if args.cut_only:
         print("drc_windows: cut only: these windows are not checked and count toward nothing")
-    return 1 if misses else 0
+    return 1 if misses or unmet else 0
 
 
 if __name__ == "__main__":
