@@ -29,6 +29,21 @@ kasai_msg-1250,setup_slack_ns,0.004916
 kasai_msg-1250,synth_cells,56556
 kasai_msg-1250,timed_endpoints,57700
 kasai_msg-1250,wire_length_um,647956
+kasai_msg-compact,bench_first_beat_cycles,40
+kasai_msg-compact,bench_throughput_gbps,30.48
+kasai_msg-compact,cell_area_um2,10994.8
+kasai_msg-compact,core_area_um2,21558.8
+kasai_msg-compact,die_area_um2,23279.5
+kasai_msg-compact,excepted_endpoints,344
+kasai_msg-compact,exceptions,13
+kasai_msg-compact,hold_slack_ns,0.010076
+kasai_msg-compact,max_delays_ns,10.8533
+kasai_msg-compact,period_ns,0.853333
+kasai_msg-compact,power_mw,49.3179
+kasai_msg-compact,setup_slack_ns,0.005181
+kasai_msg-compact,synth_cells,55671
+kasai_msg-compact,timed_endpoints,57858
+kasai_msg-compact,wire_length_um,586911
 kasai_msg-eco01,bench_first_beat_cycles,40
 kasai_msg-eco01,bench_throughput_gbps,30.48
 kasai_msg-eco01,cell_area_um2,10966
@@ -44,6 +59,21 @@ kasai_msg-eco01,setup_slack_ns,0.004848
 kasai_msg-eco01,synth_cells,55834
 kasai_msg-eco01,timed_endpoints,57890
 kasai_msg-eco01,wire_length_um,640024
+kasai_msg-eco01-compact,bench_first_beat_cycles,40
+kasai_msg-eco01-compact,bench_throughput_gbps,30.48
+kasai_msg-eco01-compact,cell_area_um2,10994.8
+kasai_msg-eco01-compact,core_area_um2,21558.8
+kasai_msg-eco01-compact,die_area_um2,23279.5
+kasai_msg-eco01-compact,excepted_endpoints,344
+kasai_msg-eco01-compact,exceptions,13
+kasai_msg-eco01-compact,hold_slack_ns,0.010076
+kasai_msg-eco01-compact,max_delays_ns,10.8533
+kasai_msg-eco01-compact,period_ns,0.853333
+kasai_msg-eco01-compact,power_mw,49.3186
+kasai_msg-eco01-compact,setup_slack_ns,0.002067
+kasai_msg-eco01-compact,synth_cells,55834
+kasai_msg-eco01-compact,timed_endpoints,57890
+kasai_msg-eco01-compact,wire_length_um,588829
 kasai_msg-gated,bench_first_beat_cycles,40
 kasai_msg-gated,bench_throughput_gbps,30.48
 kasai_msg-gated,cell_area_um2,10851.9
