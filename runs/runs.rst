@@ -347,6 +347,42 @@ without taps and fill.
      - not run (changed nets routed alone)
      - 0 violations on changed nets; frozen passes
      - 10,966
+   * - :doc:`place-11-compact`
+     - release 1.3's netlist on release 2.0's outline
+     - placement and global route, five floorplans
+     - +57.9 (placement repair, run 5)
+     - 0.0
+     - not judged
+     - 0 tracks (run 2: 1 track)
+     - not run
+     - 10,205 placed (run 5)
+   * - :doc:`route-09-compact`
+     - release 2.0
+     - closed and recovered (work tree)
+     - +25.2 (ECO report, under the reserve)
+     - 0.0
+     - +10.0 (ECO report)
+     - 0 tracks
+     - 0
+     - see sign-off 15
+   * - :doc:`signoff-15-compact-release`
+     - release 2.0, f8ffca1
+     - whole sign-off of the clean checkout's recovered database
+     - +5.2
+     - 0.0
+     - +10.1 ps
+     - 0 tracks
+     - DRC, LVS and frozen pass; worst slew 0.3035 ns; 49.3 mW
+     - 10,995
+   * - :doc:`eco-02-compact`
+     - release 2.0 with ECO 01's patch (not a release)
+     - metal-only ECO on route 09's recovered database; whole sign-off (sign-off 16)
+     - see sign-off 16
+     - 0.0
+     - see sign-off 16
+     - not run (changed nets routed alone)
+     - 0 violations on changed nets after three routes; frozen passes
+     - see sign-off 16
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -373,4 +409,11 @@ wrote and read back the hand-off views of release 1.2, and
 checked the ECO margins on release 1.3. :doc:`signoff-14-eco01` is the
 sign-off of ECO 01 within release 1.3's ``make signoff``, and
 :doc:`rebuild-02-references` rebuilt releases 1.0 to 1.2 on release 1.3's
-commit.
+commit. :doc:`risk-report-ports` made the risk report time each port against
+the constraints' reference, :doc:`views-07-compact` wrote and read back
+release 2.0's views and checked its abstract as a derivative of 1.0's,
+:doc:`signoff-16-eco01-compact` is the sign-off of the ECO 01 replay within
+release 2.0's ``make signoff``, :doc:`rebuild-03-references` rebuilt releases
+1.0 to 1.3 on release 2.0's commit, and :doc:`drc-windows-13` and
+:doc:`drc-windows-14` checked further DRC windows of releases 1.3, ECO 01
+and 2.0.
