@@ -412,6 +412,7 @@ sign-off of ECO 01 within release 1.3's ``make signoff``, and
 commit. :doc:`risk-report-ports` made the risk report time each port against
 the constraints' reference, :doc:`views-07-compact` wrote and read back
 release 2.0's views and checked its abstract as a derivative of 1.0's,
+:doc:`correlation-05-compact` checked the ECO margins on release 2.0,
 :doc:`signoff-16-eco01-compact` is the sign-off of the ECO 01 replay within
 release 2.0's ``make signoff``, :doc:`rebuild-03-references` rebuilt releases
 1.0 to 1.3 on release 2.0's commit, and :doc:`drc-windows-13` and
