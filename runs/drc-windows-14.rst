@@ -27,9 +27,9 @@ that stock blocks break too.
      - wired windows never checked
      - windows mostly under a macro never checked
    * - ``690c6ae05431...aeb882``
-     - 104 of 238
-     - 58 of 159
-     - 76 of 79
+     - 122 of 238
+     - 42 of 159
+     - 74 of 79
 
 The GDS
 -------
@@ -73,7 +73,7 @@ as its screen. Seed 2 started at 06:18 UTC and seed 3 at 06:33, each when
 the load average first fell below 13. Seed 1 started at 07:29, once seed 2
 had ended.
 
-.. list-table:: Runs on release 2.0's GDS (``make drc-windows`` on the three finished folders, in the order they ran)
+.. list-table:: Runs on release 2.0's GDS (``make drc-windows`` on the four folders, in the order they ran)
    :header-rows: 1
 
    * - seed
@@ -100,25 +100,31 @@ had ended.
      - 39,993 in 13
      - 22
      - 104
+   * - 1, 08:22
+     - pass
+     - 3220
+     - 40,739 in 14
+     - 18
+     - 122
 
 .. code-block:: text
 
-   covered: 104 of 238 windows; never checked: 134
-   signal wire points per window (DEF): checked median 13685, never checked median 1296; die median 11022, max 20152
-   wired windows (half or more of the area outside the macros): 159 of 238; never checked: 58: c0r0 c0r10 c0r13 c0r25 c0r31 c0r32 c1r0 c1r10 c1r11 c1r12 c1r13 c1r14 c1r29 c1r31 c1r32 c2r0 c2r3 c2r4 c2r5 c2r8 c2r17 c2r19 c2r27 c2r31 c3r6 c3r7 c3r8 c3r9 c3r15 c3r17 c3r19 c3r21 c3r30 c4r2 c4r4 c4r8 c4r9 c4r13 c4r14 c4r15 c4r31 c4r33 c5r2 c5r6 c5r8 c5r9 c5r10 c5r12 c5r32 c6r0 c6r2 c6r5 c6r6 c6r7 c6r8 c6r9 c6r11 c6r31
-   choose from 3 screened seeds for the 58 wired or required windows never checked (the fewest seeds):
-     seed 1 adds 16: c0r13 c1r29 c1r32 c2r3 c2r5 c2r8 c2r27 c3r8 c3r17 c4r8 c4r31 c5r12 c5r32 c6r9 c6r11 c6r31
-   choose: seeds 1; in no screen: c0r0 c0r10 c0r25 c0r31 c0r32 c1r0 c1r10 c1r11 c1r12 c1r13 c1r14 c1r31 c2r0 c2r4 c2r17 c2r19 c2r31 c3r6 c3r7 c3r9 c3r15 c3r19 c3r21 c3r30 c4r2 c4r4 c4r9 c4r13 c4r14 c4r15 c4r33 c5r2 c5r6 c5r8 c5r9 c5r10 c6r0 c6r2 c6r5 c6r6 c6r7 c6r8
+   covered: 122 of 238 windows; never checked: 116
+   signal wire points per window (DEF): checked median 13611, never checked median 549; die median 11022, max 20152
+   wired windows (half or more of the area outside the macros): 159 of 238; never checked: 42: c0r0 c0r10 c0r25 c0r31 c0r32 c1r0 c1r10 c1r11 c1r12 c1r13 c1r14 c1r31 c2r0 c2r4 c2r17 c2r19 c2r31 c3r6 c3r7 c3r9 c3r15 c3r19 c3r21 c3r30 c4r2 c4r4 c4r9 c4r13 c4r14 c4r15 c4r33 c5r2 c5r6 c5r8 c5r9 c5r10 c6r0 c6r2 c6r5 c6r6 c6r7 c6r8
+   choose: seeds none; in no screen: c0r0 c0r10 c0r25 c0r31 c0r32 c1r0 c1r10 c1r11 c1r12 c1r13 c1r14 c1r31 c2r0 c2r4 c2r17 c2r19 c2r31 c3r6 c3r7 c3r9 c3r15 c3r19 c3r21 c3r30 c4r2 c4r4 c4r9 c4r13 c4r14 c4r15 c4r33 c5r2 c5r6 c5r8 c5r9 c5r10 c6r0 c6r2 c6r5 c6r6 c6r7 c6r8
 
-Seed 1 was still running when this record was written and is not counted.
+Seed 1 added the 16 wired windows that its screen promised, and c0r23 and
+c1r9 under macros. The 42 wired windows left are in none of the three
+screens.
 
 The windows under the macros
 ----------------------------
 
 Each draw holds few windows mostly under a macro: seed 0 holds c3r24 and
-c6r14, seed 2 holds c3r26, seed 3 holds c3r24 again, and the screen of seed 1
-holds c0r23 and c1r9. Named by the macro with the largest share of each, the
-79 windows mostly under a macro are:
+c6r14, seed 2 holds c3r26, seed 3 holds c3r24 again, and seed 1 holds c0r23
+and c1r9. Named by the macro with the largest share of each, the 79 windows
+mostly under a macro are:
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +135,12 @@ holds c0r23 and c1r9. Named by the macro with the largest share of each, the
      - never checked
    * - ``u_framer.u_template`` (fakeram_256x128)
      - 18
-     - none
-     - c0r1..c0r9 c1r1..c1r9
+     - c1r9 (1)
+     - c0r1..c0r9 c1r1..c1r8
    * - ``u_ring.g_memory[0].u_sram`` (fakeram_256x128)
      - 18
-     - none
-     - c0r15..c0r23 c1r15..c1r23
+     - c0r23 (1)
+     - c0r15..c0r22 c1r15..c1r23
    * - ``u_ring.g_memory[1].u_sram`` (fakeram_256x128)
      - 18
      - none
@@ -158,10 +164,9 @@ windows hold little but the macros' pins and the wires over them.
 What was not done
 -----------------
 
-* 58 of the 159 wired windows were never checked. Seed 1, the script's pick
-  for 16 of them, was still running, and the other 42 are in none of the
+* 42 of the 159 wired windows were never checked. They are in none of the
   three screens, so more seeds must be screened.
-* 76 of the 79 windows mostly under a macro were never checked, and no seed
+* 74 of the 79 windows mostly under a macro were never checked, and no seed
   was picked for them.
 * Only three seeds were screened. Screens and runs started only while the
   load average was below 13, which it seldom was, and none started after
