@@ -27,8 +27,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A macro's whole current enters through its thin M4 pins, and the packet-number
 # register file takes 6.4 mW on 8.4 um of width, so the M5 straps over the macros
 # are 2.5 times as dense as the core's and M7 comes down onto every M6 strap there.
+# Macro placement moves each macro up to 48 nm off the row grid, so a grid halo as deep as the
+# cut rows ends within 70 nm of the rail of the nearest row of cells. The core M5 straps then stop
+# short of that rail, which gets no via over the macro's width. PDN_MACRO_HALO_Y = 0.945, half a
+# row less, keeps that rail at least 135 nm outside the grid halo.
+set grid_halo_y $::env(MACRO_ROWS_HALO_Y)
+if {[info exists ::env(PDN_MACRO_HALO_Y)] && $::env(PDN_MACRO_HALO_Y) ne ""} {
+  set grid_halo_y $::env(PDN_MACRO_HALO_Y)
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $grid_halo_y $::env(MACRO_ROWS_HALO_X) $grid_halo_y]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
