@@ -453,3 +453,80 @@ failing case, and the order was corrected as the fix column says.
        means within 10 ps of 2.0's committed ones at SS, TT and FF, with the
        30 ps window.
      - clock report of the replay (``COMPACT_CLOCK_MEANS``)
+
+Release 2.1 order
+-----------------
+
+The order for release 2.1 (release 2.0 signed off on one commit, and a
+per-stream ``ICV_ERROR`` bit made as an all-layer functional ECO on ECO 01's
+replayed database) was read against the requirements, the released design's
+RTL, constraints and records, and the sign-off command's pages before it was
+issued. Each finding was shown with a failing case, and the order was
+corrected as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The start database is filled, and ``[frozen]`` placement means that
+       no start cell moves or leaves. The first new cell removes fillers, and
+       the only stage that added cells removes and re-creates the whole
+       block's fill, so the table fails on thousands of fillers.
+     - Only the fillers under the new cells leave, and only the gaps beside
+       them are filled again; the table excepts exactly those fillers by
+       name, with a reason, and the record gives the cells removed as
+       fillers only.
+     - ECO 03's ``[frozen]`` figures (cells removed), the project's wiring
+       check with its lists of added cells and removed fillers
+   * - G2
+     - high
+     - The ``CTRL`` read-back needs a new ``core_clk`` flop in the register
+       block in band A, where the ``fabric_clk`` chain 7 and its spare
+       islands sit, so the nearest chain can be chain 7. Shift constraints
+       cut hold between the clocks and the crossing check leaves scan paths
+       out, so nothing would catch it.
+     - New flops join the nearest chain of their own clock (the sibling's
+       chain clock), never chain 7; each chain's length before and after and
+       the new order are recorded, and scan shift runs on them.
+     - scan shift of ECO 03's netlist (one clock per chain), chain record
+   * - G3
+     - high
+     - The replay's worst path at SS is +2.1 ps, ``u_cdc.copy_address[8]`` to
+       the template memory's address pins, and ``copy_address[9:6]`` also
+       selects the stream for ``CTRL`` reads; a new read mux tapping those
+       nets costs about 1 ps a micron of tap.
+     - The start's worst path and ECO 01's decode are classes of the risk
+       report before and after, and a new load on a net whose worst path
+       keeps less than 60 ps at SS is taken behind a new buffer.
+     - risk report of ECO 03 (classes ``template_address``,
+       ``eco_decode``, ``eco_read_data``)
+   * - G4
+     - medium
+     - The output-port class measures port registers to the ``tx_`` ports.
+       The inversion sits before the aligner's ICV and output data
+       registers, on register paths in no class, which recovery left near
+       its 5 ps floor, so the record would show an unchanged figure while
+       the lengthened path went unmeasured.
+     - Paths ending at the aligner's ICV and output data registers are
+       classes of the risk report, with slack before and after; the
+       output-port class stays a drop-in check of its own.
+     - risk report of ECO 03 (classes ``aligner_icv``, ``aligner_output``)
+   * - G5
+     - medium
+     - With the bit carried only in the queues that hold a frame record, the
+       frame builder pops the next record while the previous frame's blocks
+       wait in the block and align FIFOs and its ICV is awaited, so with
+       back-to-back shortest frames of a marked and an unmarked stream the
+       first frame's ICV would take the second frame's bit.
+     - The bit travels with its frame to the aligner's ICV pairing (in the
+       side field of the frame's first block, through the block and align
+       FIFOs into the aligner's header register), every stage counted; the
+       interleaved test uses back-to-back shortest frames of the two streams.
+     - ECO 03's patched bench (interleaved test), count in the ECO record
