@@ -5,6 +5,18 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(ECO_PATCHED_DEF)
 set_thread_count $::env(NUM_CORES)
 
+# with ECO_ROUTE_SDC the router sees the design's timing, so that it weighs slack and keeps new wires off nets
+# of thin paths; without it, as for ECO 01, it routes on geometry alone
+if {[info exists ::env(ECO_ROUTE_SDC)] && $::env(ECO_ROUTE_SDC) ne ""} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/parasitics.tcl
+  set ::clock_tree_built 1
+  restore_constraints $::env(ECO_ROUTE_SDC)
+  read_parasitics $::env(ECO_START_SPEF)
+}
+
 set block [ord::get_db_block]
 set changed {}
 set list [open $::env(ECO_NETS)]
@@ -33,10 +45,75 @@ set shapes 0
 
 # clock wires first: no new wire runs beside a clock wire on M3 to M7, which would add coupling to the tree
 # and move the register arrivals that the chip's clocking rests on; the blockages stay in this session
+# ECO 03 spans the die, where keep-clears on the leaves' M3 and M4 took most tracks, so it keeps clear only
+# the trunks and branches on M5 to M7, which load many registers at once (ECO_CLOCK_LAYERS)
 set clock_layers {M3 M4 M5 M6 M7}
+if {[info exists ::env(ECO_CLOCK_LAYERS)]} {
+  set clock_layers $::env(ECO_CLOCK_LAYERS)
+}
 set clock_halo [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
 set clock_shapes 0
 set keep_clear {}
+
+# the held nets that ECO_KEEP_CLEAR_NETS lists, on thin paths, are kept clear too, on M2 to M7, since a new wire
+# beside one adds its coupling to a path that recovery left near its floor
+set thin {}
+if {[info exists ::env(ECO_KEEP_CLEAR_NETS)] && $::env(ECO_KEEP_CLEAR_NETS) ne ""} {
+  set list [open $::env(ECO_KEEP_CLEAR_NETS)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name ne ""} {
+      dict set thin $name 1
+    }
+  }
+  close $list
+}
+set thin_layers {M2 M3 M4 M5 M6 M7}
+# one track's width each side, which takes the neighbouring track alone
+set thin_halo [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+
+# a thin net is kept clear only where a new wire can come, inside the box of a changed net's pins and 2 um
+# round it; the boxes go in buckets of 5 um
+set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set reach_boxes {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set box {}
+  foreach iterm [$net getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    if {$box eq {}} {
+      set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    } else {
+      lassign $box left bottom right top
+      set box [list [expr {min($left, [$inst_box xMin])}] [expr {min($bottom, [$inst_box yMin])}] \
+        [expr {max($right, [$inst_box xMax])}] [expr {max($top, [$inst_box yMax])}]]
+    }
+  }
+  if {$box eq {}} continue
+  lassign $box left bottom right top
+  set box [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
+  lassign $box left bottom right top
+  for {set gx [expr {$left / $bucket}]} {$gx <= $right / $bucket} {incr gx} {
+    for {set gy [expr {$bottom / $bucket}]} {$gy <= $top / $bucket} {incr gy} {
+      dict lappend reach_boxes $gx,$gy $box
+    }
+  }
+}
+proc within_reach {shape} {
+  for {set gx [expr {[$shape xMin] / $::bucket}]} {$gx <= [$shape xMax] / $::bucket} {incr gx} {
+    for {set gy [expr {[$shape yMin] / $::bucket}]} {$gy <= [$shape yMax] / $::bucket} {incr gy} {
+      if {![dict exists $::reach_boxes $gx,$gy]} continue
+      foreach box [dict get $::reach_boxes $gx,$gy] {
+        lassign $box left bottom right top
+        if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 
 # only where new wires can run: the changed nets' pins and 10 um around them
 set reach [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -61,25 +138,38 @@ set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[dict exists $changed [$net getName]]} {
     if {[$net getWire] ne "NULL"} {
-      if {![dict exists $released [$net getName]]} {
+      if {[dict exists $released [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+      } elseif {![info exists ::env(ECO_KEEP_CHANGED_WIRES)] || !$::env(ECO_KEEP_CHANGED_WIRES)} {
         error "eco01: changed net [$net getName] still has wires"
       }
-      odb::dbWire_destroy [$net getWire]
+      # with ECO_KEEP_CHANGED_WIRES, a net that gained a pin keeps its wires, which the router loads as they
+      # are and extends to the new pin, so that a net of a thin path is not routed anew around held wiring
     }
     continue
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set special [odb::dbSWire_create $net ROUTED]
   set clock [expr {[$net getSigType] eq "CLOCK"}]
+  # with ECO_HOLD_CLOCKS_ONLY, signal nets keep ordinary wires, which the router loads as they are and may move
+  # to make way; the stage lists every net that it moved among the changed ones
+  if {!$clock && [info exists ::env(ECO_HOLD_CLOCKS_ONLY)] && $::env(ECO_HOLD_CLOCKS_ONLY)} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  set kept_clear [dict exists $thin [$net getName]]
   $walker begin $wire
   while {[$walker next $shape]} {
-    if {$clock && ![$shape isVia] && [[$shape getTechLayer] getName] in $clock_layers
-        && [$shape xMax] > $area_left && [$shape xMin] < $area_right && [$shape yMax] > $area_bottom && [$shape yMin] < $area_top} {
-      odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$shape xMin] - $clock_halo}] \
-        [expr {[$shape yMin] - $clock_halo}] [expr {[$shape xMax] + $clock_halo}] [expr {[$shape yMax] + $clock_halo}]
-      lappend keep_clear [list [[$shape getTechLayer] getName] [expr {[$shape xMin] - $clock_halo}] \
-        [expr {[$shape yMin] - $clock_halo}] [expr {[$shape xMax] + $clock_halo}] [expr {[$shape yMax] + $clock_halo}]]
+    set halo 0
+    if {![$shape isVia] && $clock && [[$shape getTechLayer] getName] in $clock_layers} {
+      set halo $clock_halo
+    } elseif {![$shape isVia] && $kept_clear && [[$shape getTechLayer] getName] in $thin_layers && [within_reach $shape]} {
+      set halo $thin_halo
+    }
+    if {$halo && [$shape xMax] > $area_left && [$shape xMin] < $area_right && [$shape yMax] > $area_bottom
+        && [$shape yMin] < $area_top} {
+      odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$shape xMin] - $halo}] \
+        [expr {[$shape yMin] - $halo}] [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}]
+      lappend keep_clear [list [[$shape getTechLayer] getName] [expr {[$shape xMin] - $halo}] \
+        [expr {[$shape yMin] - $halo}] [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}]]
       incr clock_shapes
     }
     if {[$shape isVia]} {
@@ -125,7 +215,12 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     if {$source eq "net:"} {
       incr unnamed
     } elseif {[regexp {^net:(.*)$} $source -> name]} {
-      if {[dict exists $changed $name]} { incr ours } else { incr others }
+      # a net that kept ordinary wires could be moved, so its violations are this route's too
+      if {[dict exists $changed $name] || ([$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial])} {
+        incr ours
+      } else {
+        incr others
+      }
     } elseif {![string match obstruction:* $source]} {
       incr others
     }

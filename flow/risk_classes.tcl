@@ -100,6 +100,15 @@ if {[llength [get_cells -quiet spare.*]]} {
   lappend gate_classes eco_decode [list [list [get_cells u_cdc.copy_address*] [get_cells u_regs.*]]]
 }
 
+# paths that ECO 03 lengthens or loads: the ICV's bit flip ahead of the aligner's ICV register, the output
+# data that those bytes reach, and the crossing's address, which selects the template line and the stream of a
+# CTRL read
+if {[llength [get_cells -quiet spare.*]]} {
+  lappend gate_classes aligner_icv [list [list {} [get_cells u_framer.u_aligner.icv_rotated*]]]
+  lappend gate_classes aligner_output [list [list {} [get_cells u_framer.u_aligner.tx_tdata*]]]
+  lappend gate_classes template_address [list [list [get_cells u_cdc.copy_address*] [get_cells u_framer.u_template.u_macro]]]
+}
+
 set report [open $::env(REPORTS_DIR)/$risk_report_name w]
 puts $report [format "%-16s %10s  %s" class "slack_ps" "worst path"]
 foreach {name pairs} [list \

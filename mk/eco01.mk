@@ -85,7 +85,9 @@ eco01-layout: eco01-start
 		--nets $(ECO01_RESULTS)/nets.txt --released $(ECO01_RESULTS)/released.txt --out $(ECO01_RESULTS)/spliced.def
 	$(call eco01_session,final)
 	$(ECO01_MAKE) do-gds > $(ECO01_REPORTS)/gds.log 2>&1 || { tail -20 $(ECO01_REPORTS)/gds.log; exit 1; }
+	# the merge dates the library and its cells; zero dates let a rebuild give the same bytes
 	for suffix in odb v gds def; do cp $(ECO01_RESULTS)/6_final.$$suffix $(ECO01_LAYOUT)/$(BACKEND_TOP).$$suffix || exit 1; done
+	$(PYTHON) scripts/gds_dates.py $(ECO01_LAYOUT)/$(BACKEND_TOP).gds
 	$(call extract,$(ECO01_LAYOUT)/$(BACKEND_TOP).def,$(ECO01_LAYOUT)/$(BACKEND_TOP).spef)
 	$(PYTHON) scripts/eco_wiring.py --start $(ECO01_START)/$(BACKEND_TOP).def --final $(ECO01_LAYOUT)/$(BACKEND_TOP).def \
 		--nets $(ECO01_RESULTS)/nets.txt --prune-released $(ECO01_RESULTS)/released.txt

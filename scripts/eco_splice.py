@@ -52,6 +52,10 @@ def main():
     parser.add_argument("--nets", required=True, help="the changed nets, one a line")
     parser.add_argument("--released", help="held nets that the route freed and routed again, one a line; their "
                                           "wires in the patched DEF are replaced")
+    parser.add_argument("--kept-wires", action="store_true", help="changed nets may keep their wires in the patched "
+                                                                    "DEF, which the routed DEF's replace")
+    parser.add_argument("--moved", help="take every other net that the routing session moved as well, and write "
+                                        "their names here, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -78,7 +82,7 @@ def main():
             sys.exit(f"eco_splice: changed net {name} is missing from the patched or the routed DEF")
         if connections(patched_nets[name]) != connections(routed_nets[name]):
             sys.exit(f"eco_splice: net {name} has other pins in the routed DEF")
-        if name not in released and any("+ ROUTED" in line for line in patched_nets[name]):
+        if name not in released and not args.kept_wires and any("+ ROUTED" in line for line in patched_nets[name]):
             sys.exit(f"eco_splice: changed net {name} kept wires in the patched DEF")
         pins = connections(routed_nets[name]).count("(")
         if pins > 1 and not any("+ ROUTED" in line for line in routed_nets[name]):
@@ -86,12 +90,31 @@ def main():
         patched_nets[name] = routed_nets[name]
     if unrouted:
         sys.exit(f"eco_splice: {len(unrouted)} changed nets were not routed: {' '.join(unrouted[:10])}")
+    moved = []
+    if args.moved:
+        listed = set(changed)
+        for name in order:
+            if name in listed:
+                continue
+            if name not in routed_nets:
+                sys.exit(f"eco_splice: net {name} is missing from the routed DEF")
+            # a net held as fixed metal in the session comes back without wires of its own, and stays as patched
+            if not any("+ ROUTED" in line for line in routed_nets[name]):
+                continue
+            if patched_nets[name] != routed_nets[name]:
+                if connections(patched_nets[name]) != connections(routed_nets[name]):
+                    sys.exit(f"eco_splice: net {name} has other pins in the routed DEF")
+                patched_nets[name] = routed_nets[name]
+                moved.append(name)
+        with open(args.moved, "w") as out:
+            out.write("".join(f"{name}\n" for name in moved))
 
     start, end = patched_at["NETS"]
     body = [line for name in order for line in patched_nets[name]]
     with open(args.out, "w") as out:
         out.write("\n".join(patched[:start + 1] + body + patched[end:]))
-    print(f"eco_splice: {len(changed)} changed nets routed into {args.out}")
+    print(f"eco_splice: {len(changed)} changed nets routed into {args.out}"
+          + (f", and {len(moved)} nets that the route moved" if args.moved else ""))
 
 
 if __name__ == "__main__":

@@ -29,6 +29,7 @@ MACRO = (40, 40, 40)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FREE_SPARE = (0, 255, 0)
 USED_SPARE = (255, 0, 255)
+NEW_CELL = (255, 0, 0)
 
 
 class PictureError(Exception):
@@ -98,6 +99,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--spares", action="store_true", help="mark the spare cells over the units, free and used apart")
     parser.add_argument("--floorplan", help="the flow's floorplan data of a release whose bands are not release 1.3's")
+    parser.add_argument("--mark", help="names of cells to mark over everything, one a line, such as an ECO's new cells")
     args = parser.parse_args()
     try:
         sizes = read_sizes(args.lef)
@@ -140,9 +142,26 @@ def main():
                 pixels[row * args.width + column] = FREE_SPARE if cell["state"] == "free" else USED_SPARE
                 marked[cell["state"]] += 1
 
+        # an ECO's new cells over the rest, one pixel at the centre of each
+        if args.mark:
+            names = {line.strip() for line in open(args.mark) if line.strip() and "*" not in line}
+            found = 0
+            for name, master, x, y, _ in cells:
+                if name not in names:
+                    continue
+                width, tall = sizes[master]
+                column = min(args.width - 1, int((x + width / 2 - x0) / step))
+                row = min(height - 1, int((y1 - (y + tall / 2)) / step))
+                pixels[row * args.width + column] = NEW_CELL
+                found += 1
+            if found != len(names):
+                raise PictureError(f"{len(names) - found} of the {len(names)} cells to mark are not in {args.def_file}")
+            marked["new"] = found
+
         write_png(args.out, pixels, args.width, height)
         print(f"unit_picture: {args.out}, {args.width} x {height} pixels, {len(macros)} macros"
-              + (f", {marked['free']} free and {marked['used']} used spare cells marked" if args.spares else ""))
+              + (f", {marked['free']} free and {marked['used']} used spare cells marked" if args.spares else "")
+              + (f", {marked['new']} new cells marked" if args.mark else ""))
     except (PictureError, spare_cells.SpareError, OSError) as error:
         print(f"unit_picture: {error}", file=sys.stderr)
         sys.exit(1)

@@ -39,13 +39,37 @@ CASES = [
 ]
 
 
-def run(folder, final, nets="changed\n"):
-    paths = {name: os.path.join(folder, name) for name in ("start.def", "final.def", "nets.txt")}
-    for name, text in (("start.def", START), ("final.def", final), ("nets.txt", nets)):
+# an all-layer change: a filler leaves, a new cell and a gap filler come, the supply grid gains a via
+FILLED = START.replace("COMPONENTS 2 ;", "COMPONENTS 4 ;").replace(
+    "END COMPONENTS", "    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 600 200 ) N ;\n"
+    "    - FILLER_0_2 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 700 200 ) N ;\nEND COMPONENTS")
+ALL_LAYERS = FILLED.replace(
+    "    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 600 200 ) N ;\n",
+    "    - eco.gate_1 INVx1_ASAP7_75t_R + PLACED ( 600 200 ) N ;\n"
+    "    - ECO_FILL_1 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 650 200 ) N ;\n").replace(
+    "    - changed ( b Y ) + USE SIGNAL ;", "    - changed ( b Y ) ( eco.gate_1 A ) + USE SIGNAL\n"
+    "      + ROUTED M3 ( 420 210 ) ( * 500 ) ;").replace(
+    "( 1000 * ) ;", "( 1000 * )\n      NEW M2 18 + SHAPE STRIPE ( 500 0 ) ( * 100 ) ;")
+ALL_LAYER_CASES = [
+    ("an unlisted filler removed", ALL_LAYERS.replace("    - FILLER_0_2 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 700 200 ) N ;\n", ""),
+     1, "components FILLER_0_2 removed"),
+    ("a start cell moved beside the new one", ALL_LAYERS.replace("( 400 200 ) N", "( 410 200 ) N"), 1, "components b changed"),
+    ("an unlisted cell added", ALL_LAYERS.replace("END COMPONENTS", "    - stray BUFx2_ASAP7_75t_R + PLACED ( 800 200 ) N ;\nEND COMPONENTS"),
+     1, "components stray added"),
+    ("a listed filler left in place", ALL_LAYERS.replace("    - eco.gate_1", "    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 600 200 ) N ;\n    - eco.gate_1"),
+     1, "a filler listed as removed is still in the final layout"),
+]
+
+
+def run(folder, final, nets="changed\n", start=START, lists=False):
+    paths = {name: os.path.join(folder, name) for name in ("start.def", "final.def", "nets.txt", "added.txt", "removed.txt")}
+    for name, text in (("start.def", start), ("final.def", final), ("nets.txt", nets), ("added.txt", "eco.gate_*\nECO_FILL_*\n"),
+                       ("removed.txt", "FILLER_0_1\n")):
         with open(paths[name], "w") as out:
             out.write(text)
+    extra = ["--added", paths["added.txt"], "--removed", paths["removed.txt"], "--special-nets", "VDD"] if lists else []
     result = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "../../scripts/eco_wiring.py"),
-                             "--start", paths["start.def"], "--final", paths["final.def"], "--nets", paths["nets.txt"]],
+                             "--start", paths["start.def"], "--final", paths["final.def"], "--nets", paths["nets.txt"]] + extra,
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -61,6 +85,25 @@ def main():
             print("passes as it must: a change on the listed net alone")
         for name, final, expected, message in CASES:
             code, output = run(folder, final)
+            if code == expected and message in output:
+                print(f"fails as it must: {name} ({message})")
+            else:
+                print(f"{name}: expected exit {expected} with '{message}', got {code}:\n{output}")
+                failed += 1
+        code, output = run(folder, ALL_LAYERS, start=FILLED, lists=True)
+        if code != 0 or "eco wiring: PASS" not in output:
+            print(f"the all-layer change should pass:\n{output}")
+            failed += 1
+        else:
+            print("passes as it must: new cells in a listed filler's place, a gap filler and a supply via")
+        code, output = run(folder, ALL_LAYERS, start=FILLED)
+        if code == 1 and "components eco.gate_1 added" in output:
+            print("fails as it must: new cells where the check is given no lists (metal-only)")
+        else:
+            print(f"all-layer change without lists: expected exit 1, got {code}:\n{output}")
+            failed += 1
+        for name, final, expected, message in ALL_LAYER_CASES:
+            code, output = run(folder, final, start=FILLED, lists=True)
             if code == expected and message in output:
                 print(f"fails as it must: {name} ({message})")
             else:
