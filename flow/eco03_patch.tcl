@@ -105,7 +105,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set si_slack [$inst getName] $slack
 }
 
-# held nets of the thinnest paths, which the route keeps clear of new wires beside them
+# held nets of the thinnest paths, which a route round never frees
 set thin_nets {}
 if {$::env(ECO_THIN_SLACK) > 0} {
   foreach net [[ord::get_db_block] getNets] {
@@ -231,12 +231,84 @@ foreach entry [dict get $edits shared] {
     [llength [dict get $entry pins]]]
 }
 
-# targets: the middle of each new cell's start neighbours, through new cells where it has none; clock,
-# scan and large nets say nothing of where a cell belongs
+# a cell's own metal on M1 to M2, its pins and obstructions placed as the cell stands
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] ox oy
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$ox + $x1}] [expr {$oy + $y1}] [expr {$ox + $x2}] [expr {$oy + $y2}]] }
+    MX { return [list [expr {$ox + $x1}] [expr {$oy + $height - $y2}] [expr {$ox + $x2}] [expr {$oy + $height - $y1}]] }
+    MY { return [list [expr {$ox + $width - $x2}] [expr {$oy + $y1}] [expr {$ox + $width - $x1}] [expr {$oy + $y2}]] }
+    R180 { return [list [expr {$ox + $width - $x2}] [expr {$oy + $height - $y2}] [expr {$ox + $width - $x1}] \
+      [expr {$oy + $height - $y1}]] }
+    default { error "eco03: [$inst getName] stands in orientation [$inst getOrient]" }
+  }
+}
+proc cell_metal {inst} {
+  set placed {}
+  set boxes {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  lappend boxes {*}[[$inst getMaster] getObstructions]
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M1 V1 M2}} {
+      lappend placed [placed_box $inst $box]
+    }
+  }
+  return $placed
+}
+
+# held wire shapes of a net on M1 and M2, vias down to them included
+proc low_shapes {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in {M1 M2}} {
+      lappend found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $found
+}
+
+# targets: a cloned cell stands beside its sibling, which has its clock leaf, its loads and its inputs near;
+# any other new cell at the middle of its start neighbours, through new cells where it has none; clock, scan
+# and large nets say nothing of where a cell belongs
 set skip_pins {CLK SE SI}
 set targets {}
+set sibling_of {}
+foreach entry [dict get $edits instances] {
+  if {[dict get $entry sibling] ni {"" null None}} {
+    dict set targets [[dict get $added [escaped [dict get $entry name]]] getName] [centre [inst_of [dict get $entry sibling]]]
+    dict set sibling_of [escaped [dict get $entry name]] 1
+  }
+}
 for {set pass 0} {$pass < 6} {incr pass} {
   dict for {name inst} $added {
+    if {[dict exists $sibling_of $name]} continue
     set x 0.0
     set y 0.0
     set count 0
@@ -300,6 +372,46 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
+
+# a new cell on the held M1 or M2 wiring of a thin net would have that net routed again: such a cell is moved
+# on by a blockage over its site, at most four times
+set thin_shapes {}
+foreach name $thin_nets {
+  foreach box [low_shapes [$block findNet $name]] {
+    lappend thin_shapes $box
+  }
+}
+set blockages {}
+set spacing [expr {round(0.018 * $dbu)}]
+for {set round 0} {$round < 4} {incr round} {
+  set hit {}
+  dict for {name inst} $added {
+    set cell_box [$inst getBBox]
+    foreach shape $thin_shapes {
+      lassign $shape x1 y1 x2 y2
+      if {$x1 >= [$cell_box xMax] || $x2 <= [$cell_box xMin] || $y1 >= [$cell_box yMax] || $y2 <= [$cell_box yMin]} continue
+      foreach metal [cell_metal $inst] {
+        lassign $metal left bottom right top
+        if {$x1 < $right + $spacing && $x2 > $left - $spacing && $y1 < $top + $spacing && $y2 > $bottom - $spacing} {
+          dict set hit $name $inst
+          break
+        }
+      }
+      if {[dict exists $hit $name]} break
+    }
+  }
+  puts $report "placement round $round: [dict size $hit] new cells on a thin net's wiring"
+  if {![dict size $hit]} break
+  dict for {name inst} $hit {
+    set cell_box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]]
+  }
+  detailed_placement
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
 dict for {name inst} $added {
   lassign [dict get $targets $name] x y
   lassign [$inst getLocation] px py
@@ -407,20 +519,22 @@ foreach entry [dict get $edits instances] {
     [expr {$distance / $dbu}]]
 }
 
-# a held wire on M1, or a via down to M1, over a new cell meets the cell's own metal: such nets lose their
-# wires and are routed again, with the changed nets; boxes go in buckets of 2 um, so that each shape meets only
-# the boxes near it
+# a held wire or via on M1 or M2 over a new cell's own metal, which reaches M2 in the flops, would short to
+# it: such nets lose their wires and are routed again, with the changed nets; boxes go in buckets of 2 um, so
+# that each shape meets only the boxes near it
 set boxes {}
 set bucket [expr {2 * $dbu}]
-set halo [expr {round(0.1 * $dbu)}]
+# the cell's own M1 to M2, its pins and obstructions placed as the cell stands, and the spacing round it
+set halo [expr {round(0.018 * $dbu)}]
 dict for {name inst} $added {
-  set box [$inst getBBox]
-  set near [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-    [expr {[$box yMax] + $halo}]]
-  lassign $near left bottom right top
-  for {set gx [expr {$left / $bucket}]} {$gx <= $right / $bucket} {incr gx} {
-    for {set gy [expr {$bottom / $bucket}]} {$gy <= $top / $bucket} {incr gy} {
-      dict lappend boxes $gx,$gy $near
+  foreach placed [cell_metal $inst] {
+    lassign $placed left bottom right top
+    set near [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
+    lassign $near left bottom right top
+    for {set gx [expr {$left / $bucket}]} {$gx <= $right / $bucket} {incr gx} {
+      for {set gy [expr {$bottom / $bucket}]} {$gy <= $top / $bucket} {incr gy} {
+        dict lappend boxes $gx,$gy $near
+      }
     }
   }
 }
@@ -443,7 +557,7 @@ foreach net [expr {$::env(ECO_OVERHEAD) ? [$block getNets] : {}}] {
     } else {
       set layer [[$shape getTechLayer] getName]
     }
-    if {$layer ne "M1"} continue
+    if {$layer ni {M1 M2}} continue
     set x1 [$shape xMin]
     set y1 [$shape yMin]
     set x2 [$shape xMax]
@@ -466,7 +580,7 @@ foreach net [expr {$::env(ECO_OVERHEAD) ? [$block getNets] : {}}] {
     lappend overhead [$net getName]
   }
 }
-puts $report "held nets with M1 wiring or vias over a new cell, routed again: [llength $overhead]"
+puts $report "held nets with M1 or M2 wiring or vias on a new cell's metal, routed again: [llength $overhead]"
 
 source $::env(FLOW_DIR)/eco03_grid.tcl
 
@@ -481,6 +595,14 @@ foreach name [lsort [dict keys $changed]] {
   puts $handle $name
 }
 close $handle
+# held nets routed again for the stage's own reasons, which the prune after the route leaves out of the list
+# when they come back as they were
+set handle [open $::env(ECO_REROUTED) w]
+foreach name [lsort -unique [concat $overhead $grid_released]] {
+  puts $handle $name
+}
+close $handle
+
 set handle [open $::env(ECO_ADDED) w]
 dict for {name inst} $added {
   puts $handle [$inst getName]
@@ -501,7 +623,7 @@ foreach name $thin_nets {
   }
 }
 close $handle
-puts $report "held nets on paths with less than $::env(ECO_THIN_SLACK) ps at the slow corner, kept clear of new wires:\
+puts $report "held nets on paths with less than $::env(ECO_THIN_SLACK) ps at the slow corner, never freed by a route:\
   [llength $thin_nets]"
 puts $report "cells added: [dict size $added] (taps $taps), new loads moved to a copy of a thin net: $copied, nets changed: [dict size $changed]"
 close $report

@@ -43,7 +43,9 @@ eco03_command = ECO_START_DEF=$(abspath $(ECO03_START))/$(BACKEND_TOP).def ECO_S
 	ECO_SDC=$(abspath constraints/func.sdc) ECO_EDITS=$(ECO03_RESULTS)/edits.tcl ECO_CHAIN_MAP=$(ECO03_RESULTS)/chains.tcl \
 	ECO_TAP_SLACK=$(ECO03_TAP_SLACK) ECO_CLOCK_LAYERS="$(ECO03_CLOCK_LAYERS)" ECO_KEEP_CHANGED_WIRES=1 ECO_ROUTE_SDC=$(abspath constraints/func.sdc) ECO_OVERHEAD=$(ECO03_OVERHEAD) ECO_THIN_SLACK=$(ECO03_THIN_SLACK) ECO_THIN_NETS=$(ECO03_RESULTS)/thin_nets.txt ECO_KEEP_CLEAR_NETS=$(abspath $(ECO03_KEEP_CLEAR)) ECO_HOLD_CLOCKS_ONLY=$(ECO03_HOLD_CLOCKS_ONLY) ECO_PATCHED_DEF=$(ECO03_RESULTS)/patched.def ECO_ROUTED_DEF=$(ECO03_RESULTS)/routed.def \
 	ECO_NETS=$(ECO03_RESULTS)/nets.txt ECO_REPORT=$(ECO03_REPORTS)/cells.txt ECO_FILLERS=$(ECO03_RESULTS)/fillers_removed.txt \
-	ECO_ADDED=$(ECO03_RESULTS)/cells_added.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
+	ECO_ADDED=$(ECO03_RESULTS)/cells_added.txt ECO_REROUTED=$(ECO03_RESULTS)/rerouted.txt \
+	ECO_FIX_DEF=$(ECO03_RESULTS)/6_final.def ECO_FIX_SPEF=$(ECO03_RESULTS)/unfixed.spef ECO_FIX_OUT_DEF=$(ECO03_RESULTS)/6_final.def \
+	ECO_FIX_REPORT=$(ECO03_REPORTS)/fix.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
 	ECO_DRC_REPORT=$(ECO03_REPORTS)/route_drc.rpt ECO_FINAL_DEF=$(ECO03_RESULTS)/spliced.def ECO_RELEASED=$(ECO03_RESULTS)/released.txt \
 	$(ECO03_MAKE) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco03_$(1) > $(ECO03_REPORTS)/$(1).log 2>&1
 eco03_session = $(call eco03_command,$(1),$(2)) || { tail -20 $(ECO03_REPORTS)/$(1).log; exit 1; }
@@ -104,12 +106,16 @@ eco03-finish:
 		$(if $(filter 1,$(ECO03_HOLD_CLOCKS_ONLY)),--moved $(ECO03_RESULTS)/moved.txt) --out $(ECO03_RESULTS)/spliced.def
 	$(if $(filter 1,$(ECO03_HOLD_CLOCKS_ONLY)),cat $(ECO03_RESULTS)/moved.txt >> $(ECO03_RESULTS)/nets.txt)
 	$(call eco03_session,final,flow/eco01_final.tcl)
+	$(call extract,$(ECO03_RESULTS)/6_final.def,$(ECO03_RESULTS)/unfixed.spef)
+	$(call eco03_session,fix,flow/eco03_fix.tcl)
+	cat $(ECO03_REPORTS)/fix.txt
 	$(ECO03_MAKE) do-gds > $(ECO03_REPORTS)/gds.log 2>&1 || { tail -20 $(ECO03_REPORTS)/gds.log; exit 1; }
 	for suffix in odb v gds def; do cp $(ECO03_RESULTS)/6_final.$$suffix $(ECO03_LAYOUT)/$(BACKEND_TOP).$$suffix || exit 1; done
 	$(PYTHON) scripts/gds_dates.py $(ECO03_LAYOUT)/$(BACKEND_TOP).gds
 	$(call extract,$(ECO03_LAYOUT)/$(BACKEND_TOP).def,$(ECO03_LAYOUT)/$(BACKEND_TOP).spef)
+	cat $(ECO03_RESULTS)/released.txt $(ECO03_RESULTS)/rerouted.txt | sort -u > $(ECO03_RESULTS)/freed.txt
 	$(PYTHON) scripts/eco_wiring.py --start $(ECO03_START)/$(BACKEND_TOP).def --final $(ECO03_LAYOUT)/$(BACKEND_TOP).def \
-		--nets $(ECO03_RESULTS)/nets.txt --prune-released $(ECO03_RESULTS)/released.txt
+		--nets $(ECO03_RESULTS)/nets.txt --prune-released $(ECO03_RESULTS)/freed.txt
 	$(MAKE) --no-print-directory eco03-wiring
 
 # every net outside the change keeps its wiring, no start cell moves, and only the listed fillers leave

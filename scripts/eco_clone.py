@@ -225,6 +225,7 @@ def apply_insert(netlist, cloner, insert, new_nets):
         # next state ORed with the AND of register bits; the outputs are inverted, so a bit that must be 0
         # enters an AND as it is and a bit that must be 1 enters a NOR
         register = netlist.register(insert["register"])
+        first = len(cloner.instances)
         output_net = lambda name: new_nets[name] if name in new_nets else netlist.output_net(netlist.register(name))
         ones = [output_net(name) for name in insert["one"]]
         zeros = [output_net(name) for name in insert["zero"]]
@@ -235,6 +236,12 @@ def apply_insert(netlist, cloner, insert, new_nets):
         term = tree(cloner, zeros + [high], {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R",
                                              4: "AND4x1_ASAP7_75t_R"}, "select")
         next_state = add_gate(cloner, "OR2x2_ASAP7_75t_R", {"A": netlist.pins(register)["D"], "B": term}, "next")
+        # the register bits are start nets that gain a load, so the stage's rule for thin nets applies to them
+        start_nets = set(ones + zeros) - set(new_nets.values())
+        for instance in cloner.instances[first:]:
+            for pin, net in instance["connections"].items():
+                if net in start_nets and pin != "Y":
+                    cloner.shared[net].append((instance["name"], pin))
         return [{"instance": register, "pin": "D", "net": next_state}]
     raise CloneError(f"unknown insert {insert['kind']}")
 
