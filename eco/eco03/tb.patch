@@ -122,7 +122,7 @@
  
  Five round units
  ----------------
-@@ -523,6 +567,59 @@ one of the eleven runs gave the same value on every output at every
+@@ -523,6 +567,61 @@ one of the eleven runs gave the same value on every output at every
  from Verilator's random start. A frame directly after a core reset in
  mid-frame, which ``core_reset`` and ``cases`` both send, is among them.
  
@@ -130,8 +130,10 @@
 +~~~~~~~~~~~~~~
 +
 +Each mutant was applied by hand to a scratch copy of the ECO 03 RTL, and the
-+four ECO 03 runs were run on it in Verilator with the present bench. Every
-+mutant fails at least one of them.
++two runs that carry ECO 03's checks (seed 11 with its mask, seed 12 with
++``icv_error`` after it) were run on it in Verilator with the present bench.
++Every mutant fails at least one of them. The first failures below were read
++in an earlier arrangement of the same checks as four runs of their own.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -142,47 +144,47 @@
 +     - first failure
 +   * - ``beat_aligner``, ``icv_marked`` equal to ``icv``
 +     - the bit never inverts
-+     - all four
++     - both
 +     - the first marked frame, last byte 0xc7 where 0xc6 is expected
 +   * - ``beat_aligner``, bit 7 of the last octet inverted instead of bit 0
 +     - wrong bit
-+     - all four
++     - both
 +     - the first marked frame, last byte 0x47 where 0xc6 is expected
 +   * - ``beat_aligner``, bit 0 of the octet before the last inverted
 +     - wrong octet
-+     - all four
++     - both
 +     - the first marked frame, byte 44 of 46 reads 0xa0 where 0xa1 is expected
 +   * - ``beat_aligner``, the mark of each frame taken from the frame before
 +     - wrong frame marked
-+     - all four
++     - both
 +     - ``icv_error``: the first marked frame leaves unmarked, then an unmarked
 +       frame of stream 4 leaves marked
 +   * - ``frame_builder``, the bit read from the stream table when the frame
 +       leaves the frame FIFO instead of from the descriptor's snapshot
 +     - bit taken late
-+     - ``icv_error_change`` only
++     - seed 12 only
 +     - the second frame of the train at offset 1 carries the new value, where
 +       the ECO 03 RTL gives it from the twelfth
 +   * - ``sa_context``, the bit kept through the core reset
 +     - reset does not clear the bit
-+     - ``icv_error`` only
++     - seed 12 only
 +     - ``CTRL`` of each stream that had the bit reads 0x00000004 after the
 +       core reset
 +   * - ``core_regs``, ``CTRL`` bit 2 read as 0
 +     - no read-back
-+     - ``icv_error`` only
++     - seed 12 only
 +     - ``CTRL`` of stream 9 reads 0x0 after a write of 0x4
 +
-+The late-sampling mutant passes ``icv_error`` and both runs with
-+``+icv_error_mask``, because they change the bit only while the stream has no
-+frame in flight. After the core reset the cleared bit shows only in the
++The late-sampling mutant passes seed 11's run and the first part of seed
++12's ``icv_error`` test, because they change the bit only while the stream has
++no frame in flight; the ``CTRL`` writes into trains of descriptors catch it. After the core reset the cleared bit shows only in the
 +``CTRL`` read, because a stream is enabled again by a ``CTRL`` write, which
 +writes the bit as well.
 +
  Open items
  ----------
  
-@@ -553,6 +650,15 @@ Open items
+@@ -553,6 +652,15 @@ Open items
  * The sweep of every stream through AN 0 to AN 3 uses one key for each AN on
    all sixteen streams, so a mix-up of round keys between two streams on the
    same AN is left to the other installs, which each stage a key of their own.
