@@ -980,3 +980,113 @@ Not checked
   ran on the work tree's placed netlist, which the clean build's equals, and
   found it equivalent to the RTL with registers compared free from a reset,
   as for release 1.3; it was not run inside the clean checkout.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 01 as replayed on it and ECO 03, which
+adds ``ICV_ERROR`` to ``CTRL`` of each stream: a frame whose descriptor enters
+the context pipeline while its stream's bit is set leaves with bit 0 of the
+last octet of its ICV inverted, for negative tests of the MACsec receiver
+under test. ECO 03 is an all-layer functional ECO on the routed database of
+the replay: 168 new cells in free sites, no start cell moved, 277 fillers
+under the new cells removed and the gaps beside them filled again, 576 nets
+routed, and 2.0's spares left free. It carries the five VDD via stacks of the
+IR trace of release 2.0. It is a drop-in for 2.0: same outline, pins, supply
+straps and abstract, and its port registers' means stay within 0.4 ps
+of 2.0's. It signs off as ``kasai_msg-eco03`` (run records ECO 03 and
+Sign-off 18).
+
+Building
+~~~~~~~~
+
+From a clean checkout, ``make signoff VARIANT=compact`` builds release 2.0,
+replays ECO 01 on it, and then builds ECO 03 on the replay
+(``mk/eco03.mk``): the sources with ECO 01's and ECO 03's patches, their
+synthesis (the netlist that equivalence compares with), the layout stage in
+``build/compact/eco03`` and its sign-off with the project's own scripts. On an
+existing replay, ``make eco03 VARIANT=compact`` builds ECO 03 alone and ``make
+eco03-signoff VARIANT=compact`` signs it off. ``make views views-check
+VARIANT=compact VIEWS_FROM=build/compact/eco03/flow/eco03
+VIEWS_DIR=build/compact/eco03/views`` writes and reads back its views, and
+``make views-compare`` with 2.0's abstract as ``VIEWS_REFERENCE_LEF`` checks
+the drop-in.
+
+Targets
+~~~~~~~
+
+Each figure is from sign-off 18, the work tree's sign-off of ECO 03's layout,
+and the project's own scripts on the same layout, unless the row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - 2.1
+   * - die area
+     - at most 23,300 um2
+     - 23,279 um2, 2.0's outline
+   * - setup, func, SS / TT / FF
+     - no negative slack
+     - -2.4 / +155.5 / +233.4 ps, TNS -3.2 ps at SS (2 endpoints), 0 at TT and FF; **miss** at SS, listed in ``signoff/pending``
+   * - hold, func and shift, SS / TT / FF
+     - no negative slack
+     - +15.6 / +8.0 / +0.8 ps, TNS 0
+   * - setup, shift, SS / TT / FF
+     - no negative slack
+     - +5.43 / +5.59 / +5.69 ns
+   * - port budgets
+     - as the constraints state them
+     - pass
+   * - port registers' mean against 2.0's committed means, SS / TT / FF
+     - within 10 ps, window 30 ps
+     - within 0.4 ps of them (core +0.4 / +0.2 / +0.2 ps, fabric 0.0 at SS / TT / FF)
+   * - slew, capacitance
+     - Liberty's limits
+     - pass
+   * - static IR drop, VDD / VSS
+     - at most 2% with each SRAM at 3 mW
+     - VDD 0.42% (2.92 mV), VSS 0.47% (3.3 mV); 2.0: 1.15% / 0.47%
+   * - power, leakage
+     - at most 55.0 mW, 0.815117 mW
+     - 49.348 mW, leakage 0.787 mW
+   * - Vt mix, SLVT / LVT / RVT
+     - SLVT at most 32%, RVT at least 30%
+     - 0.31 / 2.98 / 96.72% (own Vt mix: pass)
+   * - first output beat, throughput
+     - 40 cycles, 25 Gb/s
+     - 40 cycles, 30.48 Gb/s
+   * - scan shift at 100 MHz
+     - every chain, the new flops included
+     - 8 chains, 48 new flops included (lengths 1,976, 1,983, 1,978, 1,976, 1,985, 1,987, 1,990 and 118)
+   * - ``[frozen]``: outline, pins, pin order, placement, clock tree, every
+       layer except the listed nets
+     - unchanged
+     - pass; 168 cells added, none removed, resized or moved (fillers are
+       not counted; the project's wiring check holds them to their list),
+       576 nets routed
+   * - DRC, LVS, routing, grid
+     - nothing beyond a stock block's
+     - pass (the deck on the sign-off's own windows), LVS 7 of 7
+   * - function: bench (12 runs), coverage, mutants, gate simulation,
+       equivalence with the patched RTL, crossings
+     - pass
+     - pass: bench 12 runs, lines 99.6%, branches 98.9%, mutants 100% and 95% of the control set, gate simulation, equivalence with the patched RTL synthesized again, crossings
+   * - LEF abstract
+     - 2.0's
+     - equal to 2.0's: size, pins and straps (``views-compare``)
+
+Not checked or not met
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS misses by 2.4 ps on two endpoints, listed in
+  ``signoff/pending`` with its cause; run record ECO 03 gives the attempts.
+* Release 2.1 was signed off in the work tree only (sign-off 18 ran
+  without ``--record``, so its ``record`` check had no row to compare with).
+  One clean ``make signoff VARIANT=compact`` of a single commit that signs
+  off 2.0, the replay and 2.1 together, and the ``--release`` run for 2.1,
+  were not made.
+* DRC windows on 2.1's GDS, release 2.0's 42 wired windows and one of 1.3's
+  last three were not run.

@@ -383,6 +383,33 @@ without taps and fill.
      - not run (changed nets routed alone)
      - 0 violations on changed nets after three routes; frozen passes
      - see sign-off 16
+   * - :doc:`signoff-17-compact-one-commit`
+     - release 2.0 and the ECO 01 replay, 3a6dd7f
+     - whole sign-off of both within one clean ``make signoff VARIANT=compact`` (exit 0)
+     - +5.2 (replay +2.1)
+     - 0.0
+     - +10.1 ps
+     - 0 tracks
+     - layouts byte for byte those of sign-offs 15 and 16; every figure equal
+     - 10,995
+   * - :doc:`eco-03-compact`
+     - release 2.1: 2.0 with ECO 01 as replayed and ECO 03's patch
+     - all-layer ECO on the replay's routed database: 169 new cells, 576 nets routed
+     - see sign-off 18
+     - see sign-off 18
+     - see sign-off 18
+     - not run (changed nets routed alone)
+     - 0 violations on changed nets after one route; frozen passes
+     - see sign-off 18
+   * - :doc:`signoff-18-eco03`
+     - release 2.1, work tree
+     - whole sign-off of ECO 03's layout and the own scripts
+     - -2.4
+     - -3.2
+     - +0.8 ps
+     - not run
+     - DRC, LVS and frozen pass; setup at SS in ``signoff/pending``
+     - 11,024
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -417,4 +444,7 @@ release 2.0's views and checked its abstract as a derivative of 1.0's,
 release 2.0's ``make signoff``, :doc:`rebuild-03-references` rebuilt releases
 1.0 to 1.3 on release 2.0's commit, and :doc:`drc-windows-13` and
 :doc:`drc-windows-14` checked further DRC windows of releases 1.3, ECO 01
-and 2.0.
+and 2.0. :doc:`rebuild-04-references` rebuilt releases 1.0 to 1.3 and ECO 01
+on 1.3 on release 2.0's one commit, and :doc:`ir-trace-01` traced release
+2.0's static drop to rails beside the macros without via stacks. :doc:`signoff-17-compact-one-commit` signed off 2.0
+and the replay in one clean ``make signoff`` of 3a6dd7f.
