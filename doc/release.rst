@@ -1076,7 +1076,8 @@ another run.
      - pass: bench 12 runs, lines 99.6%, branches 98.9%, mutants 100% and 95% of the control set, gate simulation, equivalence with the patched RTL synthesized again, crossings
    * - LEF abstract
      - 2.0's
-     - equal to 2.0's: size, pins and straps (``views-compare``)
+     - equal to 2.0's: size, pins and straps (``views-compare``); every
+       hand-off view of 2.1 written and read back (``views-check``)
 
 Not checked or not met
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -97,5 +97,11 @@ stands in ``signoff/pending``.
 
 Own scripts on the same layout: clock report (means within 0.4 ps of 2.0's, memory inputs' hold at least 17.9 ps at FF), Vt mix 0.31 / 2.98 / 96.72% (pass), scan shift through 8 chains of 1,976, 1,983, 1,978, 1,976, 1,985, 1,987, 1,990 and 118 flops (pass), no unknown output after reset (pass).
 
+The hand-off views of the same layout were written and each read back
+(``make views views-check`` with ``VIEWS_FROM`` and ``VIEWS_DIR`` in
+``build/compact/eco03b``), and the abstract equals 2.0's in size, pins and
+supply straps (``views-compare``; obstructions not compared: 2,907 shapes
+against 2,909).
+
 Not run: the ``--release`` run (a release needs the record and nothing open),
 and the build inside one clean ``make signoff VARIANT=compact``.
