@@ -147,7 +147,8 @@ Attempts
 Recovery left many start paths within 10 ps of the 5 ps floor, and the
 change loads them, routes beside them or frees them. Each attempt was judged
 by the risk report at SS on sign-off's extraction (worst negative classes
-given), at 4 threads in the work tree, and two by a sign-off run.
+given), at 4 threads in the work tree, and attempts 7 and 8 and the last
+layout by a sign-off run.
 
 1. Changed nets routed anew, clock wires on M3 to M7 kept clear: no route;
    the keep-clears took most tracks of the die-wide change (290 to 477
@@ -172,10 +173,14 @@ given), at 4 threads in the work tree, and two by a sign-off run.
    -8.8 ps (template address); its sign-off also found setup -57 ps to the
    keystream stage's new flop, hold -102 ps at a new flop's scan input, and
    clock slew of 347 ps at a new flop placed far from its leaf.
-9. The present stage: cells at their siblings, new cells moved off thin
-   nets' wiring, only nets on a new cell's own M1 or M2 metal routed again
-   (178): every class but memory gates positive at SS (S-box +3.3, template
-   address +1.3, ICV +5.2 ps); memory gates -0.5 ps.
+9. Cells at their siblings, new cells moved off thin nets' wiring, only nets
+   on a new cell's own M1 or M2 metal routed again (178): every class but
+   memory gates positive at SS (S-box +3.3, template address +1.3, ICV
+   +5.2 ps); memory gates -0.5 ps. The present stage adds the read-back
+   select's register bits to the thin-net rule and the fix session; its
+   sign-off (18) reads -2.4 ps on two endpoints outside the classes, while
+   the risk report's memory gate class reads -0.6 ps where sign-off finds no
+   miss.
 
 Timing of the named classes
 ---------------------------
