@@ -1089,5 +1089,7 @@ Not checked or not met
   One clean ``make signoff VARIANT=compact`` of a single commit that signs
   off 2.0, the replay and 2.1 together, and the ``--release`` run for 2.1,
   were not made.
-* DRC windows on 2.1's GDS, release 2.0's 42 wired windows and one of 1.3's
-  last three were not run.
+* DRC windows: 121 of the 136 windows whose layout differs from 2.0's were
+  checked on 2.1's GDS over seeds 0, 3, 4, 5, 6, 9 and 10, all passing; two
+  wired windows and 13 under a macro were not (run record DRC windows 15).
+  Release 2.0's 42 wired windows were not run.

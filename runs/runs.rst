@@ -447,4 +447,5 @@ release 2.0's ``make signoff``, :doc:`rebuild-03-references` rebuilt releases
 and 2.0. :doc:`rebuild-04-references` rebuilt releases 1.0 to 1.3 and ECO 01
 on 1.3 on release 2.0's one commit, and :doc:`ir-trace-01` traced release
 2.0's static drop to rails beside the macros without via stacks. :doc:`signoff-17-compact-one-commit` signed off 2.0
-and the replay in one clean ``make signoff`` of 3a6dd7f.
+and the replay in one clean ``make signoff`` of 3a6dd7f. :doc:`drc-windows-15` checked 121 of the 136 windows of release 2.1's
+GDS whose layout differs from 2.0's.
