@@ -45,7 +45,7 @@ eco03_command = ECO_START_DEF=$(abspath $(ECO03_START))/$(BACKEND_TOP).def ECO_S
 	ECO_NETS=$(ECO03_RESULTS)/nets.txt ECO_REPORT=$(ECO03_REPORTS)/cells.txt ECO_FILLERS=$(ECO03_RESULTS)/fillers_removed.txt \
 	ECO_ADDED=$(ECO03_RESULTS)/cells_added.txt ECO_REROUTED=$(ECO03_RESULTS)/rerouted.txt \
 	ECO_FIX_DEF=$(ECO03_RESULTS)/6_final.def ECO_FIX_SPEF=$(ECO03_RESULTS)/unfixed.spef ECO_FIX_OUT_DEF=$(ECO03_RESULTS)/6_final.def \
-	ECO_FIX_REPORT=$(ECO03_REPORTS)/fix.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
+	ECO_FIX_REPORT=$(ECO03_REPORTS)/fix.txt ECO_RESIZED=$(ECO03_RESULTS)/resized.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
 	ECO_DRC_REPORT=$(ECO03_REPORTS)/route_drc.rpt ECO_FINAL_DEF=$(ECO03_RESULTS)/spliced.def ECO_RELEASED=$(ECO03_RESULTS)/released.txt \
 	$(ECO03_MAKE) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco03_$(1) > $(ECO03_REPORTS)/$(1).log 2>&1
 eco03_session = $(call eco03_command,$(1),$(2)) || { tail -20 $(ECO03_REPORTS)/$(1).log; exit 1; }
@@ -119,7 +119,8 @@ eco03-finish:
 	$(MAKE) --no-print-directory eco03-wiring
 
 # every net outside the change keeps its wiring, no start cell moves, and only the listed fillers leave
-ECO03_WIRING_LISTS = --added $(ECO03_RESULTS)/cells_added.txt --removed $(ECO03_RESULTS)/fillers_removed.txt --special-nets VDD
+ECO03_WIRING_LISTS = --added $(ECO03_RESULTS)/cells_added.txt --removed $(ECO03_RESULTS)/fillers_removed.txt --special-nets VDD \
+	--resized $(ECO03_RESULTS)/resized.txt
 ECO03_FROZEN_ARGS = --start-name "ECO 01's replay on release 2.0" --eco-name "ECO 03" --sinks $(ECO03_RESULTS)/sinks.txt \
 	--removed $(ECO03_RESULTS)/fillers_removed.txt --special-nets VDD --start-path $(ECO01_DIR)/flow/$(ECO01_DATABASE)/$(BACKEND_TOP).def
 eco03-wiring:

@@ -4,7 +4,8 @@
 A metal-only ECO keeps every component. An all-layer ECO may add the cells that
 its lists name (new logic and the gap fillers beside it) and remove the fillers
 listed as lying under new cells; every other component keeps its master, place
-and orientation.
+and orientation, but for the start cells that its list of resized cells names,
+which may take that list's master alone (a flavour of the same footprint).
 """
 import argparse
 import fnmatch
@@ -73,6 +74,16 @@ def compare(args):
 
     added_patterns = [line.strip() for line in open(args.added) if line.strip()] if args.added else []
     removable = {line.strip() for line in open(args.removed) if line.strip()} if args.removed else set()
+    resized = {}
+    if args.resized:
+        for line in read(args.resized):
+            if not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                fail(f"{args.resized}: unparsed line: {line.strip()}")
+            resized[fields[0]] = (fields[1], fields[2])
+    swapped = 0
     added = 0
     removed = 0
     special = []
@@ -89,6 +100,13 @@ def compare(args):
                 if name == "COMPONENTS" and what == "removed" and key in removable:
                     removed += 1
                     continue
+                if name == "COMPONENTS" and what == "changed" and key in resized:
+                    old, new = resized[key]
+                    line_first, line_second = " ".join(first[key]), " ".join(second[key])
+                    if re.sub(rf"^- {re.escape(key)} {re.escape(old)} ", f"- {key} {new} ", line_first) == line_second \
+                            and old != new:
+                        swapped += 1
+                        continue
                 if name == "SPECIALNETS" and what == "changed" and key in args.special_nets:
                     special.append(key)
                     continue
@@ -96,6 +114,8 @@ def compare(args):
     final_components = entries(section(final, "COMPONENTS", args.final), "COMPONENTS", args.final)
     if any(key in final_components for key in removable):
         problems.append("a filler listed as removed is still in the final layout")
+    if swapped != len(resized):
+        problems.append(f"{len(resized) - swapped} cells listed as resized are not so in the final layout")
 
     first = entries(section(start, "NETS", args.start), "NETS", args.start)
     second = entries(section(final, "NETS", args.final), "NETS", args.final)
@@ -122,7 +142,8 @@ def compare(args):
         f"final {args.final}",
         f"nets compared: {len(set(first) | set(second))}, listed as changed: {len(nets)}, routed in the final layout: {rerouted}",
         "wires of the changed nets by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())),
-        f"components added as listed: {added}, removed as listed: {removed}; supply nets changed as listed: "
+        f"components added as listed: {added}, removed as listed: {removed}, given a listed master: {swapped}; "
+        f"supply nets changed as listed: "
         f"{' '.join(special) or 'none'}",
         f"other components, pins and special nets: {'unchanged' if not [p for p in problems if not p.startswith('net')] else 'changed'}",
         f"nets outside the list with other pins or wiring: {len([p for p in problems if p.startswith('net')])}",
@@ -238,6 +259,8 @@ def main():
     parser.add_argument("--released", action="store_true", help="the list holds held nets that the route freed too")
     parser.add_argument("--added", help="patterns of the cells that an all-layer ECO adds, one a line")
     parser.add_argument("--removed", help="the fillers that an all-layer ECO removes, one a line")
+    parser.add_argument("--resized", help="start cells given another master of the same footprint: name, start master, "
+                                          "final master, one a line")
     parser.add_argument("--special-nets", nargs="*", default=[], help="supply nets whose wiring an all-layer ECO may add to")
     parser.add_argument("--sinks", help="the new flops on the clock tree, one a line, for the [frozen] table")
     parser.add_argument("--eco-name", default="ECO 01")

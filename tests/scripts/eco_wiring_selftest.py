@@ -61,13 +61,30 @@ ALL_LAYER_CASES = [
 ]
 
 
-def run(folder, final, nets="changed\n", start=START, lists=False):
-    paths = {name: os.path.join(folder, name) for name in ("start.def", "final.def", "nets.txt", "added.txt", "removed.txt")}
+# an all-layer change that also gives a start cell driving a changed net a faster flavour of the same footprint
+RESIZED = "a INVx2_ASAP7_75t_R INVx2_ASAP7_75t_L\n"
+SWAPPED = ALL_LAYERS.replace("- a INVx2_ASAP7_75t_R", "- a INVx2_ASAP7_75t_L")
+RESIZED_CASES = [
+    ("a listed resized cell also moved", SWAPPED.replace("( 100 200 ) N", "( 110 200 ) N"), RESIZED, 1, "components a changed"),
+    ("an unlisted start cell resized beside a listed one", SWAPPED.replace("- b INVx2_ASAP7_75t_R", "- b INVx2_ASAP7_75t_L"),
+     RESIZED, 1, "components b changed"),
+    ("a listed resized cell given another master", SWAPPED.replace("- a INVx2_ASAP7_75t_L", "- a INVx2_ASAP7_75t_SL"), RESIZED,
+     1, "components a changed"),
+    ("a cell listed as resized left as it was", ALL_LAYERS, RESIZED, 1, "1 cells listed as resized are not so"),
+    ("an unparsed line in the list of resized cells", SWAPPED, "a INVx2_ASAP7_75t_R\n", 2, "unparsed line"),
+]
+
+
+def run(folder, final, nets="changed\n", start=START, lists=False, resized=None):
+    paths = {name: os.path.join(folder, name) for name in ("start.def", "final.def", "nets.txt", "added.txt", "removed.txt",
+                                                           "resized.txt")}
     for name, text in (("start.def", start), ("final.def", final), ("nets.txt", nets), ("added.txt", "eco.gate_*\nECO_FILL_*\n"),
-                       ("removed.txt", "FILLER_0_1\n")):
+                       ("removed.txt", "FILLER_0_1\n"), ("resized.txt", resized or "")):
         with open(paths[name], "w") as out:
             out.write(text)
     extra = ["--added", paths["added.txt"], "--removed", paths["removed.txt"], "--special-nets", "VDD"] if lists else []
+    if resized is not None:
+        extra += ["--resized", paths["resized.txt"]]
     result = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "../../scripts/eco_wiring.py"),
                              "--start", paths["start.def"], "--final", paths["final.def"], "--nets", paths["nets.txt"]] + extra,
                             capture_output=True, text=True)
@@ -104,6 +121,19 @@ def main():
             failed += 1
         for name, final, expected, message in ALL_LAYER_CASES:
             code, output = run(folder, final, start=FILLED, lists=True)
+            if code == expected and message in output:
+                print(f"fails as it must: {name} ({message})")
+            else:
+                print(f"{name}: expected exit {expected} with '{message}', got {code}:\n{output}")
+                failed += 1
+        code, output = run(folder, SWAPPED, start=FILLED, lists=True, resized=RESIZED)
+        if code != 0 or "eco wiring: PASS" not in output or "given a listed master: 1" not in output:
+            print(f"the all-layer change with a listed resized cell should pass:\n{output}")
+            failed += 1
+        else:
+            print("passes as it must: a start cell given the faster flavour that the list names")
+        for name, final, resized, expected, message in RESIZED_CASES:
+            code, output = run(folder, final, start=FILLED, lists=True, resized=resized)
             if code == expected and message in output:
                 print(f"fails as it must: {name} ({message})")
             else:
