@@ -51,13 +51,16 @@ proc faster_master {master} {
   if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
   return ""
 }
+# a path is mended up to a margin (ps) over zero, since sign-off's timer reads these paths within a fraction of a
+# picosecond of this one and a path left at zero here could fail there
+set margin [expr {[info exists ::env(ECO_FIX_MARGIN)] ? $::env(ECO_FIX_MARGIN) : 0}]
 set report [open $::env(ECO_FIX_REPORT) w]
 set swaps 0
 set resized {}
 set drivers 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-  puts $report "round $round: [llength $paths] setup paths below 0 at the slow corner, worst\
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+  puts $report "round $round: [llength $paths] setup paths below $margin ps at the slow corner, worst\
     [expr {[llength $paths] ? [format %.1f [expr {[get_property [lindex $paths 0] slack] * 1.0}]] : {none}}]"
   if {![llength $paths]} break
   set faster {}

@@ -34,6 +34,8 @@ ECO03_HOLD_CLOCKS_ONLY ?= 0
 # held nets that new wires must not run beside: nets of thin paths that gained coupling from new wires in an
 # earlier route of this stage (the run record gives the attempts)
 ECO03_KEEP_CLEAR ?=
+# setup paths at the slow corner below this (ps) are mended by the fix session
+ECO03_FIX_MARGIN ?= 2
 # clock wires that no new wire may run beside
 ECO03_CLOCK_LAYERS ?= M5 M6 M7
 # held nets with M1 wiring or vias over a new cell, which would short to the cell, are routed again
@@ -45,7 +47,7 @@ eco03_command = ECO_START_DEF=$(abspath $(ECO03_START))/$(BACKEND_TOP).def ECO_S
 	ECO_NETS=$(ECO03_RESULTS)/nets.txt ECO_REPORT=$(ECO03_REPORTS)/cells.txt ECO_FILLERS=$(ECO03_RESULTS)/fillers_removed.txt \
 	ECO_ADDED=$(ECO03_RESULTS)/cells_added.txt ECO_REROUTED=$(ECO03_RESULTS)/rerouted.txt \
 	ECO_FIX_DEF=$(ECO03_RESULTS)/6_final.def ECO_FIX_SPEF=$(ECO03_RESULTS)/unfixed.spef ECO_FIX_OUT_DEF=$(ECO03_RESULTS)/6_final.def \
-	ECO_FIX_REPORT=$(ECO03_REPORTS)/fix.txt ECO_RESIZED=$(ECO03_RESULTS)/resized.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
+	ECO_FIX_REPORT=$(ECO03_REPORTS)/fix.txt ECO_FIX_MARGIN=$(ECO03_FIX_MARGIN) ECO_RESIZED=$(ECO03_RESULTS)/resized.txt ECO_SINKS=$(ECO03_RESULTS)/sinks.txt \
 	ECO_DRC_REPORT=$(ECO03_REPORTS)/route_drc.rpt ECO_FINAL_DEF=$(ECO03_RESULTS)/spliced.def ECO_RELEASED=$(ECO03_RESULTS)/released.txt \
 	$(ECO03_MAKE) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=eco03_$(1) > $(ECO03_REPORTS)/$(1).log 2>&1
 eco03_session = $(call eco03_command,$(1),$(2)) || { tail -20 $(ECO03_REPORTS)/$(1).log; exit 1; }
