@@ -45,6 +45,14 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# a second bench at the ports: bus transfers the block must not take, the core reset's refusal wait,
+# template accesses beside frames, and installs beside saturating traffic and after full in-use counts
+[[extra_bench]]
+top = "kasai_msg_rules_tb"
+files = ["tests/kasai_msg_rules_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bus +seed=1", "+test=templates +seed=2", "+test=installs +seed=3"]
+
 # the kit ships no model, or one with the wrong ports, for these macros
 [[macro]]
 name = "fakeram_256x128"
