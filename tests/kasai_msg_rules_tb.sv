@@ -421,7 +421,7 @@ module kasai_msg_rules_tb;
     reg_write(ADDR_INSTALL, {26'd0, 2'(an), 4'(stream)});
   endtask
 
-  // polls INSTALL_STATUS until busy falls; done is false when limit_ns passed first
+  // polls INSTALL_STATUS until busy falls; done is false when the limit passed first
   task automatic wait_install(input int stream, input int an, input real limit, output bit done, output real took);
     bit [31:0] status;
     realtime start;
@@ -717,7 +717,7 @@ module kasai_msg_rules_tb;
     drain();
     write_ctrl(0, 0, 14, 0);
 
-    // five frames of each stream taken back to back, so that each count reaches at least four
+    // five frames of each stream taken back to back, so that each count reaches five
     for (int an = 0; an < 2; an++) begin
       longint unsigned margin = '1;
       for (int s = 0; s < 16; s++) begin
