@@ -4,13 +4,27 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS ?= 4
 
-BENCH_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(DESIGN_VARIANT_FILES)
+# the shipped release's RTL, bench and runs are those of its patched copy, whose design file lists them with the
+# variant's own files; it is read when make starts, so make VARIANT=mended design-file comes first
+ifeq ($(VARIANT),mended)
+BENCH_DESIGN := $(SIGNOFF_DESIGN)
+else
+BENCH_DESIGN := design.json
+endif
+bench_design = $(if $(wildcard $(BENCH_DESIGN)),$(shell $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); \
+	print(' '.join($(1)))"))
+BENCH_RTL := $(call bench_design,design['files']) $(if $(filter mended,$(VARIANT)),,$(DESIGN_VARIANT_FILES))
 BENCH_DEFINES := $(addprefix +define+,$(DESIGN_DEFINES))
 BENCH_MACROS := $(wildcard sim/macros/*.sv)
-BENCH_FILES := tb/kasai_tb_pkg.sv tb/kasai_msg_tb.sv
+BENCH_FILES := $(if $(filter mended,$(VARIANT)),$(call bench_design,design['bench']['files']),tb/kasai_tb_pkg.sv tb/kasai_msg_tb.sv)
+bench_ready = @test -n "$(strip $(BENCH_RTL))" -a -n "$(strip $(BENCH_FILES))" || \
+	{ echo "bench: $(BENCH_DESIGN) lists no RTL or bench; run make VARIANT=$(VARIANT) design-file first"; exit 2; }
 BENCH_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# the same list stands in design.json, which sign-off reads
+# the same list stands in design.json, which sign-off reads; the patched copy's comes from its design file
+ifeq ($(VARIANT),mended)
+BENCH_RUNS := $(call bench_design,[' '.join(run.split()).replace(' +', ',').lstrip('+') for run in design['bench']['plusargs']])
+else
 BENCH_RUNS := \
 	test=traffic,seed=1 \
 	test=threshold,seed=2 \
@@ -23,6 +37,7 @@ BENCH_RUNS := \
 	test=workload,seed=9 \
 	test=cases,seed=10 \
 	test=traffic,seed=11
+endif
 
 # the runs that the five-unit copy repeats
 BENCH_FIVE_RUNS := \
@@ -39,19 +54,21 @@ BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 	-j $(BENCH_THREADS) --top-module kasai_msg_tb
 
 $(BENCH_DIR)/verilator/Vkasai_msg_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
+	$(bench_ready)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_DEFINES) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) \
 		$(BENCH_FILES) > $(@D)/build.log 2>&1 \
 		|| (tail -40 $(@D)/build.log; exit 1)
 
 # the same bench with ROUND_UNITS = 5 on its dut instance, as a generated copy
-$(BENCH_DIR)/five/kasai_msg_tb.sv: tb/kasai_msg_tb.sv
+$(BENCH_DIR)/five/kasai_msg_tb.sv: $(lastword $(BENCH_FILES))
 	@mkdir -p $(@D)
 	sed 's/^  kasai_msg dut (/  kasai_msg #(.ROUND_UNITS(5)) dut (/' $< > $@
 	grep -q 'ROUND_UNITS(5)) dut' $@
 
-$(BENCH_DIR)/five/Vkasai_msg_tb: $(BENCH_RTL) $(BENCH_MACROS) tb/kasai_tb_pkg.sv $(BENCH_DIR)/five/kasai_msg_tb.sv
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) tb/kasai_tb_pkg.sv \
+$(BENCH_DIR)/five/Vkasai_msg_tb: $(BENCH_RTL) $(BENCH_MACROS) $(firstword $(BENCH_FILES)) $(BENCH_DIR)/five/kasai_msg_tb.sv
+	$(bench_ready)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_DEFINES) -Mdir $(@D) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(firstword $(BENCH_FILES)) \
 		$(BENCH_DIR)/five/kasai_msg_tb.sv > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
 # one line a run: its verdict, its figures and its wall time; a run passes on exit status 0 and a
