@@ -1,7 +1,8 @@
-# every run of mk/bench.mk in the four-state simulator, poppy
+# every run of mk/bench.mk in the four-state simulator, poppy (VARIANT=mended: the patched copy's runs)
 POPPY_BENCH_DIR := $(BENCH_DIR)/poppy
 
 $(POPPY_BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) mk/bench.mk
+	$(bench_ready)
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_MACROS) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) > $@
 
