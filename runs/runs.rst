@@ -487,3 +487,7 @@ and the replay in one clean ``make signoff`` of 3a6dd7f. :doc:`drc-windows-15` c
 GDS whose layout differs from 2.0's. :doc:`eco-04-mended` mended three
 function defects of 2.1's RTL, :doc:`route-10-mended` laid the result out as
 release 2.2 on 2.0's outline, and :doc:`signoff-20-mended` signed it off.
+:doc:`bench-01-mended` caught the six survivors of a second draw of mutants
+on 2.2 with a second testbench, and ran 2.2's bench in the four-state
+simulator, where one run fails on an assertion over a round-key record that
+no install has filled.
