@@ -122,7 +122,7 @@ function: $(SIGNOFF_DESIGN)
 # a grade's or a variant's design file is release 1.0's with the grade's core period, so that its bench, power
 # and target follow it, and with the variant's files and defines
 ifeq ($(VARIANT),mended)
-$(SIGNOFF_DESIGN): design.json Makefile mk/eco_source.mk $(MENDED_PATCHES) $(shell find rtl model tb tests doc sim -type f)
+$(SIGNOFF_DESIGN): design.json Makefile mk/eco_source.mk $(MENDED_PATCHES) $(shell find rtl model tb tests doc sim murphi -type f)
 	$(MAKE) --no-print-directory eco01-source ECO01_DIR=$(BUILD) ECO01_SOURCE=$(BUILD)/source ECO01_DESIGN=$@ \
 		ECO01_PATCHES="$(MENDED_PATCHES)"
 else ifneq ($(SIGNOFF_DESIGN),design.json)

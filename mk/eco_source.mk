@@ -3,7 +3,7 @@ ECO01_DIR ?= build/eco01
 ECO01_SOURCE ?= $(ECO01_DIR)/source
 ECO01_DESIGN ?= $(ECO01_DIR)/design.json
 ECO01_PATCHES = $(sort $(wildcard eco/eco01/*.patch))
-ECO01_COPIED := rtl model tb tests doc sim design.json
+ECO01_COPIED := rtl model tb tests doc sim murphi design.json
 
 .PHONY: eco01-source eco01-design eco01-model-test
 
