@@ -782,10 +782,10 @@
 +  -- entry into C0: an install waits with the port closed until the slice, C0 and C1 are empty
 +  take_install := !ADMIT_AT_REQUEST & install_valid & !install_taken & access_state = ACCESS_IDLE
 +                  & !access_valid & (INSTALL_BESIDE_OPEN_PORT | !port_open) & pipeline_empty;
-+  if slice_valid & slice_late & (access_valid & !access_now | install_valid & !install_taken) then
++  if slice_valid & slice_late then
 +    error "a descriptor taken after a packet-number access or an install passed it";
 +  endif;
-+  if take_install & slice_valid then
++  if take_install & slice_valid & !slice_late then
 +    error "an install passed a descriptor taken before it";
 +  endif;
  
@@ -822,7 +822,7 @@
      c0_same := c0_valid;
      c0_valid := true;
      c0_install := take_install;
-@@ -393,11 +497,19 @@
+@@ -393,11 +497,15 @@
    else
      c0_valid := false;
      undefine c0_install;
@@ -834,20 +834,21 @@
 -  -- packet-number access: drain C0 and C1, then one cycle of its own
 +  -- port to slice
 +  slice_valid := take;
-+  if take then
-+    slice_late := take_late;
-+  else
-+    undefine slice_late;
-+  endif;
++  undefine slice_late;
 +
 +  -- packet-number access: drain the slice, C0 and C1, then one cycle of its own
    if access_now then
      access_valid := false;
      access_state := ACCESS_IDLE;
-@@ -407,12 +519,24 @@
+@@ -407,12 +515,29 @@
      access_state := ACCESS_DRAIN;
    endif;
  
++  -- a descriptor stays late only behind a request that this cycle did not serve
++  if take then
++    slice_late := take_late & (access_valid | install_valid & !install_taken);
++  endif;
++
 +  -- a request never waits for the output
 +  if access_valid | install_valid & !install_taken then
 +    if request_wait = WAIT_MAX then
@@ -869,7 +870,7 @@
  end;
  endruleset;
  
-@@ -444,9 +568,12 @@
+@@ -444,9 +569,12 @@
    end;
  endruleset;
  
@@ -884,7 +885,7 @@
  ==>
  begin
    control := CONTROL_ENABLE;
-@@ -472,18 +599,30 @@
+@@ -472,18 +600,30 @@
  -- properties
  
  invariant "next ready only with a complete key"
