@@ -29,7 +29,7 @@
    FLIGHT_MAX: 2;
    QUEUE_MAX: 2;
  
-@@ -21,12 +27,15 @@
+@@ -21,12 +27,16 @@
    KEEP_NEXT_READY_ON_AN_WRITE: false;
    REKEY_WHILE_NEXT_READY: false;
    ENABLE_DURING_INSTALL: false;
@@ -37,6 +37,7 @@
 +  SEND_WITHOUT_RECORD: false;
 +  RECORD_AT_DONE: false;
 +  RESET_CLEARS_RECORD: false;
++  KEEP_KEY_AFTER_PN_WRITE: false;
  
  type
    an_t: 0..3;
@@ -46,7 +47,7 @@
    command_e: enum { DESCRIPTOR, INSTALL, PN_WRITE };
    command_t: record
      kind: command_e;
-@@ -49,6 +58,9 @@
+@@ -49,6 +59,9 @@
    job_an: an_t;
    in_use: array [parity_t] of 0..FLIGHT_MAX;
  
@@ -56,7 +57,7 @@
    -- ordered input of the context (descriptors, installs, packet-number writes)
    queue: array [0..QUEUE_MAX - 1] of command_t;
    queue_count: 0..QUEUE_MAX;
-@@ -70,17 +82,23 @@
+@@ -70,17 +83,23 @@
    reply_accepted: boolean;
    rekey_pending: boolean;
  
@@ -84,7 +85,7 @@
  function next_an(a: an_t): an_t;
  begin
    return (a + 1) % 4;
-@@ -91,6 +109,28 @@
+@@ -91,6 +110,28 @@
    return a % 2;
  end;
  
@@ -113,7 +114,7 @@
  procedure push_command(kind: command_e; a: an_t; v: pn_t);
  begin
    queue[queue_count].kind := kind;
-@@ -116,18 +156,28 @@
+@@ -116,18 +157,28 @@
    queue_count := queue_count - 1;
  end;
  
@@ -146,7 +147,7 @@
        endif;
        if !isundefined(last_sent[a]) & p <= last_sent[a] then
          error "packet number repeated or decreasing on an association";
-@@ -154,11 +204,18 @@
+@@ -154,11 +205,18 @@
      error "install reply while software holds the previous one";
    endif;
    reply_valid := true;
@@ -166,7 +167,7 @@
      job := JOB_WAIT;
      job_an := a;
    else
-@@ -171,7 +228,7 @@
+@@ -171,7 +229,7 @@
  begin
    for a: an_t do
      pn[a] := 1;
@@ -175,7 +176,7 @@
      undefine last_sent[a];
    endfor;
    enable := false;
-@@ -183,6 +240,8 @@
+@@ -183,6 +241,8 @@
    for p: parity_t do
      in_use[p] := 0;
    endfor;
@@ -184,7 +185,7 @@
    undefine queue;
    queue_count := 0;
    undefine flight;
-@@ -198,14 +257,17 @@
+@@ -198,14 +258,17 @@
    rekey_pending := false;
    software := SW_IDLE;
    undefine software_an;
@@ -205,7 +206,7 @@
  ==>
  begin
    push_command(DESCRIPTOR, 0, 0);
-@@ -214,7 +276,7 @@
+@@ -214,7 +277,7 @@
  -- context
  
  rule "context takes a command"
@@ -214,7 +215,7 @@
  ==>
  begin
    switch queue[0].kind
-@@ -247,6 +309,9 @@
+@@ -247,6 +310,9 @@
    if job != JOB_RUN | done_an != job_an then
      error "install done that the context does not expect";
    endif;
@@ -224,7 +225,7 @@
    if SET_ON_ANY_DONE | done_an = next_an(current) then
      next_ready := true;
    endif;
-@@ -270,9 +335,10 @@
+@@ -270,9 +336,10 @@
    endif;
    expander_busy := true;
    expander_an := go_an;
@@ -237,7 +238,7 @@
    undefine last_sent[(go_an + 2) % 4];
    go_valid := false;
    undefine go_an;
-@@ -282,7 +348,7 @@
+@@ -282,7 +349,7 @@
    expander_busy & !done_valid
  ==>
  begin
@@ -246,7 +247,7 @@
    done_valid := true;
    done_an := expander_an;
    expander_busy := false;
-@@ -312,12 +378,54 @@
+@@ -312,12 +379,54 @@
    flight_count := flight_count - 1;
  end;
  
@@ -304,7 +305,7 @@
  ==>
  begin
    enable := true;
-@@ -365,15 +473,14 @@
+@@ -365,15 +474,16 @@
    software_an := next_an(current);
  end;
  
@@ -322,13 +323,15 @@
 +==>
 +begin
 +  push_command(PN_WRITE, software_an, 1);
-+  installed[software_an] := false;
++  if !KEEP_KEY_AFTER_PN_WRITE then
++    installed[software_an] := false;
++  endif;
 +  software := SW_INSTALL;
 +end;
  
  rule "software writes INSTALL"
    software = SW_INSTALL & queue_count < QUEUE_MAX
-@@ -401,6 +508,7 @@
+@@ -401,6 +511,7 @@
    software = SW_WAIT_DONE & job = JOB_IDLE
  ==>
  begin
@@ -336,7 +339,7 @@
    software := SW_IDLE;
    undefine software_an;
  end;
-@@ -408,11 +516,11 @@
+@@ -408,11 +519,11 @@
  -- properties
  
  invariant "next ready only with a complete key"
@@ -350,7 +353,7 @@
    endforall;
  
  invariant "in-use counts match the frames in flight"
-@@ -423,7 +531,17 @@
+@@ -423,7 +534,17 @@
  
  -- an install of the other parity must not clear next-ready
  invariant "a complete next key stays ready"
