@@ -211,19 +211,20 @@
  busy is set while any install waits or runs, and the rejected, done, stream
  and AN fields describe the last command written.
  
-@@ -72,12 +78,22 @@ The rules for next-ready are these:
+@@ -72,12 +78,23 @@ The rules for next-ready are these:
    leaves the AN as it is keeps next-ready.
  * Only hardware sets next-ready.
  
 +For each (stream, AN[0]) the block records which AN's accepted install filled
 +the round-key storage last. Like the memories, the record survives a core
-+reset and is undefined from power-up until the storage's first install. A
-+descriptor of a stream whose current AN is not the one recorded for its
-+storage is dropped like a descriptor of a disabled stream, with no PN used, and
-+counted in ``DROP_INVALID``, until the current AN is installed again. Only a
-+current AN written through ``CTRL`` or set by a core reset can meet such a
-+record, because a switchover always reaches an AN whose own install set
-+next-ready.
++reset and is undefined from power-up until the storage's first install. It is
++written when the install is accepted, so an install that a core reset cuts
++stays recorded over round keys that it did not finish. A descriptor of a
++stream whose current AN is not the one recorded for its storage is dropped
++like a descriptor of a disabled stream, with no PN used, and counted in
++``DROP_INVALID``, until the current AN is installed again. Only a current AN
++written through ``CTRL`` or set by a core reset can meet such a record,
++because a switchover always reaches an AN whose own install set next-ready.
 +
  An accepted install waits until no frame of its stream that uses round-key
  storage ``AN[0]`` is in flight. A frame is counted from C1, where it is pushed
@@ -235,7 +236,19 @@
  blocks are held in the injector by a full keystream FIFO is therefore still
  counted. The install then writes the key word, expands and writes round keys
  1 to 10, injects the H block, and writes H into the H memory. Next-ready is
-@@ -111,10 +127,12 @@ therefore never takes a value that is ha
+@@ -96,6 +113,11 @@ The hardware cannot enforce these, and s
+ * Write an association's packet number before its ``INSTALL``.
+ * Enable a stream only when its current AN holds a complete key, its packet
+   number is written, and no install of that stream is busy.
++* Count an AN whose packet number was written for an install as holding no
++  complete key until that install is done. An install that is rejected, such
++  as one of the current AN + 2, or that a core reset cuts leaves the AN's old
++  key in place with the new packet number, and a stream enabled on that AN
++  would send the old key's packet numbers again.
+ * Answer a rekey event (write the PN of the current AN + 1, then ``INSTALL``
+   that AN) only while ``STATE`` shows next-ready clear and
+   ``INSTALL_STATUS`` is not busy. Otherwise the stream can switch between the
+@@ -111,10 +133,12 @@ therefore never takes a value that is ha
  captures the high word, and a following ``PN_HI`` read returns the captured
  word, so that a live PN is read consistently.
  
@@ -252,7 +265,7 @@
  (stream, AN) is in flight with PN 100 and software writes 1000, the outcome is
  either the frame sent with PN 100 and the entry left at 1000, or the frame sent
  with PN 1000 and the entry left at 1001. A written value is never lost.
-@@ -396,7 +414,9 @@ for the fabric side to see it, end the c
+@@ -396,7 +420,9 @@ for the fabric side to see it, end the c
  the core leaves reset (the ERROR response is complete by about 14.3 ns). The
  fabric reset must outlast the longest core access and its acknowledge,
  ``5.97 + 0.853 W`` ns where ``W`` is the slowest unit's answer in core cycles,
@@ -262,4 +275,150 @@
 +after draining the descriptor slice, C0 and C1. An access without
  a reset takes at most ``6 Tf + (6 + W) Tc``, about 29 ns. After either reset
  the handshake is idle on both sides.
+ 
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -157,10 +157,10 @@ Model-checking counterexamples
+ ------------------------------
+ 
+ The Murphi models of the association life cycle and of the context pipeline
+-(``make model``) found the cases below while their rules were being settled.
+-Each rule was then fixed in the specification as it now stands, and both
+-models pass. Cases 6 and 7 need software's cooperation and stand as software
+-rules in the specification.
++(``make model``) found the cases M1 to M12 below while their rules were being
++settled. Each rule was then fixed in the specification as it now stands, and
++both models pass. Cases 6 and 7 need software's cooperation and stand as
++software rules in the specification.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -215,6 +215,128 @@ rules in the specification.
+      - Install admitted at request time, on a stale next-ready in C1.
+      - bench ``test=install`` (R9)
+ 
++Release 2.2 models
++~~~~~~~~~~~~~~~~~~
++
++The models in release 2.2's sources follow ECO 04, and ``make model
++VARIANT=mended`` runs them from the patched copy. The association model holds
++the round keys per ``AN[0]`` with the record of the AN whose accepted install
++filled each storage, rejects an install of the current AN + 2, drops the
++descriptors of a current AN that the record does not name, and takes one core
++reset at any point of a run. The pipeline model adds the port's ready flop and
++the descriptor slice ahead of C0, the usable bit that C0 reads, frame-queue
++credit spent at the port, and the closed port with the drain of the slice, C0
++and C1 before a packet-number access or an install.
++
++Besides the properties of release 2.0, the models check these:
++
++* A frame is sent, and stays in flight, only on the whole round keys of its
++  own AN.
++* No accepted install takes the round-key storage of the current AN.
++* Where a record differs from its storage outside an install, software does
++  not enable the stream on the recorded AN.
++* A packet-number access or an install passes no descriptor taken before it,
++  and no descriptor taken after it passes the request.
++* Each runs, or enters C0, within four cycles of reaching the core, whatever
++  the output does.
++* Frame-queue credit counts every descriptor from the port to its J0 exit.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 15 35 35 15
++
++   * - model
++     - size
++     - left out
++     - states, time
++   * - association
++     - one stream, four ANs, PN 0 to 2 with threshold 2, two frames from the
++       port to the ring exit, two commands at the context, PN 1 written before
++       each install, one core reset
++     - other streams, threshold writes, other written PNs, PN reads, the
++       next-missing event, the drop counters, a second core reset
++     - 11,466,184, 167 s
++   * - context pipeline
++     - one stream, four ANs, PN 0 to 2 with threshold 2, two credits from the
++       port to the J0 exit, a slice of one descriptor
++     - other streams, a forward from an entry that was itself forwarded, which
++       needs three descriptors, PN reads, threshold writes, invalid lengths,
++       the drop counters, the events, the core reset
++     - 6,157,961, 192 s
++
++The states and times are those of ``make model VARIANT=mended
++MODEL_THREADS=2``. Both models are smaller than release 2.0's, which have PN 0
++to 3 with thresholds 2 and 3 and written PNs 1 and 3 in the association model
++and three credits in the pipeline model, so that each stays within five
++minutes. Release 2.0's pipeline model still covers the chained forward, which
++ECO 04 did not change.
++
++Each of ECO 04's rules has a faulty rule set in the models, and ``make
++model-faults VARIANT=mended`` sees each one fail with a trace. The table gives
++the sequence of each trace. Case M20 came from the released rules and stands as
++a software rule in the specification.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 5 50 45
++
++   * - case
++     - sequence that broke the rule
++     - covered by
++   * - M13
++     - The install of the current AN + 2 accepted (``ACCEPT_SAME_STORAGE``). On
++       a disabled stream on AN 2 with AN 2 installed, the install of AN 0 takes
++       AN 2's round-key storage.
++     - bench ``then=round_keys`` (ECO 04)
++   * - M14
++     - C0 reads the enable in place of the usable bit (``C0_READS_ENABLE``).
++       AN 0 is installed, the stream is moved to AN 2 by ``CTRL`` and enabled,
++       and AN 2's frame goes out on AN 0's round keys. A usable bit without the
++       record (``USABLE_WITHOUT_RECORD``) fails the same way, and so does the
++       association model without the record (``SEND_WITHOUT_RECORD``), where a
++       core reset cut an install of AN 0 over AN 2's round keys.
++     - bench ``then=round_keys``
++   * - M15
++     - The record cleared by the core reset (``RESET_CLEARS_RECORD``). AN 1 and
++       then AN 3 are installed, the core is reset, and the record names AN 1
++       over AN 3's round keys. Written at the install's end
++       (``RECORD_AT_DONE``), the record still names AN 0 while AN 2's install
++       fills the storage, and a core reset there leaves it so.
++     - bench ``then=round_keys`` across the core reset; no test of the
++       record's time of writing
++   * - M16
++     - The port left open for a PN write (``ACCESS_KEEPS_PORT_OPEN``) or an
++       install (``INSTALL_KEEPS_PORT_OPEN``). A descriptor taken in the cycle
++       after the request reached the core enters C0 ahead of it. An install
++       that enters C0 in a cycle in which the port takes a descriptor
++       (``INSTALL_BESIDE_OPEN_PORT``) has that descriptor in C0 behind it, on
++       a usable bit one cycle old.
++     - the context unit's assertions (port closed while an access runs, no
++       descriptor in C0 behind an install in C1); no directed test
++   * - M17
++     - Release 2.1's drain of C0 and C1 alone (``DRAIN_C0_C1_ONLY``). An
++       install written in the cycle in which the port takes a descriptor enters
++       C0 while the descriptor waits in the slice.
++     - bench ``then=pn_order`` in release 2.1's form, with descriptors held in
++       the slice for credit; no directed test with one descriptor in the slice
++   * - M18
++     - A PN write that waits for the frame queue and the ring to empty
++       (``ACCESS_WAITS_FOR_OUTPUT``) waits beyond the four cycles of the drain
++       while a frame is held.
++     - bench ``then=pn_order`` (each access within 6 Tf + 16 Tc behind a
++       paused sink)
++   * - M19
++     - Credit spent at C1 (``CREDIT_AT_C1``). A descriptor in the slice, C0 or
++       C1 holds no place in the frame queue.
++     - bench ``then=pn_order``
++   * - M20
++     - AN 0 sends PN 1, the disabled stream is moved to AN 2, and software
++       writes PN 1 of AN 0 for a new key. The install of AN 0 is rejected as
++       the current AN + 2, the stream is moved back to AN 0 and enabled, and
++       PN 1 goes out again under AN 0's old key (``KEEP_KEY_AFTER_PN_WRITE``).
++       An install cut by a core reset leaves the same state.
++     - software rule; no test
++
+ Release 1.2 order
+ -----------------
  
