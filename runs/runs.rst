@@ -490,4 +490,5 @@ release 2.2 on 2.0's outline, and :doc:`signoff-20-mended` signed it off.
 :doc:`bench-01-mended` caught the six survivors of a second draw of mutants
 on 2.2 with a second testbench, and ran 2.2's bench in the four-state
 simulator, where one run fails on an assertion over a round-key record that
-no install has filled.
+no install has filled. :doc:`drc-windows-16` checked every wired window of
+2.2's GDS with eleven seeds beyond sign-off's own.
