@@ -1109,8 +1109,8 @@ or an install waits for every descriptor taken before it), and
 on 2.0's outline, band edges, macro places, pins and supply grid, with a
 2.16 um placement keep-out beside the pin edges of the packet-number and ring
 memories and a fourth clock trunk stage, and it is a drop-in for 2.0. It
-signs off as ``kasai_msg-mended`` (run records ECO 04, Route 10 and Sign-off
-20).
+signs off as ``kasai_msg-mended`` (run records ECO 04, Route 10, Sign-off
+20 and Sign-off 21).
 
 Building
 ~~~~~~~~
@@ -1126,9 +1126,11 @@ spare-picture VARIANT=mended`` draws the README's picture.
 Targets
 ~~~~~~~
 
-Each figure is from sign-off 20, the work tree's sign-off of the recovered
-database of commit 79dade2, and the project's own scripts on the same
-database, unless the row names another run.
+Each figure is from sign-off 21, the sign-off of the recovered database that
+one clean ``make signoff VARIANT=mended`` of c6bd778 built in a clone, and
+the project's own scripts in the same command, unless the row names another
+run. That database is sign-off 20's byte for byte (79dade2, in the work
+tree), and every figure equals sign-off 20's.
 
 .. list-table::
    :header-rows: 1
@@ -1179,22 +1181,42 @@ database, unless the row names another run.
        equivalence, crossings
      - pass
      - pass: bench 12 runs, lines 99.6%, branches 99.1%, mutants 100% and
-       95% of the control set
+       95% of the control set by the bench alone; with the rules testbench's
+       3 runs the seed-1 draw catches 30 of 30 and 20 of 20 (Bench 01)
    * - LEF abstract
      - 2.0's
      - equal to 2.0's: size, pins and straps (``views-compare``); every
-       hand-off view written and read back (``views-check``)
+       hand-off view written and read back (``views-check``, sign-off 20's
+       database)
+   * - DRC windows beyond sign-off's own
+     - every wired window
+     - 159 of 159 wired windows and 175 of 238 in all, eleven further seeds
+       (DRC windows 16)
 
 Not checked or not met
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Release 2.2 was signed off in the work tree only (sign-off 20, recorded,
-  and ``--release`` on the same build gave SIGNOFF PASS with 30 checks). One
-  clean ``make signoff VARIANT=mended`` of a single commit was not made.
+* ``signoff run --release`` gave SIGNOFF PASS on sign-off 21's build with 29
+  checks. The lock check does not apply in that clone; it passed in the work
+  tree's sign-off 20 and its ``--release`` run (30 checks).
+* The four-state simulator fails one of 2.2's 12 bench runs
+  (``next_missing_enable,then=icv_error``, Bench 01). The context unit's
+  assertion on the usable bit fails for 158 cycles while stream 9 is enabled
+  on an AN whose round-key storage no install has filled since power-up.
+  The record of that storage is then unknown, as the interface allows, and
+  no frame of the stream is sent in that time. Two-state simulation passes.
+* The Murphi models of 2.2 (design review, "Release 2.2 models") found that
+  a rejected install of the current AN + 2, or an install cut by a core
+  reset, leaves an AN with its old key and a newly written packet number. The
+  plan's software rules now count such an AN as holding no complete key until
+  its install is done; without that rule a packet number goes out twice
+  under one key. No bench test covers the rule, the time at which the record
+  is written, or the port held closed for an access.
 * It keeps 2.0's supply grid, so the rails beside the macros that IR trace
   01 found on 2.0 have no via stacks again (VDD 0.92%, within the limit;
   2.1's five via stacks are not carried).
-* DRC beyond the sign-off's own windows (the extra window seeds of the DRC
-  window records) was not run on 2.2's GDS.
-* ECO 04's own record lists what its tests do not cover, among them six
-  mutants of a second draw outside sign-off that survive.
+* 63 DRC windows mostly under a macro were never checked on 2.2's GDS
+  (DRC windows 16).
+* ECO 04's own record and Bench 01 list what the tests do not cover. The
+  survivor of sign-off's draw, the reset value of bit 0 of ``issue_kind``,
+  is not observable at the ports and has no test.

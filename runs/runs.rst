@@ -446,6 +446,15 @@ without taps and fill.
      - 0 tracks
      - SIGNOFF PASS, 29 checks; own scripts pass; abstract equals 2.0's
      - 11,035
+   * - :doc:`signoff-21-mended-one-commit`
+     - release 2.2, c6bd778, clean clone
+     - whole sign-off and the own scripts in one clean ``make signoff VARIANT=mended``; ``--release``
+     - +5.0
+     - 0.0
+     - +11.0 ps
+     - 0 tracks
+     - SIGNOFF PASS, 28 checks (lock not applicable); own scripts pass; ``--release`` 29 checks
+     - 11,035
 
 The stand-in is a generated netlist with the block's ports, unit instance
 names, clocks and the six macros, at about the planned size (50,051 cells). It
@@ -491,4 +500,6 @@ release 2.2 on 2.0's outline, and :doc:`signoff-20-mended` signed it off.
 on 2.2 with a second testbench, and ran 2.2's bench in the four-state
 simulator, where one run fails on an assertion over a round-key record that
 no install has filled. :doc:`drc-windows-16` checked every wired window of
-2.2's GDS with eleven seeds beyond sign-off's own.
+2.2's GDS with eleven seeds beyond sign-off's own, and
+:doc:`signoff-21-mended-one-commit` signed 2.2 off in one clean ``make
+signoff`` of c6bd778, on sign-off 20's layout byte for byte.
