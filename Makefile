@@ -111,7 +111,7 @@ all: ci
 # (design, bench, coverage and mutants), and beside it the flow through placement with
 # its checks, equivalence of the placed netlist and the early sign-off run
 SIGNOFF_CORES ?= 6
-.PHONY: ci ci-function ci-function-shipped ci-flow ci-flow-shipped design-file lock function
+.PHONY: ci ci-function ci-function-shipped ci-five ci-five-shipped ci-flow ci-flow-shipped design-file lock function
 lock:
 	signoff lock
 
@@ -146,6 +146,13 @@ ci-function-shipped:
 ci-flow-shipped:
 	$(MAKE) VARIANT=mended ci-flow
 
+# the top-level bench with five round units at the ports, which the function's sign-off can't build since its bench
+# overrides no parameter: the banked round keys of the cipher ring stand only in that build
+ci-five: bench-five
+
+ci-five-shipped:
+	$(MAKE) VARIANT=mended bench-five
+
 design-file: $(SIGNOFF_DESIGN)
 
 # the flow's own stages must run one after another, so the jobs of the
@@ -163,4 +170,4 @@ ci: lock
 		power-breakdown-selftest unit-gating gating-four-state gating-unknown-enable clock-report-hold-selftest \
 		spare-list-selftest eco01-wiring-selftest
 	$(MAKE) VARIANT=mended design-file
-	$(MAKE) -j4 --output-sync=target ci-function ci-function-shipped ci-flow ci-flow-shipped
+	$(MAKE) -j4 --output-sync=target ci-function ci-function-shipped ci-flow ci-flow-shipped ci-five ci-five-shipped

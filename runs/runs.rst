@@ -503,3 +503,5 @@ no install has filled. :doc:`drc-windows-16` checked every wired window of
 2.2's GDS with eleven seeds beyond sign-off's own, and
 :doc:`signoff-21-mended-one-commit` signed 2.2 off in one clean ``make
 signoff`` of c6bd778, on sign-off 20's layout byte for byte.
+:doc:`bench-02-five-units` put the five-unit bench into CI and saw each of
+its runs fail on a removed write enable of the banked round keys.
