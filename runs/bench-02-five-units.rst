@@ -57,6 +57,13 @@ The passing runs gave ``first_beat_cycles`` 45 (``traffic``), 40
 (``threshold``) and 47 (``install``, ``short_frames``, ``workload``), and
 ``workload`` 37.25 Gb/s, equal in the three builds.
 
+CI
+--
+
+A clean clone of 26f3005 with an empty home folder ran ``.ci/run`` to exit 0
+in 11 min 37 s; both five-unit builds passed all five runs there, with the
+figures above.
+
 What was not run
 ----------------
 
